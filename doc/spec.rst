@@ -1,0 +1,386 @@
+.. ============================================================================
+.. spec.rst  Design specification of the whitening moment processor
+.. ============================================================================
+
+==================================
+WMP Design Specification
+==================================
+
+1 Design
+========
+
+The whitening moment processor (``wmp``) takes the range-oversampled H and V
+samples of six time-multiplexed receive beams in gate-major order and returns,
+for every gate, one record of moment sums. A gate is M pulses (8 to 64) of
+four range-oversampled samples. The block is one flat level in sky130hd with
+six 256x32 SRAM macros, closed at 84 MHz. Its ports, registers and the outcome
+of meeting requests are given in the WMP Interface Specification.
+
+Samples flow west to east through five stages. The input framer writes each
+gate's window into one of two ping-pong banks per polarization while the SNR
+estimator sums the raw power. At the end of the window the estimator picks one
+of 16 SNR bins. The whitening array then reads the finished bank and applies
+the bin's 4x4 real transform to the four samples of each pulse, while the next
+window fills the other bank. The lag-product array forms the moment products
+of the whitened samples and sums them over the dwell, and the output stage
+sends the record. The register ring node runs on its own clock and carries
+settings into the core through a req/ack handshake and coefficients through a
+small FIFO.
+
+2 Units
+=======
+
+The RTL has one module per file. The units and their instance names in the
+top are listed below.
+
+=====================  =====================  =========  ================================================
+Instance               Module                 Clock      Contents
+=====================  =====================  =========  ================================================
+u_input_framer         wmp_input_framer       clk_core   stream slave, window count, bank write registers, framing errors, record credit
+u_window_banks         wmp_window_banks       clk_core   four SRAM wrappers, ping-pong select, port arbitration, read capture registers
+u_snr_estimator        wmp_snr_estimator      clk_core   two I^2+Q^2 units, 41-bit power sum, threshold multiplier and registers, compares
+u_coef_tables          wmp_coef_tables        clk_core   two SRAM wrappers, active and standby select, FIFO drain, capture and fan-out registers
+u_whitening_array      wmp_whitening_array    clk_core   pass control, pulse sample registers, eight 16x12 multipliers, row sums, rounding
+u_lag_array            wmp_lag_array          clk_core   one-pulse delay line, eight 16x16 multipliers, eight 40-bit accumulators
+u_output_stage         wmp_output_stage       clk_core   two-record buffer, stream master
+u_core_config          wmp_core_config        clk_core   applied set, settings-loaded flag, handshake, standby use
+u_ring_node            wmp_ring_node          clk_ring   ring stage, register file, transfer register, handshake, FIFO write
+u_coef_fifo            wmp_coef_fifo          both       four-word asynchronous FIFO with Gray pointers
+=====================  =====================  =========  ================================================
+
+Every instance of a kit cell or macro sits in a wrapper: ``wmp_sram_256x32``
+(sky130_sram_1kbyte_1rw1r_32x256_8, instance u_macro), ``wmp_clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``wmp_sync`` (two-flop synchronizer) and
+``wmp_reset_sync``. The package ``wmp_pkg`` holds LANES, the widths, the node
+address and the register map.
+
+The design is built with LANES = 8, one H/V sample pair every two cycles. The
+first synthesis measured the cell count given in section 12, nearest to the
+planned 38,000 at eight lanes, so the four-lane schedule is not built.
+
+3 Arithmetic
+============
+
+3.1 Formats
+-----------
+
+Samples are 16-bit two's complement. Coefficients are 12-bit two's complement
+with 8 fraction bits (-8.0 to +7.996), because the whitening transform of
+strongly correlated oversampled samples has entries up to about 8. Noise
+powers are 32-bit unsigned, in units of the power sum. Ratios are 16-bit
+unsigned with 8 fraction bits. Record sums are 40-bit two's complement.
+
+3.2 Power and Bin
+-----------------
+
+The raw power of a window is
+
+    P = sum over the 4M beats of (H_I^2 + H_Q^2 + V_I^2 + V_Q^2)
+
+which is unsigned and fits 41 bits. The fifteen thresholds of a gate are
+
+    T_k = floor(N_b x R_k / 256),  k = 0 to 14
+
+where N_b is the noise power of the gate's beam and R_k the ratio k. The bin
+is the number of thresholds that P reaches (P >= T_k), from 0 to 15. The
+thresholds are meant to ascend, but the bin is a count and needs no order.
+
+3.3 Whitening
+-------------
+
+Let x_c[p][j] be sample j of pulse p in component c (H_I, H_Q, V_I or V_Q) and
+W the 4x4 transform of the gate's bin. For every pulse p, row r and component
+c the whitened sample is
+
+    a = sum over j of W[r][j] x_c[p][j]
+    y_c[p][r] = sat((a + 128) >> 8)
+
+where the shift is arithmetic (round half up) and sat() limits the result to
+plus or minus 32767. Because -32768 is never produced, no 40-bit sum can
+overflow at M = 64. The transform is shared by H and V and by I and Q.
+
+3.4 Moment Sums
+---------------
+
+With y_H = y_HI + j y_HQ and y_V = y_VI + j y_VQ, the record holds the sums
+below over the four rows r and the pulses shown.
+
+==========  =============================================  ==========
+Sum         Term                                           Pulses
+==========  =============================================  ==========
+R0_H        abs(y_H[p][r])^2                               0 to M-1
+R0_V        abs(y_V[p][r])^2                               0 to M-1
+R1_H        y_H[p][r] conj(y_H[p-1][r])                    1 to M-1
+R1_V        y_V[p][r] conj(y_V[p-1][r])                    1 to M-1
+C_HV        y_H[p][r] conj(y_V[p][r])                      0 to M-1
+==========  =============================================  ==========
+
+Complex sums are sent as real and imaginary parts. Lag products never span
+two gates: passes abut, so the delay line still holds the previous gate's last
+pulse when pulse 0 arrives, and the lag-1 products of pulse 0 are not
+accumulated. The lag-2 revision adds R2_H, y_H[p][r] conj(y_H[p-2][r]) over
+pulses 2 to M-1.
+
+4 Memories
+==========
+
+All six macros are sky130_sram_1kbyte_1rw1r_32x256_8. Only port 0 is used,
+and each macro is either written or read in any cycle. Port 1 is tied off
+(csb1 high, clk1 and addr1 low). The word maps are given below.
+
+===================  ================  ================================  =================================
+Instance             Role              Word at address                   Port 0 use
+===================  ================  ================================  =================================
+u_bank_h0, h1        H window          {H_Q, H_I} of beat 4p + s          one write or read a cycle
+u_bank_v0, v1        V window          {V_Q, V_I} of beat 4p + s          as H, same address as H
+u_coef_0, u_coef_1   coefficients      {8'b0, W[r][2h+1], W[r][2h]} at    active: one read every cycle;
+                                       {1'b0, bin, r, h}                 standby: FIFO writes
+===================  ================  ================================  =================================
+
+A window of M = 64 fills all 256 words of a bank. Words 128 to 255 of a table
+are unused. The two banks of a polarization alternate by window, and a bank
+changes roles only after a window that was not dropped. This is the scheme of
+the two transpose buffers in FPGA Implementation of Multiplierless DCT/IDCT
+Chip, section 4 (one buffer is written while the other is read, and they
+change roles when a block is complete). The shift-and-add constant
+multipliers of its section 4.2 do not apply here, because the whitening
+coefficients are programmable and the arrays need general multipliers. Read data leaves the
+macro after the falling edge of its clock, so each read has half a cycle to a
+capture register placed at the macro's pins.
+
+5 Schedule and Latency
+======================
+
+5.1 Pulse Schedule
+------------------
+
+A pulse takes eight cycles, one coefficient word per cycle in the order
+(r, h) = (0,0), (0,1), (1,0), (1,1), (2,0), (2,1), (3,0), (3,1). In each
+cycle the eight multipliers of the whitening array multiply W[r][2h] and
+W[r][2h+1] by samples 2h and 2h+1 of H_I, H_Q, V_I and V_Q. Row r of all four
+components is complete every two cycles. The lag-product array takes that
+(y_H, y_V) pair and forms its sixteen real products on its eight multipliers
+in two slots: slot A the lag-0 and cross products, slot B the lag-1 products.
+
+5.2 Gate Latency
+----------------
+
+Gate latency is counted in ``clk_core`` edges from the edge that accepts a
+window's last beat (edge 0) to the edge that accepts the first beat of its
+record, with ``m_axis_tready`` high. The limit is 8M + 16. The budget for the
+last pulse of a pass is given below.
+
+=======================================================================  ===============
+Step                                                                     Register edge
+=======================================================================  ===============
+last beat in the bank write registers                                    0
+I^2+Q^2 of the last beat, one unit per polarization                      1
+power total merged with the 15 threshold compares, bin register          2
+first coefficient word of the pass clocked into the table                3
+last coefficient word of the pass clocked into the table                 8M + 2
+capture at the table pins (half cycle)                                   8M + 3
+fan-out register                                                         8M + 4
+16x12 multiply, two stages                                               8M + 6
+sum over the row and rounding, then saturation                           8M + 8
+16x16 multiply, slot A then slot B, two stages each                      8M + 11
+accumulate                                                               8M + 12
+record register, first beat valid                                        8M + 13
+first beat accepted                                                      8M + 14
+=======================================================================  ===============
+
+Two edges are spare. The bin register holds the fifteen compare results, and
+the 4-bit bin is counted from them in front of the table address.
+
+5.3 Sample Fetch
+----------------
+
+Each pulse's four samples (both polarizations at once) are read into the
+next-pulse sample registers during the previous pulse and move to the current
+registers when the pulse's first coefficient word enters the fan-out
+register. Pulse 0 is read from the bank that is still being written, in the
+port's free cycles: a beat accepted at edge e is written at edge e + 1, so
+with one beat every two cycles every other edge is free. The next-pulse
+registers become free when the previous pass moves its last pulse to the
+current registers, which in steady traffic is edge -3. The four reads at edges
+-4, -2, 0 and 2 then load the registers at -2, 0, 2 and 4, in time for the
+first word to reach the multipliers at edge 5. A pass that ended earlier, a
+stream with gaps and a held first beat all leave more free cycles. The
+testbench asserts that pulse 0 is in place when the first coefficient reaches
+the multipliers.
+
+5.4 Throughput
+--------------
+
+Window g + 1's first beat can be accepted two edges after window g's last
+beat, and its last beat at edge 8M. Its pass then starts at edge 8M + 3, just
+as the pass of window g has clocked its last word, so the passes abut without
+overlap on a multiplier or a bank. The sustained rate is one sample pair every
+two cycles, 42 M pairs/s at 84 MHz against the 36 M pairs/s that six beams
+need.
+
+6 Flow Control
+==============
+
+The framer's ``s_axis_tready`` is a register. In a window it is high in every
+second cycle at most. Before a first beat it rises one cycle after
+``s_axis_tvalid`` is seen high, and the window's settings are latched in that
+cycle (the applied M and table, and the noise power of the beam in the beat's
+tuser together with the fifteen ratios). A first beat waits while the core is
+not loaded, and while the applied M differs from the previous window's M and
+the previous pass has not ended, so that passes never overlap.
+
+The output buffer holds two records. The framer keeps a count of records
+owed (last beat accepted, record not yet sent in full) and holds a window's
+last beat while that count is two. Without backpressure the previous record
+has left before the next last beat, so the rate is kept, and under
+backpressure no record is dropped and no stage stalls within a gate.
+
+Framing errors are detected by the framer as the WMP Interface Specification
+gives, and counted in an 8-bit count that reaches the ring node in Gray code
+through synchronizers.
+
+7 Configuration Transfer
+========================
+
+7.1 Handshake
+-------------
+
+The ring node holds the register file and a transfer register of 440 bits (M,
+table, six noise powers, fifteen ratios). An acknowledged APPLY copies the
+register file into the transfer register and raises req. The core takes the
+set when it sees req through its synchronizer, its ack is low and the
+coefficient FIFO is empty. It then copies the set into its applied
+registers, sets the settings-loaded flag and raises ack one cycle later. The
+node drops req when it sees ack, and the handshake ends when the node sees ack
+low again. The transfer register is stable from req rising until ack has been
+seen, so the capture is a qualified crossing of held data.
+
+7.2 Node States
+---------------
+
+The node's transfer control has four states.
+
+========  ====  ==============================================================
+State     req   Leaves when
+========  ====  ==============================================================
+SETTLE    0     three cycles after reset; to WAIT_LOW
+WAIT_LOW  0     ack seen low; to IDLE
+IDLE      0     LOADED seen low (reload) or APPLY acknowledged; to REQUEST
+REQUEST   1     ack seen high, to WAIT_LOW; LOADED seen falling, to WAIT_LOW
+========  ====  ==============================================================
+
+At the end of SETTLE the node copies the register file (at its reset values)
+into the transfer register when the core is not loaded, because the transfer
+register is never reset and holds unknown bits after power-up. If ack is seen
+high during SETTLE, the core took the transfer register before the ring reset
+and that set is recorded as confirmed.
+
+The node records the table of each set that the core confirms. When it sees
+LOADED fall (a core reset), it withdraws a transfer in progress, sets
+LOAD_LOST, and makes the next reload carry the confirmed table, so a swap that
+the core had not confirmed is cancelled. The minimum core reset length makes
+sure the withdrawal happens while the core is still in reset.
+
+7.3 Standby Table Use
+---------------------
+
+The core drives a level that is high when no latched window, pending pass or
+whitening pass uses the standby table. It is high after a core reset and is
+updated in the cycle of a capture, before ack rises. The node's
+STANDBY_WRITABLE is that level after its synchronizer, while the core is
+loaded and the handshake is idle. The coefficient tables write a FIFO word
+into the standby table only while the same level is high in the core.
+
+8 Clocks, Resets and Modes
+==========================
+
+The clocks and modes are listed below.
+
+=========  =========  ==================  ==================  ===========================
+Clock      Port       Mode func           Mode shift          Domain
+=========  =========  ==================  ==================  ===========================
+clk_core   clk_core   11.904 ns (84 MHz)  40 ns (25 MHz)      signal processing, streams
+clk_ring   clk_ring   50 ns (20 MHz)      40 ns (25 MHz)      ring node, ring ports
+=========  =========  ==================  ==================  ===========================
+
+The clocks are asynchronous. Setup uncertainty is 0.3 ns and hold uncertainty
+50 ps in both modes. Timing is signed off at ss_100C_1v60 (setup and hold)
+and ff_n40C_1v95 (hold) with 5% OCV. The SRAMs have a typical view only, so
+their timing is derated by 10% and every figure that rests on it is an
+estimate.
+
+Each domain has an active-low reset, asserted asynchronously and released
+through ``wmp_reset_sync``. The effect and minimum length of each reset are
+given in the WMP Interface Specification. The coefficient FIFO is reset on
+both sides by either reset, through a reset synchronizer per side on the AND
+of the two resets, so its pointers always restart together.
+
+Clock-domain crossings are the req, ack, settings-loaded and standby-use
+levels and the Gray-coded FIFO pointers and framing error count, each through
+a two-flop ``wmp_sync``, and the held data of the transfer register and the
+FIFO words, which are qualified by a synchronized req or write pointer.
+
+In mode ``shift`` both scan enable and scan mode are high. Clock gates are
+forced on by scan enable, and scan mode holds both synchronized resets
+inactive.
+
+9 Clock Gating
+==============
+
+Clock gates sit on the core's applied set (enabled by a capture), the ring
+node's register file and transfer register, the record buffer (enabled by a
+load or a beat), the estimator's threshold registers (enabled while they are
+computed) and the datapath registers of both arrays (enabled while a gate is
+in flight). Each gate is a ``wmp_clock_gate`` with its test enable on
+``scan_en``.
+
+10 Floorplan and Outline
+========================
+
+The outline is a 1.2:1 rectangle. The six macros sit in two rows of three
+along the north and south core edges, flush with them, with their port-0 pin
+edges facing the centre band. The banks of each pair face each other's port-0
+short edges across a gap of at least 40 um, and a channel separates them from
+the coefficient table. The two channels and the centre band form a cross, with
+the clock entry and the ring node at the foot of the south channel.
+
+Utilization is the floorplan netlist's standard-cell area (after scan
+replacement, before taps, buffers and the tree) over the core area less the
+macros' area. The trial die is computed from the first synthesis at 44.5%.
+At RTL freeze the outline is set from the lag-2 revision's synthesized area
+at 48%:
+
+    core area = macro area + lag-2 standard-cell area / 0.48
+
+with width = 1.2 x height. The core must be at least 3 x 479.78 + 40 + 80 =
+1,559 um wide so that the bank gap and a channel fit. The figures are given in
+section 12.
+
+11 Power, Clock Tree and Scan
+=============================
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps, with
+met5 straps over the macros joined to their met4 supply pins. The block's
+supply pins are the met5 straps, fed for the IR analysis at their ends on the
+west and east edges, with 4 mW for each SRAM. Static drop must stay within 2%
+per rail. Signals stay on met1 to met4.
+
+The clock enters in the south channel and clk_core is rooted at the centre of
+the cross. The six SRAM clocks are balanced with the register tree. clk_ring
+has its own tree. Scan is full, with eight chains stitched by placement:
+chains 0 to 6 on clk_core and chain 7 on clk_ring, none ending on a
+synchronizer's first stage.
+
+12 Measured Figures
+===================
+
+The figures below are filled in from the runs that made them, which are
+recorded under runs/.
+
+=========================================  ===============  =====================
+Figure                                     Value            Run
+=========================================  ===============  =====================
+cells at first synthesis (LANES = 8)       pending          first synthesis
+pair interval, sustained workload          pending          testbench workload
+gate latency beyond 8M                     14 (design)      testbench workload
+=========================================  ===============  =====================
