@@ -341,18 +341,22 @@ def case_dr13_framing():
         tail = [(int(i == extra - 1), beats[0][1], rng.getrandbits(64)) for i in range(extra)]
         return beats + tail
 
+    def flag_bit3(beats):
+        return [(beats[0][0], beats[0][1] | 0x8, beats[0][2])] + beats[1:]
+
     stream = [
         (window(), 0), (early(10), 1), (window(), 0), (late(5), 1), (window(), 0),
         (window(6), 1), (window(7), 1), (window(), 0), (early(0), 1), (window(), 0),
         (late(1), 1), (window(), 0), (early(5, 6), 1), (late(3, 7), 1), (window(), 0),
         (early(length - 2), 1), (window(later=lambda: 0x0007 | rng.getrandbits(12) << 4), 0),
+        (flag_bit3(window()), 0),
         (late(2 * length + 3), 1), (window(), 0),
     ]
     beats = [beat for part, _ in stream for beat in part]
     errors = sum(bad for _, bad in stream)
     tables = [near_identity(rng, 40) for _ in range(16)]
     writes = settings_writes(m, noise, ratios, [tables])
-    return writes, beats, f"early and late tlast, beam 6 and 7, {errors} bad windows among good ones"
+    return writes, beats, f"early and late tlast, beam 6 and 7, tuser bit 3 set, {errors} bad windows among good ones"
 
 
 def case_bins():

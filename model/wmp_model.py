@@ -84,24 +84,24 @@ def table_matrix(words, bin_index):
 # ------------------------------------------------------------------------------
 
 class Settings:
-    def __init__(self, m=8, noise=None, ratios=None, active=0, tables=None):
+    def __init__(self, m=64, noise=None, ratios=None, active=0, tables=None):
         self.m = m
         self.noise = list(noise or [0] * BEAMS)
         self.ratios = list(ratios or [0] * THRESHOLDS)
         self.active = active
-        self.tables = tables or [[0] * 256, [0] * 256]
+        self.tables = tables or [[0] * TABLE_WORDS, [0] * TABLE_WORDS]
 
 
 class RingRegisters:
     """Register file and the applied copy, as seen by ring writes."""
 
     def __init__(self):
-        self.m = 8
+        self.m = 64
         self.select = 0
         self.noise = [0] * BEAMS
         self.ratios = [0] * THRESHOLDS
         self.coef_addr = 0
-        self.tables = [[0] * 256, [0] * 256]
+        self.tables = [[0] * TABLE_WORDS, [0] * TABLE_WORDS]
         self.applied = Settings(tables=self.tables)
 
     def write(self, address, data):
@@ -115,12 +115,12 @@ class RingRegisters:
         elif REG_RATIO <= address < REG_RATIO + THRESHOLDS:
             self.ratios[address - REG_RATIO] = data & 0xFFFF
         elif address == REG_COEF_ADDR:
-            self.coef_addr = data & 0xFF
+            self.coef_addr = data % TABLE_WORDS
         elif address == REG_COEF_DATA:
             standby = 1 - self.applied.active
             self.tables[standby][self.coef_addr] = data & 0xFFFFFF
-            self.coef_addr = (self.coef_addr + 1) & 0xFF
-        elif address == REG_APPLY and data & 1:
+            self.coef_addr = (self.coef_addr + 1) % TABLE_WORDS
+        elif address == REG_APPLY:
             self.applied = Settings(self.m, self.noise, self.ratios, self.select, self.tables)
 
 
@@ -264,7 +264,7 @@ def window_pulses(window):
 
 
 def process_window(window, settings, lag2=False, round_bias=128, limit=Y_LIMIT):
-    tuser = window[0][1]
+    tuser = window[0][1] & ~0x8
     bin_index = bin_of(window_power(window), settings.noise[beam_of(tuser)], settings.ratios)
     matrix = table_matrix(settings.tables[settings.active], bin_index)
     y = whiten(window_pulses(window), matrix, round_bias, limit)
