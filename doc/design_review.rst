@@ -75,3 +75,34 @@ DR-18  serious   A ring reset during a swap made the standby table look         
 DR-19  serious   Coefficient words acknowledged just before a core reset were   LOAD_LOST is set when the node sees LOADED fall, an unconfirmed  test=review
                  lost, and the incomplete table could then be applied.          swap is cancelled, and swaps are refused until a full reload.
 =====  ========  =============================================================  ==============================================================  ===============================
+
+4 Review of the Changed Configuration Rules
+===========================================
+
+The specifications with the fixes of section 3 were reviewed again from the
+requirements and the changed specifications alone. The findings are listed
+below, with their fixes now in the specifications.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix                                                             Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-20  serious   After a ring reset alone the node no longer knew the core's    The core reports its active table beside LOADED; the node       test=review
+                 table, so a later reload could switch to a table never         keeps the confirmed table from that report, and APPLIED_TABLE
+                 applied and the host misread which table was standby.          shows it.
+DR-21  serious   What a reload carries after a core reset was undefined (the    The reload carries the transfer register, which holds the last  test=resets
+                 register file, the last set, or a mix after a withdrawn        acknowledged APPLY, with the confirmed table.
+                 transfer).
+DR-22  serious   For two to three ring cycles after rst_core_n fell, APPLY and  APPLY and COEF_DATA are refused while the FIFO write side is     test=resets
+                 COEF_DATA were still acknowledged while the FIFO was held in   in reset, which is asserted at once by either reset.
+                 reset.
+DR-23  serious   A second core reset during the reload of the standby table     Every LOADED fall restarts the count that clears LOAD_LOST.     test=review
+                 did not restart the LOAD_LOST count, so stale words could be
+                 applied.
+DR-24  minor     A handshake ending in the same ring cycle as a LOADED fall     The fall wins; the confirmed table comes from the core's        test=review
+                 left the confirmed table undefined.                            report, not from the handshake.
+DR-25  minor     The latch cycle of a first beat held by a wait was undefined,  The latch cycle is the first with tvalid high and no wait, and   test=apply
+                 so a set taken during the wait had no defined effect.          the waits are evaluated with the set applied in each cycle.
+DR-26  serious   The outline formula can give a core narrower than the          The minimum is 1,559.34 um; a narrower formula result calls     outline computation at RTL
+                 1,559.34 um macro row (about 10.3 um2 a cell at 41,000          for a revised macro arrangement before the outline is fixed.    freeze
+                 cells), and the plan did not say which wins.
+=====  ========  =============================================================  ==============================================================  ===============================

@@ -204,7 +204,7 @@ Bit    Name              Meaning
 2      LOAD_LOST         a core reset may have lost acknowledged coefficient words
 3      BUSY              a transfer to the core is in progress, or the node is settling
 4      FIFO_FULL         the coefficient write FIFO is full
-5      APPLIED_TABLE     the active table of the set last transferred
+5      APPLIED_TABLE     the active table in the core (synchronized from the core)
 =====  ================  ===============================================================
 
 FRAME_ERR counts dropped windows in the core. It is reset by ``rst_core_n``
@@ -228,6 +228,9 @@ APPLY is not acknowledged in these cases, and then changes nothing:
 - a transfer is in progress (from the ring cycle that starts it until the
   acknowledge has been seen low again), including the automatic reload;
 - the core is not loaded (LOADED low), which includes a core reset;
+- the coefficient FIFO is full or its write side is held in reset (its reset
+  is asserted at once by either reset, so a core reset is refused here before
+  LOADED has passed its synchronizer);
 - the node is settling after a ring reset (BUSY high);
 - LOAD_LOST is set and TABLE differs from APPLIED_TABLE (a table swap).
 
@@ -252,12 +255,16 @@ has left the whitening array.
 -----------------------------
 
 A core reset empties the FIFO, so words acknowledged shortly before it can be
-lost. When the node sees LOADED fall it sets LOAD_LOST, cancels a table swap
-that the core has not confirmed (the reload then carries the table that the
-core last confirmed), and reloads the core. While LOAD_LOST is set an APPLY
-that would swap the tables is not acknowledged. LOAD_LOST is cleared when 128
-consecutive COEF_DATA writes from word 0 to word 127 have been acknowledged
-after it was set. A write to COEF_ADDR restarts that count.
+lost. The core reports its active table to the node beside LOADED, and the
+node keeps the last table that it saw while the core was loaded (the confirmed
+table). When the node sees LOADED fall it sets LOAD_LOST, withdraws a
+transfer in progress, and reloads the core. The reload carries the transfer
+register with its table replaced by the confirmed table, so a swap that the
+core had not taken is cancelled, and the other fields are those of the last
+acknowledged APPLY. While LOAD_LOST is set an APPLY that would swap the tables
+is not acknowledged. LOAD_LOST is cleared when 128 consecutive COEF_DATA writes
+from word 0 to word 127 have been acknowledged after the last LOADED fall.
+Every LOADED fall and every write to COEF_ADDR restart that count.
 
 8 Outcomes of Meeting Requests
 ==============================
@@ -277,6 +284,9 @@ COEF_DATA while the standby table is in use      not acknowledged; COEF_ADDR unc
 COEF_DATA with the FIFO full                     not acknowledged; COEF_ADDR unchanged
 COEF_DATA during a core reset                    not acknowledged (LOADED low)
 APPLY with table swap while LOAD_LOST            not acknowledged
+APPLY or COEF_DATA as rst_core_n falls           not acknowledged from the ring cycle after the fall (FIFO write reset)
+Core handshake ends as LOADED falls              the fall wins: the transfer is withdrawn and the confirmed table reloaded
+Set register written, then a core reset          the reload carries the last acknowledged APPLY, not the register file
 Record stall while a new window arrives          the window is accepted up to its last beat, which waits for a record place
 M changed between windows                        the new window's first beat waits until the previous pass has ended
 APPLY in the cycles around a window start        the window uses the set applied before its latch cycle (section 3)
@@ -311,7 +321,9 @@ cycles are dropped. The node then settles for three cycles (BUSY high), in
 which reads and writes of the set registers are answered but APPLY and
 COEF_DATA are not acknowledged. If the core is not loaded at the end of
 settling, the node copies the register reset values into the transfer
-register and loads them. The transfer register itself is never reset, so an
+register and loads them. If the core is loaded, the node takes the confirmed
+table and APPLIED_TABLE from the core's report, so after a ring reset alone
+TABLE (reset to 0) may differ from APPLIED_TABLE until the host writes it. The transfer register itself is never reset, so an
 interrupted transfer leaves the core with the old set or the new set whole.
 
 After ``rst_core_n`` rises, ``s_axis_tready`` stays low until the reload has

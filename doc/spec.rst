@@ -222,12 +222,14 @@ need.
 ==============
 
 The framer's ``s_axis_tready`` is a register. In a window it is high in every
-second cycle at most. Before a first beat it rises one cycle after
-``s_axis_tvalid`` is seen high, and the window's settings are latched in that
-cycle (the applied M and table, and the noise power of the beam in the beat's
-tuser together with the fifteen ratios). A first beat waits while the core is
-not loaded, and while the applied M differs from the previous window's M and
-the previous pass has not ended, so that passes never overlap.
+second cycle at most. Before a first beat, the latch cycle is the first cycle
+in which ``s_axis_tvalid`` is high, the core is loaded, and either the applied
+M equals the previous window's M or the previous pass has ended. The window's
+settings are latched in that cycle (the applied M and table, and the noise
+power of the beam in the beat's tuser together with the fifteen ratios), and
+``s_axis_tready`` rises in the next cycle. The conditions are evaluated in
+every cycle with the set applied in that cycle, so a set taken by the core
+while a first beat waits is the one that the window uses.
 
 The output buffer holds two records. The framer keeps a count of records
 owed (last beat accepted, record not yet sent in full) and holds a window's
@@ -271,15 +273,24 @@ REQUEST   1     ack seen high, to WAIT_LOW; LOADED seen falling, to WAIT_LOW
 
 At the end of SETTLE the node copies the register file (at its reset values)
 into the transfer register when the core is not loaded, because the transfer
-register is never reset and holds unknown bits after power-up. If ack is seen
-high during SETTLE, the core took the transfer register before the ring reset
-and that set is recorded as confirmed.
+register is never reset and holds unknown bits after power-up.
 
-The node records the table of each set that the core confirms. When it sees
-LOADED fall (a core reset), it withdraws a transfer in progress, sets
-LOAD_LOST, and makes the next reload carry the confirmed table, so a swap that
-the core had not confirmed is cancelled. The minimum core reset length makes
-sure the withdrawal happens while the core is still in reset.
+The core reports its active table as a level beside LOADED. The node keeps
+the table that it saw one cycle earlier while LOADED has been high for two
+cycles (the confirmed table). The delay covers the one-cycle difference
+between the two synchronizers when a core reset clears both levels. When the
+node sees LOADED fall (a core reset), it withdraws a transfer in progress,
+sets LOAD_LOST, and replaces the transfer register's table with the confirmed
+table before the reload, so a swap that the core had not taken is cancelled.
+A LOADED fall in the cycle that also shows ack high counts as a fall. The
+minimum core reset length makes sure the withdrawal happens while the core is
+still in reset.
+
+APPLY and COEF_DATA are refused while the FIFO's write side is held in reset.
+That reset is asserted at once by either reset, so the node refuses them from
+the first ring cycle after rst_core_n falls, well before LOADED has passed its
+synchronizer. A word in the ring cycle that contains the fall is decided by
+whichever side of the edge the reset lands, and LOAD_LOST covers that case.
 
 7.3 Standby Table Use
 ---------------------
@@ -353,7 +364,10 @@ at 48%:
     core area = macro area + lag-2 standard-cell area / 0.48
 
 with width = 1.2 x height. The core must be at least 3 x 479.78 + 40 + 80 =
-1,559 um wide so that the bank gap and a channel fit. The figures are given in
+1,559.34 um wide so that the bank gap and a channel fit. If the formula gives
+a narrower core, the macro arrangement is revised before the outline is fixed
+(for example with the macros turned by 90 degrees), rather than the channel
+narrowed or the utilization target missed silently. The figures are given in
 section 12.
 
 11 Power, Clock Tree and Scan
