@@ -307,7 +307,7 @@ a reset and for four cycles after it ends.
 Reset              Minimum length    Effect
 =================  ================  =================================================================
 rst_core_n alone   6 clk_ring cycles framer, banks, estimator, arrays and output stage emptied; s_axis_tready and m_axis_tvalid low; LOADED low; FIFO emptied; ring registers kept; the node then reloads the core
-rst_ring_n alone   3 clk_ring cycles ring registers to their reset values; ring words dropped (ring_out_valid low); FIFO emptied; the core keeps its set and goes on processing
+rst_ring_n alone   3 clk_ring cycles ring registers to their reset values, LOAD_LOST set; ring words dropped (ring_out_valid low); FIFO emptied; the core keeps its set and goes on processing
 both               6 clk_ring cycles as both above; the node loads the reset values into the core
 =================  ================  =================================================================
 
@@ -317,14 +317,18 @@ progress, and two of margin, so a transfer is never taken by a core that is
 leaving reset.
 
 After ``rst_ring_n`` rises, words presented in the first two ``clk_ring``
-cycles are dropped. The node then settles for three cycles (BUSY high), in
+cycles are dropped. The node then settles for four cycles (BUSY high), in
 which reads and writes of the set registers are answered but APPLY and
-COEF_DATA are not acknowledged. If the core is not loaded at the end of
-settling, the node copies the register reset values into the transfer
-register and loads them. If the core is loaded, the node takes the confirmed
-table and APPLIED_TABLE from the core's report, so after a ring reset alone
-TABLE (reset to 0) may differ from APPLIED_TABLE until the host writes it. The transfer register itself is never reset, so an
-interrupted transfer leaves the core with the old set or the new set whole.
+COEF_DATA are not acknowledged. The transfer register itself is never reset,
+so an interrupted transfer leaves the core with the old set or the new set
+whole. At the end of settling the node copies the register reset values into
+the transfer register, with the core's active table when the core is loaded,
+because a reset that lands on an APPLY can leave the transfer register with a
+mix of two sets. If the core is not loaded, the node then loads that set into
+it. A later core reset alone reloads the same values, so after a ring reset
+the host applies its set again. The node takes the confirmed table and
+APPLIED_TABLE from the core's report, so after a ring reset alone TABLE (reset
+to 0) may differ from APPLIED_TABLE until the host writes it.
 
 After ``rst_core_n`` rises, ``s_axis_tready`` stays low until the reload has
 completed, and ``m_axis_tvalid`` stays low until the next record.

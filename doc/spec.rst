@@ -265,15 +265,18 @@ The node's transfer control has four states.
 ========  ====  ==============================================================
 State     req   Leaves when
 ========  ====  ==============================================================
-SETTLE    0     three cycles after reset; to WAIT_LOW
+SETTLE    0     four cycles after reset; to WAIT_LOW
 WAIT_LOW  0     ack seen low; to IDLE
 IDLE      0     LOADED seen low (reload) or APPLY acknowledged; to REQUEST
 REQUEST   1     ack seen high, to WAIT_LOW; LOADED seen falling, to WAIT_LOW
 ========  ====  ==============================================================
 
-At the end of SETTLE the node copies the register file (at its reset values)
-into the transfer register when the core is not loaded, because the transfer
-register is never reset and holds unknown bits after power-up.
+At the end of SETTLE the node copies the register reset values into the
+transfer register, with the core's reported table when the core is loaded.
+The transfer register is never reset, so after power-up it holds unknown bits,
+and a ring reset that lands on an APPLY's load edge can leave it with a mix of
+two sets. The core is not affected, because it takes a set only while req is
+high, and req is cleared by the reset.
 
 The core reports its active table as a level beside LOADED. The node keeps
 the table that it saw one cycle earlier while LOADED has been high for two
