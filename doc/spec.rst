@@ -221,8 +221,9 @@ need.
 6 Flow Control
 ==============
 
-The framer's ``s_axis_tready`` is a register. In a window it is high in every
-second cycle at most. Before a first beat, the latch cycle is the first cycle
+The framer's ``s_axis_tready`` is a register. In a window it falls for one
+cycle after every accepted beat, so at most one beat is accepted every two
+cycles, and it stays high while the source has no beat. Before a first beat, the latch cycle is the first cycle
 in which ``s_axis_tvalid`` is high, the core is loaded, and either the applied
 M equals the previous window's M or the previous pass has ended. The window's
 settings are latched in that cycle (the applied M and table, and the noise

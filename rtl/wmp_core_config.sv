@@ -66,9 +66,11 @@ module wmp_core_config
   // Applied set
   // --------------------------------------------------------------------------
 
+  // The gate also opens in reset, so the reset values load on a clock edge
+  // even where a simulation starts with the reset already low.
   wmp_clock_gate u_applied_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (capture || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (applied_clk)
   );

@@ -288,9 +288,11 @@ module wmp_ring_node
 
   logic register_clk;
 
+  // The gate also opens in reset, so the reset values load on a clock edge
+  // even where a simulation starts with the reset already low.
   wmp_clock_gate u_register_gate (
     .clk         (clk),
-    .enable      (write_pulses || write_table || write_noise || write_ratio),
+    .enable      (write_pulses || write_table || write_noise || write_ratio || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (register_clk)
   );
