@@ -24,32 +24,32 @@ The findings of the first review are listed below.
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix                                                             Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
-DR-1   serious   Pulse 0 of a gate met the previous gate's last pulse in the    Lag-1 products of pulse 0 are not accumulated, and lag-2        test=beams
+DR-1   serious   Pulse 0 of a gate met the previous gate's last pulse in the    Lag-1 products of pulse 0 are not accumulated, and lag-2        test=dr1_beams
                  delay line, so a strong gate of one beam swamped the lag-1     products skip pulses 0 and 1.
                  sum of a weak gate of another.
-DR-2   serious   Two single squarers and a separate add and compare made the    One I^2+Q^2 unit per polarization, and the power total merged   test=workload (latency figure)
-                 bin three to four edges late (8M + 17 to 8M + 19).              with the fifteen compares, so the bin register loads at edge    and placed timing
+DR-2   serious   Two single squarers and a separate add and compare made the    One I^2+Q^2 unit per polarization, and the power total merged   test=workload (latency figure) and placed timing
+                 bin three to four edges late (8M + 17 to 8M + 19).              with the fifteen compares, so the bin register loads at edge
                                                                                 2.
-DR-3   serious   Reading pulse 0 only after the window ended put its last       Pulse 0 is read in the free port cycles of the window's last    assertion in the whitening
-                 sample in place at 8M + 20.                                    eight cycles into the idle next-pulse registers.                array, every run
+DR-3   serious   Reading pulse 0 only after the window ended put its last       Pulse 0 is read in the free port cycles of the window's last    assertion in the whitening array, every run
+                 sample in place at 8M + 20.                                    eight cycles into the idle next-pulse registers.
 DR-4   serious   With the record stream stalled at M = 8, a window admitted     The framer holds a window's last beat while two records are     test=stalls
                  at its first beat left a record with no buffer place.          owed.
-DR-5   serious   The first window after a core reset ran on reset settings,     A settings-loaded flag holds s_axis_tready low, and the ring    test=resets
+DR-5   serious   The first window after a core reset ran on reset settings,     A settings-loaded flag holds s_axis_tready low, and the ring    test=core_reset
                  because the reload arrived about 16 cycles after tready rose.  node reloads whenever it sees the flag low.
 DR-6   serious   After a table swap the old standby still read as free, so      STANDBY_WRITABLE falls in the APPLY's ring cycle and rises      test=apply
                  coefficient writes landed in a table about to be used.        only when the core reports the old table unused.
-DR-7   serious   A ring reset during a transfer could leave the core with a     The transfer register is never reset, the node waits for ack    test=resets
+DR-7   serious   A ring reset during a transfer could leave the core with a     The transfer register is never reset, the node waits for ack    test=ring_reset
                  mix of reset and new bits (M = 72 overwrote the bank).         low before a new req, and PULSES outside 8 to 64 is refused.
-DR-8   serious   Coefficient writes during a core reset were acknowledged and   While the core is not loaded, COEF_DATA and APPLY are not       test=resets
+DR-8   serious   Coefficient writes during a core reset were acknowledged and   While the core is not loaded, COEF_DATA and APPLY are not       test=core_reset, test=ring_reset
                  lost, and the FIFO pointers disagreed after the reset.         acknowledged, and either reset empties both FIFO sides.
 DR-9   serious   addr0[7:1], csb0 and web0 lie on a short edge, so abutted      The banks of a pair are mirrored to face their short-edge pins  floorplan run, CI floorplan
                  banks had no pin access and the row did not fit.               across a gap of at least 40 um.                                 check
 DR-10  serious   A fixed 200 um channel needed a core of 1,639 um, wider than   Channel widths follow from the outline, and the core must be    outline computation at RTL
                  a 1.2:1 outline at 48% gives.                                  at least 1,559 um wide.                                         freeze, floorplan run
-DR-11  minor     Whitening entries reach about 8, beyond a range of 2.          Coefficients have 8 fraction bits (-8 to +7.996).               test=extremes
+DR-11  minor     Whitening entries reach about 8, beyond a range of 2.          Coefficients have 8 fraction bits (-8 to +7.996).               test=dr11_transform, test=m8_extreme
 DR-12  minor     With a registered tready, an APPLY between the tready cycle    The set is latched with the first-beat decision.                test=apply
                  and the first beat changed M without the hold.
-DR-13  minor     A beam field of 6 or 7 read a missing noise power.             The window is dropped and counted as a framing error.           test=framing
+DR-13  minor     A beam field of 6 or 7 read a missing noise power.             The window is dropped and counted as a framing error.           test=dr13_framing
 DR-14  minor     Four lag multipliers gave 16M + 17 to 16M + 18 at LANES = 4.   The revised budget gives 16M + 16. LANES = 4 is not built.      not run (LANES = 8 built)
 =====  ========  =============================================================  ==============================================================  ===============================
 
@@ -62,17 +62,17 @@ rules. Each is settled in the specifications and covered by a directed run.
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix                                                             Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
-DR-15  serious   The set of a new scan was latched when tready rose after the   A first beat is accepted only in the cycle after tvalid was     test=review
+DR-15  serious   The set of a new scan was latched when tready rose after the   A first beat is accepted only in the cycle after tvalid was     test=apply
                  previous window, long before the first beat, so a set          seen high, and the set is latched in that cycle.
                  applied between scans was missed and the window dropped.
-DR-16  serious   After power-up the never-reset transfer register held random   At the end of settling after a ring reset the node copies the   test=review
+DR-16  serious   After power-up the never-reset transfer register held random   At the end of settling after a ring reset the node copies the   test=ring_protocol
                  bits and was loaded into the core at once.                     register reset values into it when the core is not loaded.
-DR-17  serious   An APPLY during a transfer was acknowledged with no defined    APPLY is not acknowledged from the start of a transfer, reload  test=review
+DR-17  serious   An APPLY during a transfer was acknowledged with no defined    APPLY is not acknowledged from the start of a transfer, reload  test=apply
                  outcome.                                                       included, until ack has been seen low again.
-DR-18  serious   A ring reset during a swap made the standby table look         The core drives a standby-use level, high after core reset      test=review
+DR-18  serious   A ring reset during a swap made the standby table look         The core drives a standby-use level, high after core reset      test=ring_reset, test=core_reset
                  writable while a gate still read it, and a core reset after    and updated before ack, from which STANDBY_WRITABLE is formed.
                  a swap blocked coefficient loading for good.
-DR-19  serious   Coefficient words acknowledged just before a core reset were   LOAD_LOST is set when the node sees LOADED fall, an unconfirmed  test=review
+DR-19  serious   Coefficient words acknowledged just before a core reset were   LOAD_LOST is set when the node sees LOADED fall, an unconfirmed test=core_reset
                  lost, and the incomplete table could then be applied.          swap is cancelled, and swaps are refused until a full reload.
 =====  ========  =============================================================  ==============================================================  ===============================
 
@@ -86,21 +86,21 @@ below, with their fixes now in the specifications.
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix                                                             Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
-DR-20  serious   After a ring reset alone the node no longer knew the core's    The core reports its active table beside LOADED; the node       test=review
+DR-20  serious   After a ring reset alone the node no longer knew the core's    The core reports its active table beside LOADED; the node       test=ring_reset
                  table, so a later reload could switch to a table never         keeps the confirmed table from that report, and APPLIED_TABLE
                  applied and the host misread which table was standby.          shows it.
-DR-21  serious   What a reload carries after a core reset was undefined (the    The reload carries the transfer register, which holds the last  test=resets
+DR-21  serious   What a reload carries after a core reset was undefined (the    The reload carries the transfer register, which holds the last  test=core_reset
                  register file, the last set, or a mix after a withdrawn        acknowledged APPLY, with the confirmed table.
                  transfer).
-DR-22  serious   For two to three ring cycles after rst_core_n fell, APPLY and  APPLY and COEF_DATA are refused while the FIFO write side is     test=resets
+DR-22  serious   For two to three ring cycles after rst_core_n fell, APPLY and  APPLY and COEF_DATA are refused while the FIFO write side is    test=core_reset, test=ring_protocol
                  COEF_DATA were still acknowledged while the FIFO was held in   in reset, which is asserted at once by either reset.
                  reset.
-DR-23  serious   A second core reset during the reload of the standby table     Every LOADED fall restarts the count that clears LOAD_LOST.     test=review
+DR-23  serious   A second core reset during the reload of the standby table     Every LOADED fall restarts the count that clears LOAD_LOST.     test=core_reset
                  did not restart the LOAD_LOST count, so stale words could be
                  applied.
-DR-24  minor     A handshake ending in the same ring cycle as a LOADED fall     The fall wins; the confirmed table comes from the core's        test=review
+DR-24  minor     A handshake ending in the same ring cycle as a LOADED fall     The fall wins; the confirmed table comes from the core's        test=core_reset
                  left the confirmed table undefined.                            report, not from the handshake.
-DR-25  minor     The latch cycle of a first beat held by a wait was undefined,  The latch cycle is the first with tvalid high and no wait, and   test=apply
+DR-25  minor     The latch cycle of a first beat held by a wait was undefined,  The latch cycle is the first with tvalid high and no wait, and  test=apply
                  so a set taken during the wait had no defined effect.          the waits are evaluated with the set applied in each cycle.
 DR-26  serious   The outline formula can give a core narrower than the          The minimum is 1,559.34 um; a narrower formula result calls     outline computation at RTL
                  1,559.34 um macro row (about 10.3 um2 a cell at 41,000          for a revised macro arrangement before the outline is fixed.    freeze

@@ -204,9 +204,9 @@ registers become free when the previous pass moves its last pulse to the
 current registers, which in steady traffic is edge -3. The four reads at edges
 -4, -2, 0 and 2 then load the registers at -2, 0, 2 and 4, in time for the
 first word to reach the multipliers at edge 5. A pass that ended earlier, a
-stream with gaps and a held first beat all leave more free cycles. The
-testbench asserts that pulse 0 is in place when the first coefficient reaches
-the multipliers.
+stream with gaps and a held first beat all leave more free cycles. An
+assertion in the whitening array checks in every simulation that pulse 0 is in
+place when the first coefficient reaches the multipliers.
 
 5.4 Throughput
 --------------
