@@ -248,9 +248,17 @@ module wmp_ring_node
     end else if (at_coef_addr) begin
       read_value = {25'd0, coef_addr_q};
     end else if (at_noise) begin
-      read_value = noise_q[32*noise_index +: 32];
+      for (int b = 0; b < 6; b++) begin
+        if (noise_index == 3'(b)) begin
+          read_value = noise_q[32*b +: 32];
+        end
+      end
     end else if (at_ratio) begin
-      read_value = {16'd0, ratio_q[16*ratio_index +: 16]};
+      for (int k = 0; k < 15; k++) begin
+        if (ratio_index == 4'(k)) begin
+          read_value = {16'd0, ratio_q[16*k +: 16]};
+        end
+      end
     end
   end
 
@@ -311,10 +319,18 @@ module wmp_ring_node
         table_q <= in_data[0];
       end
       if (write_noise) begin
-        noise_q[32*noise_index +: 32] <= in_data;
+        for (int b = 0; b < 6; b++) begin
+          if (noise_index == 3'(b)) begin
+            noise_q[32*b +: 32] <= in_data;
+          end
+        end
       end
       if (write_ratio) begin
-        ratio_q[16*ratio_index +: 16] <= in_data[15:0];
+        for (int k = 0; k < 15; k++) begin
+          if (ratio_index == 4'(k)) begin
+            ratio_q[16*k +: 16] <= in_data[15:0];
+          end
+        end
       end
     end
   end
