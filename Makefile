@@ -7,7 +7,7 @@ PYTHON     ?= python3
 THREADS    ?= 8
 SIGNOFF    ?= signoff
 
-.PHONY: all cases model bench check-early check-floorplan ci signoff lag2 clean
+.PHONY: all cases model bench function check-early ci signoff clean
 
 all: bench
 
@@ -26,7 +26,10 @@ cases:
 # ------------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run signoff/wmp.toml --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run signoff/wmp.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run signoff/wmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -39,7 +42,19 @@ include flow/flow.mk
 # ------------------------------------------------------------------------------
 
 check-early: place
-	$(SIGNOFF) run signoff/wmp.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	$(SIGNOFF) run signoff/wmp.toml --early $(WMP_BUILD)/3_place.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	$(PYTHON) model/test_model.py
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) floorplan_check
+	$(MAKE) floorplan_check_fault
+	$(MAKE) check-early
 
 signoff: final
 	$(SIGNOFF) run signoff/wmp.toml -j $(THREADS)

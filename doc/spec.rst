@@ -230,7 +230,10 @@ settings are latched in that cycle (the applied M and table, and the noise
 power of the beam in the beat's tuser together with the fifteen ratios), and
 ``s_axis_tready`` rises in the next cycle. The conditions are evaluated in
 every cycle with the set applied in that cycle, so a set taken by the core
-while a first beat waits is the one that the window uses.
+while a first beat waits is the one that the window uses. The core takes no
+set at a latch edge, so the estimator loads the window's noise power and
+ratios from the applied set one edge later and gets the same set, which keeps
+the stream's tvalid off that wide load.
 
 The output buffer holds two records. The framer keeps a count of records
 owed (last beat accepted, record not yet sent in full) and holds a window's

@@ -84,6 +84,7 @@ module wmp (
   logic         xfer_ack;
   logic         cfg_loaded;
   logic         cfg_table;
+  logic         window_latch;
   logic         standby_free;
   logic [7:0]   frame_errors_gray;
   logic         fifo_write_valid;
@@ -154,6 +155,7 @@ module wmp (
     .xfer_ratio         (xfer_ratio),
     .xfer_ack           (xfer_ack),
     .fifo_empty         (!fifo_valid && !load_pending),
+    .set_hold           (window_latch),
     .window_table_valid (window_open),
     .window_table       (window_table),
     .pass_table_valid   (pass_table_valid),
@@ -172,7 +174,6 @@ module wmp (
 
   logic        pass_active;
   logic        record_sent;
-  logic        window_latch;
   logic [7:0]  window_beats;
   logic [5:0]  window_last_pulse;
   logic [14:0] window_tag;

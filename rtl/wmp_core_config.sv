@@ -17,6 +17,7 @@ module wmp_core_config
   output logic         xfer_ack,
 
   input  logic         fifo_empty,
+  input  logic         set_hold,
 
   input  logic         window_table_valid,
   input  logic         window_table,
@@ -50,7 +51,9 @@ module wmp_core_config
 
   // The held set is taken only with the FIFO empty, so every coefficient word
   // accepted before the APPLY is in the standby table first.
-  assign capture = request_seen && !xfer_ack && !ack_pending_q && fifo_empty;
+  // No capture at a window's latch edge, because the estimator takes the
+  // window's noise and ratios from the applied set one edge later.
+  assign capture = request_seen && !xfer_ack && !ack_pending_q && fifo_empty && !set_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

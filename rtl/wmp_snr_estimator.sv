@@ -96,10 +96,29 @@ module wmp_snr_estimator (
   logic         multiply_clk;
   logic         threshold_clk;
   logic [31:0]  beam_noise;
+  logic         latch_q;
+  logic [2:0]   beam_q;
   logic [31:0]  noise;
   logic [239:0] ratio_queue;
   logic [31:0]  product_low;
   logic [39:0]  product_high;
+
+  // The window's noise and ratios load one edge after its latch, to keep the
+  // stream's tvalid off the wide load enable. The applied set cannot change
+  // at the latch edge, so it is the same set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latch_q <= 1'b0;
+    end else begin
+      latch_q <= window_latch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_latch) begin
+      beam_q <= latch_beam;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,7 +126,7 @@ module wmp_snr_estimator (
       product_valid <= 1'b0;
     end else begin
       product_valid <= products_left != 4'd0;
-      if (window_latch) begin
+      if (latch_q) begin
         products_left <= 4'd15;
       end else if (products_left != 4'd0) begin
         products_left <= products_left - 4'd1;
@@ -116,7 +135,7 @@ module wmp_snr_estimator (
   end
 
   always_comb begin
-    case (latch_beam)
+    case (beam_q)
       3'd0:    beam_noise = cfg_noise[31:0];
       3'd1:    beam_noise = cfg_noise[63:32];
       3'd2:    beam_noise = cfg_noise[95:64];
@@ -128,13 +147,13 @@ module wmp_snr_estimator (
 
   wmp_clock_gate u_multiply_gate (
     .clk         (clk),
-    .enable      (window_latch || (products_left != 4'd0)),
+    .enable      (latch_q || (products_left != 4'd0)),
     .test_enable (scan_en),
     .gated_clk   (multiply_clk)
   );
 
   always_ff @(posedge multiply_clk) begin
-    if (window_latch) begin
+    if (latch_q) begin
       noise       <= beam_noise;
       ratio_queue <= cfg_ratio;
     end else begin
