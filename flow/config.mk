@@ -1,0 +1,106 @@
+# ==============================================================================
+# config.mk  OpenROAD flow settings for wmp
+# ==============================================================================
+
+WMP_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+WMP_BUILD ?= $(WMP_ROOT)/build/flow
+WMP_VIEWS ?= $(WMP_BUILD)/views
+
+export DESIGN_NAME     = wmp
+export DESIGN_NICKNAME = wmp
+export PLATFORM        = sky130hd
+export NUM_CORES       = 8
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+WMP_DESIGN_JSON   ?= $(WMP_ROOT)/design.json
+WMP_VERILOG_FILES ?= $(addprefix $(WMP_ROOT)/,$(shell $(PYTHON_EXE) -c \
+    "import json; print(' '.join(json.load(open('$(WMP_DESIGN_JSON)'))['files']))"))
+WMP_INCLUDE_DIRS  ?= $(addprefix $(WMP_ROOT)/,$(shell $(PYTHON_EXE) -c \
+    "import json; print(' '.join(json.load(open('$(WMP_DESIGN_JSON)')).get('inc') or []))"))
+
+export VERILOG_FILES        = $(WMP_VERILOG_FILES)
+export VERILOG_INCLUDE_DIRS = $(WMP_INCLUDE_DIRS)
+export SDC_FILE             = $(WMP_ROOT)/constraints/wmp_func.sdc
+export WMP_SDC              = $(SDC_FILE)
+
+# The flow times shift paths in the functional view, for hold repair.
+export WMP_SCAN_EN_FREE = 1
+
+WMP_SRAM        = sky130_sram_1kbyte_1rw1r_32x256_8
+WMP_SRAM_LIB    = $(WMP_VIEWS)/$(WMP_SRAM)_TT_1p8V_25C.lib
+WMP_SC_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(WMP_VIEWS)/$(WMP_SRAM).lef
+export ADDITIONAL_LIBS = $(WMP_SRAM_LIB)
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(WMP_SRAM).gds
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WMP_SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(WMP_SRAM_LIB)
+export FAST_LIB_FILES  = $(WMP_SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(WMP_SRAM_LIB)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Kept hierarchy gives every cell its unit's path, which the SDC, the macro
+# plan and the scan checks query, and stops flat synthesis from merging equal
+# pipeline registers of different lanes into one die-wide flop.
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL     ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map and synthesis script give ripple adders, too slow for the
+# 16x16 multipliers and 40-bit sums at ss. Without them, and with ABC's delay
+# mapping (ABC_AREA), logic is larger but shallower.
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 1
+export ADDER_MAP_FILE         :=
+export ABC_CLOCK_PERIOD_IN_PS  = 11904
+
+# Enable flops would become sedfxtp under scan, which costs about twice the
+# setup of sdfxtp at ss. A mux ahead of a plain flop is used instead.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the first synthesis; fixed by hand at RTL freeze. The die
+# margin carries the tie wires to port-1 pins on the macros' outer edges.
+WMP_UTILIZATION  ?= 44.5
+WMP_ASPECT       ?= 1.2
+WMP_DIE_MARGIN   ?= 12.0
+WMP_BANK_GAP     ?= 40.0
+WMP_MACRO_HALO   ?= 10.0
+export WMP_UTILIZATION WMP_ASPECT WMP_DIE_MARGIN WMP_BANK_GAP WMP_MACRO_HALO
+
+-include $(WMP_BUILD)/outline.mk
+
+export FOOTPRINT_TCL       = $(WMP_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(WMP_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(WMP_ROOT)/flow/macros.tcl
+export TAPCELL_TCL         = $(WMP_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(WMP_ROOT)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+export FASTROUTE_TCL         = $(WMP_ROOT)/flow/fastroute.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          ?= 0.60
+export GPL_ROUTABILITY_DRIVEN  = 1
+# Timing-driven placement runs repair_design inside the placer, which took
+# 8 of its 10 minutes on the stub netlist. Repair follows placement anyway.
+export GPL_TIMING_DRIVEN       = 0
+export POST_GLOBAL_PLACE_TCL   = $(WMP_ROOT)/flow/global_place.tcl
+export PRE_DETAIL_PLACE_TCL    = $(WMP_ROOT)/flow/padding.tcl
+export POST_DETAIL_PLACE_TCL   = $(WMP_ROOT)/flow/supply.tcl
+export HOLD_SLACK_MARGIN       = 0.10
+export TNS_END_PERCENT         = 100

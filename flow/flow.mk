@@ -1,0 +1,143 @@
+# ==============================================================================
+# flow.mk  Flow stages of wmp, each saved under build/
+# ==============================================================================
+
+WMP_ROOT    ?= $(CURDIR)
+WMP_BUILD   ?= $(WMP_ROOT)/build/flow
+WMP_FLOW     = $(WMP_ROOT)/flow
+WMP_VIEWS    = $(WMP_BUILD)/views
+WMP_RESULTS  = $(WMP_BUILD)/results/sky130hd/wmp/base
+WMP_LOGS     = $(WMP_BUILD)/logs/sky130hd/wmp/base
+WMP_STAMPS   = $(WMP_BUILD)/stamps
+FLOW_RESULTS ?= $(WMP_BUILD)
+
+WMP_SRAM     = sky130_sram_1kbyte_1rw1r_32x256_8
+WMP_SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+WMP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(WMP_FLOW)/config.mk WORK_HOME=$(WMP_BUILD) \
+    WMP_ROOT=$(WMP_ROOT) WMP_BUILD=$(WMP_BUILD) \
+    $(if $(WMP_VERILOG_FILES),WMP_VERILOG_FILES="$(WMP_VERILOG_FILES)") \
+    $(if $(WMP_STD_AREA),WMP_STD_AREA=$(WMP_STD_AREA))
+
+WMP_DESIGN_FILES = $(if $(WMP_VERILOG_FILES),$(WMP_VERILOG_FILES), \
+    $(WMP_ROOT)/design.json $(addprefix $(WMP_ROOT)/,$(shell python3 -c \
+    "import json; d = json.load(open('$(WMP_ROOT)/design.json')); print(' '.join(d['files']))")))
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its inputs changes, so a stage
+# is redone after a real change and never after a checkout that only moves dates.
+# Of config.mk, a stage reads only its own sections.
+define wmp_stamp
+	@mkdir -p $(WMP_STAMPS)
+	@for file in $(1); do sha256sum < $$file; done > $@.new
+	@for section in $(2); do \
+	    awk -v want="$$section" 'last ~ /^# -+$$/ && /^# / { title = substr($$0, 3) } { last = $$0 } title == want' \
+	        $(WMP_FLOW)/config.mk | sha256sum; \
+	done >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: wmp_always
+wmp_always:
+
+# ------------------------------------------------------------------------------
+# Run-time SRAM views
+# ------------------------------------------------------------------------------
+
+# The kit's 0.04 ns slew limit on address and mask pins stops repair_design, so
+# the flow's copy drops it and the SDC sets the limit that is signed off.
+$(WMP_VIEWS)/$(WMP_SRAM)_TT_1p8V_25C.lib: $(WMP_SRAM_DIR)/lib/$(WMP_SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's LEF has no antenna values, so each input pin gets a gate area for
+# the flow's antenna repair.
+$(WMP_VIEWS)/$(WMP_SRAM).lef: $(WMP_SRAM_DIR)/lef/$(WMP_SRAM).lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+WMP_SRAM_VIEWS = $(WMP_VIEWS)/$(WMP_SRAM)_TT_1p8V_25C.lib $(WMP_VIEWS)/$(WMP_SRAM).lef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+WMP_SYNTH_INPUTS = $(WMP_DESIGN_FILES) $(WMP_ROOT)/constraints/wmp_func.sdc $(WMP_SRAM_VIEWS)
+
+$(WMP_STAMPS)/synth: wmp_always $(WMP_SRAM_VIEWS)
+	$(call wmp_stamp,$(WMP_SYNTH_INPUTS),Sources Synthesis)
+
+$(WMP_BUILD)/1_synth.odb: $(WMP_STAMPS)/synth
+	rm -f $(WMP_RESULTS)/1_* $(WMP_RESULTS)/clock_period.txt
+	$(WMP_ORFS) synth
+	cp $(WMP_RESULTS)/1_synth.odb $(WMP_RESULTS)/1_synth.sdc $(WMP_RESULTS)/1_2_yosys.v $(WMP_BUILD)/
+	cp $(WMP_RESULTS)/1_2_yosys.v $(WMP_BUILD)/1_synth.v
+
+.PHONY: synth
+synth: $(WMP_BUILD)/1_synth.odb
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+WMP_FLOORPLAN_INPUTS = $(WMP_BUILD)/1_2_yosys.v $(WMP_ROOT)/constraints/wmp_func.sdc \
+    $(addprefix $(WMP_FLOW)/,outline.tcl plan.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl)
+
+$(WMP_STAMPS)/floorplan: wmp_always $(WMP_BUILD)/1_synth.odb
+	$(call wmp_stamp,$(WMP_FLOORPLAN_INPUTS),Sources Floorplan)
+
+$(WMP_BUILD)/2_floorplan.odb: $(WMP_STAMPS)/floorplan
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	$(WMP_ORFS) do-floorplan
+	cp $(WMP_RESULTS)/2_floorplan.odb $(WMP_RESULTS)/2_floorplan.sdc $(WMP_BUILD)/
+
+.PHONY: floorplan
+floorplan: $(WMP_BUILD)/2_floorplan.odb
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+WMP_PLACE_INPUTS = $(WMP_BUILD)/2_floorplan.odb $(addprefix $(WMP_FLOW)/,global_place.tcl scan_stitch.tcl \
+    supply.tcl padding.tcl)
+
+$(WMP_STAMPS)/place: wmp_always $(WMP_BUILD)/2_floorplan.odb
+	$(call wmp_stamp,$(WMP_PLACE_INPUTS),Sources Placement)
+
+# Global placement alone, with the chains stitched, is what CI checks.
+$(WMP_BUILD)/3_3_place_gp.odb: $(WMP_STAMPS)/place
+	$(WMP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(WMP_RESULTS)/3_3_place_gp.odb $(WMP_BUILD)/
+	cp $(WMP_RESULTS)/2_floorplan.sdc $(WMP_BUILD)/3_3_place_gp.sdc
+
+$(WMP_BUILD)/3_place.odb: $(WMP_BUILD)/3_3_place_gp.odb
+	$(WMP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(WMP_RESULTS)/3_place.odb $(WMP_RESULTS)/3_place.sdc $(WMP_BUILD)/
+
+.PHONY: global_place
+global_place: $(WMP_BUILD)/3_3_place_gp.odb
+
+.PHONY: place
+place: $(WMP_BUILD)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+# The check reads the global placement, which CI builds, or WMP_CHECK_STAGE=3_place.
+WMP_CHECK_STAGE ?= 3_3_place_gp
+
+.PHONY: floorplan_check
+floorplan_check: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	    WMP_CHECK_STAGE=$(WMP_CHECK_STAGE)
+
+# The check must fail on a placement with one macro turned round.
+.PHONY: floorplan_check_fault
+floorplan_check_fault: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
+	! $(WMP_ORFS) run RUN_SCRIPT=$(WMP_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_fault \
+	    WMP_CHECK_STAGE=$(WMP_CHECK_STAGE) WMP_CHECK_FAULT=rotate_macro

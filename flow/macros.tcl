@@ -1,0 +1,48 @@
+# ==============================================================================
+# macros.tcl  SRAM placement, channels and gaps
+# ==============================================================================
+
+source $::env(WMP_ROOT)/flow/plan.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set plan  [wmp_plan $block]
+
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
+
+dict for {wrapper slot} [dict get $plan slot] {
+    set inst [dict get $slot inst]
+    place_macro -macro_name [$inst getName] -location [list [dict get $slot x] [dict get $slot y]] \
+        -orientation [dict get $slot orient] -exact
+    $inst setPlacementStatus LOCKED
+    puts [format "macros: %-10s %-5s %-4s at %.3f %.3f" $wrapper [dict get $slot row] \
+        [dict get $slot orient] [dict get $slot x] [dict get $slot y]]
+}
+
+lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $plan band] band_y0 band_y1
+puts [format "macros: core %.2f um wide (at least %.2f), gap %.2f um, channel %.2f um, band %.2f um" \
+    [expr {$core_x1 - $core_x0}] [dict get $plan min_core_width] [dict get $plan gap] \
+    [dict get $plan channel] [expr {$band_y1 - $band_y0}]]
+
+# ------------------------------------------------------------------------------
+# Soft blockages
+# ------------------------------------------------------------------------------
+
+# The placer would fill the gaps and channels with logic, and their mouths would
+# then overflow in global routing. Soft blockages keep the global placer out and
+# still let repair buffers in.
+proc wmp_soft_blockage {block x0 y0 x1 y1} {
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
+foreach span {gap_x channel_x} {
+    lassign [dict get $plan $span] x0 x1
+    wmp_soft_blockage $block $x0 $band_y1 $x1 $core_y1
+    wmp_soft_blockage $block $x0 $core_y0 $x1 $band_y0
+}

@@ -1,0 +1,274 @@
+# ==============================================================================
+# floorplan_check.tcl  Placed design held to the floorplan and scan plan
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(WMP_ROOT)/flow/plan.tcl
+load_design $::env(WMP_CHECK_STAGE).odb 2_floorplan.sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set ::failures 0
+
+proc wmp_check {name passed detail} {
+    puts [format "floorplan_check: %-4s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+    if {!$passed} { incr ::failures }
+}
+
+proc wmp_um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A planted fault, for showing that the check fails: one macro turned round.
+if {[info exists ::env(WMP_CHECK_FAULT)] && $::env(WMP_CHECK_FAULT) eq "rotate_macro"} {
+    set inst [dict get [wmp_find_macros $block] u_bank_h0]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    puts "floorplan_check: fault planted, u_bank_h0 turned to R0"
+}
+
+set plan [wmp_plan $block]
+lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $plan band] band_y0 band_y1
+lassign [dict get $plan macro] macro_width macro_height
+set halo $::env(WMP_MACRO_HALO)
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+wmp_check outline [expr {abs($aspect - $::env(WMP_ASPECT)) < 0.01}] \
+    [format "die %.2f x %.2f um, aspect %.3f" [wmp_um [$die dx]] [wmp_um [$die dy]] $aspect]
+wmp_check core_width [expr {$core_x1 - $core_x0 >= [dict get $plan min_core_width]}] \
+    [format "core %.2f um wide, at least %.2f" [expr {$core_x1 - $core_x0}] [dict get $plan min_core_width]]
+
+# Utilization counts the floorplan netlist, after scan replacement and before
+# taps, repair buffers and the clock tree.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[wmp_um [$master getWidth]] * [wmp_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set note ""
+if {[info exists ::env(WMP_STD_AREA)] && $::env(WMP_STD_AREA) ne ""} {
+    set note ", stub netlist at $::env(WMP_STD_AREA) um2"
+    set cell_area $::env(WMP_STD_AREA)
+}
+set utilization [expr {100.0 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]
+wmp_check utilization [expr {abs($utilization - $::env(WMP_UTILIZATION)) <= 0.5}] \
+    [format "%.2f%% of the core less the macros, target %.1f%%%s" $utilization $::env(WMP_UTILIZATION) $note]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Centre of a macro pin, relative to the macro's placed box, in microns.
+proc wmp_pin_offset {inst name} {
+    set box  [[$inst findITerm $name] getBBox]
+    set body [$inst getBBox]
+    return [list [wmp_um [expr {([$box xMin] + [$box xMax]) / 2 - [$body xMin]}]] \
+                 [wmp_um [expr {([$box yMin] + [$box yMax]) / 2 - [$body yMin]}]]]
+}
+
+dict for {wrapper slot} [dict get $plan slot] {
+    set inst [dict get $slot inst]
+    set box  [$inst getBBox]
+    set x [wmp_um [$box xMin]]
+    set y [wmp_um [$box yMin]]
+    set placed [expr {abs($x - [dict get $slot x]) < 0.005 && abs($y - [dict get $slot y]) < 0.005}]
+    wmp_check macro/$wrapper [expr {$placed && [$inst getOrient] eq [dict get $slot orient] \
+        && [$inst getPlacementStatus] in {LOCKED FIRM}}] \
+        [format "%s at %.3f %.3f, %s" [$inst getOrient] $x $y [$inst getPlacementStatus]]
+
+    # Port 0 faces the centre band, and its short-edge pins face the bank gap
+    # (first column) or the channel (the others).
+    set toward_band  [expr {[dict get $slot row] eq "north" ? "low" : "high"}]
+    set toward_short [expr {[dict get $slot x] == $core_x0 ? "high" : "low"}]
+    set facing 1
+    foreach pin {clk0 din0[0] dout0[31] addr0[0]} {
+        set offset [lindex [wmp_pin_offset $inst $pin] 1]
+        set facing [expr {$facing && ($toward_band eq "low" ? $offset < 2.0 : $offset > $macro_height - 2.0)}]
+    }
+    foreach pin {csb0 web0 addr0[7]} {
+        set offset [lindex [wmp_pin_offset $inst $pin] 0]
+        set facing [expr {$facing && ($toward_short eq "low" ? $offset < 2.0 : $offset > $macro_width - 2.0)}]
+    }
+    wmp_check pins/$wrapper $facing "port 0 toward the band, short-edge pins toward the [expr {[dict get $slot x] == $core_x0 ? {gap} : {channel or gap}}]"
+}
+
+set gap [expr {[dict get [dict get $plan slot] u_bank_h1 x] - [dict get [dict get $plan slot] u_bank_h0 x] - $macro_width}]
+wmp_check bank_gap [expr {$gap >= 40.0}] [format "%.2f um between the banks of each pair" $gap]
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+# Rows are cut around every SRAM, so no cell can be legalized in its halo.
+# Cells are judged too once detailed placement has legalized them.
+proc wmp_in_halo {box keep halo} {
+    set margin [expr {round($halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
+                  [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin}]
+}
+
+set macros  [dict values [wmp_find_macros $block]]
+set rows    {}
+set in_halo {}
+foreach row [$block getRows] {
+    foreach macro $macros {
+        if {[wmp_in_halo [$row getBBox] [$macro getBBox] $halo]} { lappend rows [$row getName] }
+    }
+}
+if {$::env(WMP_CHECK_STAGE) eq "3_place"} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach macro $macros {
+            if {[wmp_in_halo [$inst getBBox] [$macro getBBox] $halo]} { lappend in_halo [$inst getName] }
+        }
+    }
+}
+wmp_check halo [expr {[llength $rows] == 0 && [llength $in_halo] == 0}] \
+    "[llength $rows] rows and [llength $in_halo] legalized cells within $halo um of an SRAM [lrange [concat $rows $in_halo] 0 2]"
+
+set regions {}
+foreach span {gap_x channel_x} {
+    lassign [dict get $plan $span] x0 x1
+    lappend regions [list $span north $x0 $band_y1 $x1 $core_y1] [list $span south $x0 $core_y0 $x1 $band_y0]
+}
+foreach region $regions {
+    lassign $region span row x0 y0 x1 y1
+    set soft 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && [wmp_um [$box xMin]] <= $x0 + 0.01 && [wmp_um [$box xMax]] >= $x1 - 0.01 &&
+            [wmp_um [$box yMin]] <= $y0 + 0.01 && [wmp_um [$box yMax]] >= $y1 - 0.01} {
+            set soft 1
+        }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+        lassign [$inst getLocation] x y
+        if {[wmp_um $x] >= $x0 && [wmp_um $x] < $x1 && [wmp_um $y] >= $y0 && [wmp_um $y] < $y1} {
+            set used [expr {$used + [wmp_um [[$inst getMaster] getWidth]] * [wmp_um [[$inst getMaster] getHeight]]}]
+        }
+    }
+    set fill [expr {100.0 * $used / (($x1 - $x0) * ($y1 - $y0))}]
+    wmp_check keepout/[string map {_x {}} $span]/$row [expr {$soft && $fill <= 10.0}] \
+        [format "soft blockage %s, %.1f%% filled by cells" [expr {$soft ? "present" : "missing"}] $fill]
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+lassign [dict get $plan channel_x] channel_x0 channel_x1
+set misplaced {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set x [wmp_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [wmp_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend supply_layers $layer
+                continue
+            }
+            switch -glob $name {
+                s_axis_* { set ok [expr {[$box xMin] == [$die xMin] && $y > $band_y0 && $y < $band_y1 && $layer eq "met3"}] }
+                m_axis_* { set ok [expr {[$box xMax] == [$die xMax] && $y > $band_y0 && $y < $band_y1 && $layer eq "met3"}] }
+                default  { set ok [expr {[$box yMin] == [$die yMin] && $x > $channel_x0 && $x < $channel_x1 && $layer in {met2 met4}}] }
+            }
+            if {!$ok} { lappend misplaced "$name ($layer $x $y)" }
+        }
+    }
+}
+wmp_check pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] signal pins off their edge [lrange $misplaced 0 2]"
+wmp_check supply_pins [expr {[lsort -unique $supply_layers] eq "met5"}] "supply pins on [lsort -unique $supply_layers]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+wmp_check layers [expr {$::env(MIN_ROUTING_LAYER) eq "met1" && $::env(MAX_ROUTING_LAYER) eq "met4"}] \
+    "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The scan input or port reached from a net, through repair buffers only.
+proc wmp_scan_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__s(e?)df} $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+            lappend sinks $inst
+        } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master]} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal]} { lappend sinks {*}[wmp_scan_sinks [$other getNet]] }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend sinks $bterm }
+    }
+    return $sinks
+}
+
+set domain {}
+foreach clock {clk_core clk_ring} {
+    foreach cell [all_registers -clock $clock] { dict set domain [[sta::sta_to_db_inst $cell] getName] $clock }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {__s(e?)df} [[$inst getMaster] getName]]} { incr scan_flops }
+}
+
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set clock  [expr {$chain == 7 ? "clk_ring" : "clk_core"}]
+    set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set wrong  {}
+    set last   ""
+    set ended  0
+    while {$length <= $scan_flops} {
+        set sinks [wmp_scan_sinks $net]
+        if {[llength $sinks] != 1} break
+        set sink [lindex $sinks 0]
+        if {[string match *dbBTerm* $sink]} {
+            set ended [expr {[$sink getName] eq "scan_out\[$chain\]"}]
+            break
+        }
+        incr length
+        set last [$sink getName]
+        if {![dict exists $domain $last] || [dict get $domain $last] ne $clock} { lappend wrong $last }
+        set net [[$sink findITerm Q] getNet]
+    }
+    incr stitched $length
+    wmp_check chain/$chain [expr {$ended && $length > 0 && [llength $wrong] == 0 && ![string match *stage_1_q* $last]}] \
+        "$length flops on $clock, ends at [expr {$ended ? "scan_out\[$chain\]" : "no port"}] from $last"
+}
+wmp_check chains [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops in the eight chains"
+
+if {$::failures} {
+    puts "floorplan_check: $::failures checks failed"
+    exit 1
+}
+puts "floorplan_check: all checks passed"
