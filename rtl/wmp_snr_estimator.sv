@@ -30,7 +30,6 @@ module wmp_snr_estimator (
   logic signed [15:0] component [4];
   logic [30:0]        square [4];
   logic               square_valid;
-  logic               square_first;
   logic               square_last;
 
   always_comb begin
@@ -48,11 +47,9 @@ module wmp_snr_estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
-      square_first <= 1'b0;
       square_last  <= 1'b0;
     end else begin
       square_valid <= write_valid;
-      square_first <= write_first;
       square_last  <= write_valid && write_last;
     end
   end
@@ -64,15 +61,18 @@ module wmp_snr_estimator (
   // ---------------------------------------------------------------------------
 
   logic [40:0] power;
-  logic [40:0] power_base;
   logic [40:0] power_total;
   logic [39:0] threshold [15];
 
-  assign power_base  = square_first ? '0 : power;
-  assign power_total = power_base + 41'(square[0]) + 41'(square[1]) + 41'(square[2]) + 41'(square[3]);
+  assign power_total = power + 41'(square[0]) + 41'(square[1]) + 41'(square[2]) + 41'(square[3]);
 
+  // The total is cleared while the first beat's squares are formed, so no
+  // select sits in front of the adder. Beats are two edges apart at least,
+  // so the clear never meets the previous window's last add.
   always_ff @(posedge clk) begin
-    if (square_valid) begin
+    if (write_valid && write_first) begin
+      power <= '0;
+    end else if (square_valid) begin
       power <= power_total;
     end
   end
