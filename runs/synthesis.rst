@@ -21,7 +21,7 @@ wrappers' macros as one cell each.
 Run                    Settings                    RTL
 =====================  ==========================  ===============================
 synth-stock            SYNTH_ARGS empty, ABC       commit d4e610b
-synth-flow             SYNTH_ARGS = -noabc         commit 1c2f4d1 (flow/config.mk)
+synth-flow             SYNTH_ARGS = -noabc         commit 8913d51, flow/config.mk of 16de1ed
 =====================  ==========================  ===============================
 
 2 Cells by Unit

@@ -20,13 +20,15 @@ SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample pair interval (workload) | 2.0 cycles | 2.0 | `make function`, commit 8b1f7e0 |
-| Gate latency beyond 8M | 16 cycles | 14 | `make function`, commit 8b1f7e0 |
+| Sample pair interval (workload) | 2.0 cycles | 2.0 | `make bench`, commit ce2f1e3 |
+| Gate latency beyond 8M | 16 cycles | 14 | `make bench`, commit ce2f1e3 |
 | Lanes | 4 to 8 | 8 | first synthesis, runs/synthesis.rst |
-| Cells at first synthesis | about 38,000 | 38,079 (stock mapping) | runs/synthesis.rst |
-| Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | open | runs/placement.rst |
-| Mutants caught | 26 of 30, 14 of 20 | pass, 8 survivors | `make function` |
-| Coverage, lines and branches | 90% | pass | `make function` |
+| Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | runs/synthesis.rst |
+| Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.55 ns (commit 8913d51) | runs/placement.rst |
+| Utilization, trial outline | 44.5% | 44.58% | runs/floorplan.rst |
+| Global-route overflow | 0 | 0 | runs/floorplan.rst |
+| Mutants caught | 26 of 30, 14 of 20 | pass, 8 survivors | `make function`, commit 53a6ec1 |
+| Coverage, lines and branches | 90% | pass | `make function`, commit 9d5b5e0 |
 | Static IR drop | 2% per rail | not run | |
 | Routing, DRC, LVS | clean | not run | |
 
