@@ -156,8 +156,9 @@ module wmp_tb;
   bit           coef_known [2][128];
   realtime      coef_time  [2][128];
 
-  // register file as the host has written it
+  // register file as the host has written it, and the node's transfer register
   wmp_set       reg_file;
+  wmp_set       transfer_set;
   wmp_set       reg_before_reset;
   realtime      ring_reset_time    = -1.0e9;
   int           reg_coef_addr      = 0;
@@ -231,6 +232,12 @@ module wmp_tb;
   realtime  core_reset_from     = 0;
   realtime  core_reset_to       = -1;
   bit       ring_in_core_reset  = 1'b0;
+  longint   core_release_cycle  = 0;
+  bit       reload_watch        = 1'b0;
+
+  // Reset synchronizer, req synchronizer, capture, latch and tready edges
+  // come before the first beat after a core reset can be accepted.
+  localparam int RELOAD_EDGES = 7;
 
   // ----------------------------------------------------------------------------
   // Ring host state
@@ -292,6 +299,7 @@ module wmp_tb;
 
     reg_file = new();
     reg_before_reset = reg_file;
+    transfer_set = new();
     begin
       wmp_set power_up = new();
       power_up.id = 0;
@@ -383,6 +391,12 @@ module wmp_tb;
       if (source_now.valid_cycle < 0) source_now.valid_cycle = core_cycle;
     end
     if (accepted) begin
+      if (reload_watch && core_cycle - core_release_cycle < RELOAD_EDGES)
+        fail($sformatf("first beat after a core reset accepted %0d edges after rst_core_n rose",
+                       core_cycle - core_release_cycle));
+      if (trace && reload_watch)
+        $display("first beat %0d edges after rst_core_n rose", core_cycle - core_release_cycle);
+      reload_watch = 1'b0;
       beat_accepted(source_now, source_index);
       source_index++;
       source_valid = 1'b0;
@@ -917,6 +931,7 @@ module wmp_tb;
     pending_from = t;
     pending_until = t + 3.0 * ring_period_ns + 16.0 * period_ns;
     apply_time_last = t;
+    transfer_set = reg_file.copy();
     applied_table_node = s.table_select;
     applied_table_known = 1'b1;
   endtask
@@ -1141,13 +1156,16 @@ module wmp_tb;
   endtask
 
   task automatic core_reset_release();
-    wmp_set s = reg_file.copy();
+    wmp_set s = transfer_set.copy();
     clear_of_edges();
     rst_core_n = 1'b1;
     core_reset_to = $realtime;
+    core_release_cycle = core_cycle;
+    reload_watch = 1'b1;
 
-    // the reload carries the register file with the table the core last confirmed
+    // the reload carries the last applied set with the table the core last confirmed
     if (!ring_in_core_reset) s.table_select = set_of(set_confirmed).table_select;
+    transfer_set.table_select = s.table_select;
     if (set_pending >= 0 && pending_group < 0 && !ring_in_core_reset)
       $display("note: core reset met a transfer at %0.3f ns", $realtime);
     s.id = sets.size();
@@ -1166,6 +1184,7 @@ module wmp_tb;
     reg_before_reset = reg_file;
     if (rst_core_n === 1'b0) ring_in_core_reset = 1'b1;
     reg_file = new();
+    transfer_set = new();
     reg_coef_addr = 0;
     lost_count = 0;
     load_lost = 1;
@@ -1395,6 +1414,8 @@ module wmp_tb;
     rst_ring_n = 1'b1;
     rst_core_n = 1'b1;
     core_reset_to = $realtime;
+    core_release_cycle = core_cycle;
+    reload_watch = 1'b1;
     set_confirmed = 0;
     applied_table_node = 0;
     load_lost = 1;
@@ -1880,6 +1901,9 @@ module wmp_tb;
       check_frame_errors();
     end
 
+    reload_after_unapplied_writes();
+    reset_at_pass_start();
+
     // a core reset during a table load at one word per ring cycle
     write_must(REG_COEF_ADDR, 0);
     @(posedge clk_ring);
@@ -1950,6 +1974,55 @@ module wmp_tb;
     // both resets in each cycle of a FIFO transfer
     for (int d = 0; d < 4; d++) fifo_transfer_reset(d, 1'b1);
     sink_percent = 100;
+    check_frame_errors();
+  endtask
+
+  // Set registers written but not applied must stay out of the reload
+  task automatic reload_after_unapplied_writes();
+    wmp_set s = set_of(latest_set()).copy();
+    wmp_set unapplied = s.copy();
+    unapplied.pulses = (s.pulses == 8) ? 32 : 8;
+    for (int b = 0; b < BEAMS; b++) unapplied.noise[b] = 3 * s.noise[b] + 64'd777;
+    for (int k = 0; k < THRESHOLDS; k++) unapplied.ratio[k] = s.ratio[k] / 2 + 1;
+    write_set(unapplied);
+    send_random(3, s.pulses, 0);
+    repeat (150) @(posedge clk_core);
+    core_reset((6.0 + real'(urand(2000)) / 1000.0) * ring_period_ns);
+    repeat (4) @(posedge clk_ring);
+    wait_transfer_done();
+    send_bin_sweep(s.pulses);
+    wait_records();
+    write_set(s);
+  endtask
+
+  // A core reset in each of the first cycles of a pass, then a dropped window
+  // of eight beats ahead of a good one. The dropped window's pulse-0 fetch must
+  // not carry over into the next window.
+  task automatic reset_at_pass_start();
+    wmp_set s = set_of(latest_set());
+    for (int d = 0; d < 7; d++) begin
+      segment seg = random_window(s.pulses, 400 + d, s);
+      wait_records();
+      send(seg);
+      wait_source_idle();
+      repeat (d) @(posedge clk_core);
+      #(skew_ns);
+      core_reset_assert();
+
+      seg = random_window(s.pulses, 420 + d, s);
+      while (seg.data.size() > 8) begin
+        void'(seg.data.pop_back());
+        void'(seg.user.pop_back());
+        void'(seg.last.pop_back());
+      end
+      seg.last[7] = 1'b1;
+      send(seg);
+      send_random(2, s.pulses, 0);
+      #(6.0 * ring_period_ns);
+      core_reset_release();
+      wait_records();
+      s = set_of(latest_set());
+    end
     check_frame_errors();
   endtask
 
