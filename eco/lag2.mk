@@ -1,0 +1,95 @@
+# ==============================================================================
+# lag2.mk  Lag-2 revision from a patched copy of the sources
+# ==============================================================================
+
+WMP_ROOT    ?= $(CURDIR)
+LAG2_BUILD   = $(WMP_ROOT)/build/lag2
+LAG2_SRC     = $(LAG2_BUILD)/src
+LAG2_PATCH   = $(WMP_ROOT)/eco/lag2.patch
+LAG2_DESIGN  = $(LAG2_BUILD)/design.json
+LAG2_THREADS ?= 3
+
+.PHONY: lag2_src lag2_bench lag2_synth
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The copy is rebuilt from scratch whenever an input changes, so a patch that
+# no longer applies stops the target instead of leaving a half-patched tree.
+LAG2_INPUTS = $(LAG2_PATCH) $(WMP_ROOT)/design.json $(wildcard $(WMP_ROOT)/rtl/* $(WMP_ROOT)/tb/*)
+
+lag2_src: $(LAG2_DESIGN)
+
+$(LAG2_DESIGN): $(LAG2_INPUTS)
+	rm -rf $(LAG2_SRC) $(LAG2_DESIGN)
+	mkdir -p $(LAG2_SRC)
+	cp -r $(WMP_ROOT)/rtl $(WMP_ROOT)/tb $(LAG2_SRC)/
+	patch -d $(LAG2_SRC) -p1 -s --no-backup-if-mismatch --batch < $(LAG2_PATCH)
+	cd $(WMP_ROOT) && python3 -c "import json; \
+	    d = json.load(open('design.json')); \
+	    moved = lambda f: 'build/lag2/src/' + f if f.split('/')[0] in ('rtl', 'tb') else f; \
+	    d['files'] = [moved(f) for f in d['files']]; \
+	    d['bench']['files'] = [moved(f) for f in d['bench']['files']]; \
+	    open('$(LAG2_DESIGN)', 'w').write(json.dumps(d, indent=2) + '\n')"
+
+LAG2_RTL   = $(addprefix $(WMP_ROOT)/,$(shell python3 -c \
+    "import json; print(' '.join(json.load(open('$(LAG2_DESIGN)'))['files']))" 2>/dev/null))
+LAG2_BENCH = $(addprefix $(WMP_ROOT)/,$(shell python3 -c \
+    "import json; print(' '.join(json.load(open('$(LAG2_DESIGN)'))['bench']['files']))" 2>/dev/null))
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+# Verilator options as the sign-off bench uses them, with the kit's own models
+# of the SRAM and the clock gate cell.
+LAG2_KIT    = $(PDK_ROOT)/sky130A/libs.ref
+LAG2_MODELS = $(LAG2_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+              $(LAG2_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+              $(LAG2_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+LAG2_TESTS ?= test=workload,seed=1
+
+lag2_bench: $(LAG2_DESIGN)
+	rm -rf $(LAG2_BUILD)/bench
+	mkdir -p $(LAG2_BUILD)/bench/logs
+	cd $(WMP_ROOT) && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --Mdir $(LAG2_BUILD)/bench/obj --cc --main --exe --prefix Vbench --top-module wmp_tb -o bench \
+	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	    -I$(LAG2_SRC)/tb -I$(LAG2_SRC)/rtl \
+	    $(LAG2_MODELS) $(LAG2_RTL) $(LAG2_BENCH) > $(LAG2_BUILD)/bench/logs/build.log 2>&1
+	$(MAKE) -s -C $(LAG2_BUILD)/bench/obj -f Vbench.mk -j $(LAG2_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	    > $(LAG2_BUILD)/bench/logs/compile.log 2>&1
+	cd $(WMP_ROOT) && failed=0; \
+	for run in $(LAG2_TESTS); do \
+	    log=$(LAG2_BUILD)/bench/logs/$$run.log; \
+	    $(LAG2_BUILD)/bench/obj/bench +verilator+seed+1 $$(echo $$run | sed 's/^/+/; s/,/ +/g') \
+	        +period_ns=11.904 > $$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^- ' $$log | grep -v '^$$' | grep -v '^SIGNOFF' | tail -1); \
+	    echo "$$run: $$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+LAG2_STAT = $(LAG2_BUILD)/flow/reports/sky130hd/wmp/base/synth_stat.txt
+
+# The flow reads the SRAM views from its own work folder, so the base flow's
+# edited views are copied in first.
+lag2_synth: $(LAG2_DESIGN)
+	rm -rf $(LAG2_BUILD)/flow
+	mkdir -p $(LAG2_BUILD)/flow
+	cp -r $(WMP_ROOT)/build/flow/views $(LAG2_BUILD)/flow/views
+	cd $(WMP_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(WMP_ROOT)/flow/config.mk WORK_HOME=$(LAG2_BUILD)/flow \
+	    WMP_ROOT=$(WMP_ROOT) WMP_BUILD=$(LAG2_BUILD)/flow NUM_CORES=$(LAG2_THREADS) \
+	    WMP_VERILOG_FILES="$(LAG2_RTL)" synth
+	awk '/=== design hierarchy ===/ { top = 1 } top && / cells$$/ { print; exit }' $(LAG2_STAT)
+	grep 'Chip area for top module' $(LAG2_STAT)
