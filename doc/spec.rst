@@ -395,13 +395,19 @@ synchronizer's first stage.
 12 Measured Figures
 ===================
 
-The figures below are filled in from the runs that made them, which are
-recorded under runs/.
+The figures below come from the runs recorded under runs/. Figures that
+rest on the SRAMs' typical-only view are estimates.
 
-=========================================  ===============  =====================
-Figure                                     Value            Run
-=========================================  ===============  =====================
-cells at first synthesis (LANES = 8)       pending          first synthesis
-pair interval, sustained workload          pending          testbench workload
-gate latency beyond 8M                     14 (design)      testbench workload
-=========================================  ===============  =====================
+==============================================  ===================  ==============================
+Figure                                          Value                Run
+==============================================  ===================  ==============================
+cells at first synthesis, stock mapping         38,079               synthesis, commit d4e610b
+cells at first synthesis, flow mapping          95,035               synthesis, commit 8913d51
+pair interval, sustained workload               2.0 cycles           testbench workload
+gate latency beyond 8M                          14 cycles            testbench workload
+trial die                                       1,734.66 x 1,444.32  floorplan, commit 16de1ed
+utilization of the trial outline                44.58%               floorplan check
+placed setup WNS at ss_100C_1v60                -0.55 ns             placement, commit 8913d51
+global-route overflow                           0                    global route, commit 8913d51
+lag-2 standard-cell area (synthesis)            588,009 um2          lag-2 synthesis
+==============================================  ===================  ==============================
