@@ -407,7 +407,7 @@ pair interval, sustained workload               2.0 cycles           testbench w
 gate latency beyond 8M                          14 cycles            testbench workload
 trial die                                       1,734.66 x 1,444.32  floorplan, commit 16de1ed
 utilization of the trial outline                44.58%               floorplan check
-placed setup WNS at ss_100C_1v60                -0.55 ns             placement, commit 8913d51
+placed setup WNS at ss_100C_1v60                -0.04 ns             placement, commit ce2f1e3
 global-route overflow                           0                    global route, commit 8913d51
 lag-2 standard-cell area (synthesis)            588,009 um2          lag-2 synthesis
 ==============================================  ===================  ==============================

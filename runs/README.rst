@@ -14,6 +14,10 @@ figure that the stage does not give.
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
 Run               Stage reached   WNS        TNS       Hold     Overflow  DRC   Area (um2)      Record
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
-synth-stock       synthesis       -          -         -        -         -     414,080 cells   synthesis.rst
-synth-flow        synthesis       -          -         -        -         -     529,125 cells   synthesis.rst
+synth-stock       synthesis       -          -         -        -         -     414,080         synthesis.rst
+synth-flow        synthesis       -          -         -        -         -     529,125         synthesis.rst
+place-d4e610b     placement       -1.03      -140.8     +0.08    -         -     n/r             placement.rst
+place-8913d51     placement       -0.55      -2.71      +0.08    0         -     623,586         placement.rst, floorplan.rst
+place-ce2f1e3     placement       -0.04      -0.11      +0.11    -         -     634,698         placement.rst
+lag2-synth        synthesis       -          -         -        -         -     588,009         lag2_area.rst
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

@@ -24,7 +24,7 @@ SRAMs' typical-only timing view are estimates.
 | Gate latency beyond 8M | 16 cycles | 14 | `make bench`, commit ce2f1e3 |
 | Lanes | 4 to 8 | 8 | first synthesis, runs/synthesis.rst |
 | Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | runs/synthesis.rst |
-| Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.55 ns (commit 8913d51) | runs/placement.rst |
+| Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | runs/placement.rst |
 | Utilization, trial outline | 44.5% | 44.58% | runs/floorplan.rst |
 | Global-route overflow | 0 | 0 | runs/floorplan.rst |
 | Mutants caught | 26 of 30, 14 of 20 | pass, 8 survivors | `make function`, commit 53a6ec1 |
@@ -36,10 +36,12 @@ SRAMs' typical-only timing view are estimates.
 
 Closed: specification, reference model, RTL at eight lanes, testbench
 (twelve runs, BENCH PASS on every run), coverage and mutants, constraints for
-both modes, and the flow through placement on the designed floorplan. Open:
-placed timing within 5% of the period, the clock tree, routing, GDS and the
-whole sign-off run. The design is not signed off. Open items stand in
-signoff/pending.
+both modes, the flow through placement on the designed floorplan with placed
+timing within 0.4% of the period, and a global route without overflow. The
+lag-2 revision exists as a patch (eco/) with its synthesized area. Open: the
+clock tree, routing, GDS, the whole sign-off run, RTL freeze and the fixed
+outline. The design is not signed off. Open items stand in signoff/pending,
+and the testbench's surviving mutants are listed in tb/README.rst.
 
 ## Tools
 
