@@ -68,3 +68,15 @@ including the bank gaps, the channel mouths and the macro corners:
 
 The picture runs/placed_layout.png is rendered from that run's DEF by
 scripts/layout_png.py.
+
+4 Supply Check on a Bad Input
+=============================
+
+flow/supply.tcl stops the placement stage when a supply pin is left open. It
+was run once by hand on the placed database of commit ce2f1e3 after adding a
+buffer with no supply connection and clearing the global-connect rules, and
+stopped as it must:
+
+.. code-block:: text
+
+   CAUGHT: supply: 4 supply pins are open, such as supply_check_probe/VGND supply_check_probe/VNB supply_check_probe/VPB
