@@ -180,7 +180,7 @@ dict for {key sinks} $tiles {
         incr sum_x $x
         incr sum_y $y
     }
-    set driver [odb::dbInst_create $block $buffer "scan_en_tile_$key"]
+    set driver [odb::dbInst_create $block $buffer "scan_en_buffer_$key"]
     set net    [odb::dbNet_create $block "scan_en_tile_$key"]
     $driver setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
     $driver setPlacementStatus PLACED
