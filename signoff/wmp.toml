@@ -85,3 +85,47 @@ driver    = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name      = "rst_*"
 driver    = "sky130_fd_sc_hd__buf_4"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[3]"]
+reason = "bit 3 of the record's tuser is defined as zero, as in the sample stream's tuser"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[3]"]
+reason = "bit 3 of the sample stream's tuser is defined as zero and is not read"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_coef_fifo.read_binary_q[2]", "u_coef_fifo.read_gray_q", "u_coef_fifo.write_binary_q[2]",
+          "u_coef_fifo.write_gray_q", "u_core_config.cfg_table", "u_core_config.cfg_loaded",
+          "u_core_config.standby_free", "u_core_config.xfer_ack", "u_input_framer.frame_errors_gray",
+          "u_ring_node.xfer_req"]
+reason = "handshake levels, core status levels and Gray counts, each bit through a two-flop wmp_sync; the FIFO pointers' top Gray bit equals the binary bit and is merged with it"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_ring_n", "rst_core_n"]
+reason = "each reset asserts asynchronously and is released through its wmp_reset_sync; the FIFO's two synchronizers take the AND of both"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.xfer_pulses", "u_ring_node.xfer_table", "u_ring_node.xfer_noise", "u_ring_node.xfer_ratio"]
+to     = ["u_core_config.cfg_pulses", "u_core_config.cfg_table", "u_core_config.cfg_noise", "u_core_config.cfg_ratio"]
+reason = "the transfer register is held from req rising until ack is seen, and the core captures it only on its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_coef_fifo.storage_q"]
+to     = ["u_coef_tables.load_address", "u_coef_tables.load_data"]
+reason = "a FIFO word is written before its Gray write pointer advances, and the core reads it only when the synchronized pointer shows it"
