@@ -32,3 +32,22 @@ crossing covered and the structure clean:
 
 Gray coding and data stability are covered by the testbench's reset and
 transfer runs, not by this check. Mode shift was not searched.
+
+Gate-Level Simulation
+=====================
+
+``signoff run signoff/wmp.toml --only gatesim`` was run on the synthesized
+netlist and on the placed netlist (the final netlist is not routed yet). 14 of
+24 items passed. The seven case-file runs pass on both netlists from every
+start. The five runs that load both tables and swap them fail from all ones
+(and from the third random start on the synthesized netlist):
+
+.. code-block:: text
+
+   BENCH FAIL at 91994.534 ns, core cycle 7728: APPLY never acknowledged (STATUS 00000007)
+
+STATUS 07 shows LOAD_LOST still set after the first 128-word standby load.
+A trace of the placed netlist showed LOAD_LOST clearing only at 98,742 ns,
+after the second table's load, so the first load's count of consecutive words
+did not reach 127. The RTL passes the same runs from its own random start.
+The cause is not found yet, and the item stands open in signoff/pending.

@@ -1010,7 +1010,11 @@ module wmp_tb;
       if (acked) return;
       repeat (2) @(posedge clk_ring);
     end
-    fail("APPLY never acknowledged");
+    begin
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      fail($sformatf("APPLY never acknowledged (STATUS %h)", status));
+    end
   endtask
 
   task automatic apply_must();
