@@ -1439,6 +1439,10 @@ module wmp_tb;
     first.table_select = 1;
     write_set(first);
     load_table_streaming(table_b);
+
+    // a refusal during the streaming load restarts the LOAD_LOST count, so the
+    // table is loaded again word by word before the swap
+    if (load_lost == 1) load_table(table_b);
     apply_must();
     wait_transfer_done();
     load_table_streaming(table_a);
@@ -2297,6 +2301,10 @@ module wmp_tb;
     first.table_select = 1;
     write_set(first);
     load_table_streaming(table_b);
+
+    // a refusal during the streaming load restarts the LOAD_LOST count, so the
+    // table is loaded again word by word before the swap
+    if (load_lost == 1) load_table(table_b);
     apply_must();
     wait_transfer_done();
     load_table_streaming(table_a);

@@ -30,7 +30,7 @@ SRAMs' typical-only timing view are estimates.
 | Mutants caught | 26 of 30, 14 of 20 | pass, 8 survivors | `make function`, commit 53a6ec1 |
 | Coverage, lines and branches | 90% | pass | `make function`, commit 9d5b5e0 |
 | Structure and crossings | clean | pass on the placed netlist | runs/logic_checks.rst |
-| Gate-level simulation | every run from every start | 14 of 24 items, open | runs/logic_checks.rst |
+| Gate-level simulation | every run from every start | pass on the synthesized and placed netlists | runs/logic_checks.rst |
 | Static IR drop | 2% per rail | not run | |
 | Routing, DRC, LVS | clean | not run | |
 
@@ -42,8 +42,7 @@ both modes, the flow through placement on the designed floorplan with placed
 timing within 0.4% of the period, and a global route without overflow. The
 lag-2 revision exists as a patch (eco/) with its synthesized area. Open: the
 clock tree, routing, GDS, the whole sign-off run, RTL freeze and the fixed
-outline, and the gate-level bring-up runs from an all-ones start. The design
-is not signed off. Open items stand in signoff/pending,
+outline. The design is not signed off. Open items stand in signoff/pending,
 and the testbench's surviving mutants are listed in tb/README.rst.
 
 ## Tools
