@@ -93,3 +93,20 @@ lag2_synth: $(LAG2_DESIGN)
 	    WMP_VERILOG_FILES="$(LAG2_RTL)" synth
 	awk '/=== design hierarchy ===/ { top = 1 } top && / cells$$/ { print; exit }' $(LAG2_STAT)
 	grep 'Chip area for top module' $(LAG2_STAT)
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline of both revisions, from the lag-2 synthesis at 48%, written to
+# flow/outline.mk. It is run once, at RTL freeze, and the result committed.
+.PHONY: outline
+outline:
+	test -f $(LAG2_BUILD)/flow/results/sky130hd/wmp/base/1_synth.odb || $(MAKE) lag2_synth
+	cd $(WMP_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(WMP_ROOT)/flow/config.mk WORK_HOME=$(LAG2_BUILD)/flow \
+	    WMP_ROOT=$(WMP_ROOT) WMP_BUILD=$(LAG2_BUILD)/flow NUM_CORES=$(LAG2_THREADS) \
+	    WMP_VERILOG_FILES="$(LAG2_RTL)" WMP_UTILIZATION=48.0 \
+	    WMP_OUTLINE_FILE=$(WMP_ROOT)/flow/outline.mk \
+	    run RUN_SCRIPT=$(WMP_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	cat $(WMP_ROOT)/flow/outline.mk

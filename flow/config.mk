@@ -68,16 +68,19 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the first synthesis; fixed by hand at RTL freeze. The die
-# margin carries the tie wires to port-1 pins on the macros' outer edges.
+# The outline is fixed at RTL freeze from the lag-2 revision's synthesized
+# area after scan replacement at 48% ('make outline' writes flow/outline.mk).
+# The base revision is then expected at about 44.5%. The die margin carries the
+# tie wires to port-1 pins on the macros' outer edges.
 WMP_UTILIZATION  ?= 44.5
+WMP_FINAL_UTILIZATION = 48.0
 WMP_ASPECT       ?= 1.2
 WMP_DIE_MARGIN   ?= 12.0
 WMP_BANK_GAP     ?= 40.0
 WMP_MACRO_HALO   ?= 10.0
-export WMP_UTILIZATION WMP_ASPECT WMP_DIE_MARGIN WMP_BANK_GAP WMP_MACRO_HALO
+export WMP_UTILIZATION WMP_FINAL_UTILIZATION WMP_ASPECT WMP_DIE_MARGIN WMP_BANK_GAP WMP_MACRO_HALO
 
--include $(WMP_BUILD)/outline.mk
+include $(WMP_ROOT)/flow/outline.mk
 
 export FOOTPRINT_TCL       = $(WMP_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(WMP_ROOT)/flow/floorplan.tcl
@@ -104,3 +107,37 @@ export PRE_DETAIL_PLACE_TCL    = $(WMP_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL   = $(WMP_ROOT)/flow/supply.tcl
 export HOLD_SLACK_MARGIN       = 0.10
 export TNS_END_PERCENT         = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# cts_root.tcl puts the clk_core root at the centre of the cross and holds the
+# SRAM clock pins out of the build; cts_repair.tcl joins them to the register
+# tree, reads the SDC again with the tree's latencies and repairs setup and
+# hold at both corners. The stock repair would run before the SDC is read.
+# Gated branches are balanced against free ones by level.
+export PRE_CTS_TCL            = $(WMP_ROOT)/flow/cts_root.tcl
+export POST_CTS_TCL           = $(WMP_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# global_route.tcl sets the router's layer headroom; antenna.tcl repairs
+# antennas with a margin after global routing, in place of the stock repair.
+export PRE_GLOBAL_ROUTE_TCL         = $(WMP_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(WMP_ROOT)/flow/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS          = 1
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Filler cells close every row. The sign-off deck reads no metal fill, so the
+# flow adds none (USE_FILL stays off).
+export USE_FILL = 0

@@ -30,12 +30,13 @@ WMP_DESIGN_FILES = $(if $(WMP_VERILOG_FILES),$(WMP_VERILOG_FILES), \
 
 # A stamp is rewritten only when the content of its inputs changes, so a stage
 # is redone after a real change and never after a checkout that only moves dates.
-# Of config.mk, a stage reads only its own sections.
+# Of config.mk, a stage reads only its own sections (an underscore stands for a
+# space in a section's title).
 define wmp_stamp
 	@mkdir -p $(WMP_STAMPS)
 	@for file in $(1); do sha256sum < $$file; done > $@.new
 	@for section in $(2); do \
-	    awk -v want="$$section" 'last ~ /^# -+$$/ && /^# / { title = substr($$0, 3) } { last = $$0 } title == want' \
+	    awk -v want="$$(echo $$section | tr _ ' ')" 'last ~ /^# -+$$/ && /^# / { title = substr($$0, 3) } { last = $$0 } title == want' \
 	        $(WMP_FLOW)/config.mk | sha256sum; \
 	done >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -85,13 +86,12 @@ synth: $(WMP_BUILD)/1_synth.odb
 # ------------------------------------------------------------------------------
 
 WMP_FLOORPLAN_INPUTS = $(WMP_BUILD)/1_2_yosys.v $(WMP_ROOT)/constraints/wmp_func.sdc \
-    $(addprefix $(WMP_FLOW)/,outline.tcl plan.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl)
+    $(addprefix $(WMP_FLOW)/,outline.mk plan.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl)
 
 $(WMP_STAMPS)/floorplan: wmp_always $(WMP_BUILD)/1_synth.odb
 	$(call wmp_stamp,$(WMP_FLOORPLAN_INPUTS),Sources Floorplan)
 
 $(WMP_BUILD)/2_floorplan.odb: $(WMP_STAMPS)/floorplan
-	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
 	$(WMP_ORFS) do-floorplan
 	cp $(WMP_RESULTS)/2_floorplan.odb $(WMP_RESULTS)/2_floorplan.sdc $(WMP_BUILD)/
 
@@ -141,3 +141,64 @@ floorplan_check: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
 floorplan_check_fault: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
 	! $(WMP_ORFS) run RUN_SCRIPT=$(WMP_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_fault \
 	    WMP_CHECK_STAGE=$(WMP_CHECK_STAGE) WMP_CHECK_FAULT=rotate_macro
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+WMP_CTS_INPUTS = $(WMP_BUILD)/3_place.odb $(WMP_ROOT)/constraints/wmp_func.sdc \
+    $(addprefix $(WMP_FLOW)/,plan.tcl padding.tcl cts_root.tcl cts_repair.tcl)
+
+$(WMP_STAMPS)/cts: wmp_always $(WMP_BUILD)/3_place.odb
+	$(call wmp_stamp,$(WMP_CTS_INPUTS),Sources Clock_tree)
+
+$(WMP_BUILD)/4_cts.odb: $(WMP_STAMPS)/cts
+	rm -f $(WMP_RESULTS)/4_*
+	$(WMP_ORFS) do-cts
+	cp $(WMP_RESULTS)/4_cts.odb $(WMP_RESULTS)/4_cts.sdc $(WMP_BUILD)/
+
+.PHONY: cts
+cts: $(WMP_BUILD)/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl antenna.tcl)
+
+$(WMP_STAMPS)/grt: wmp_always $(WMP_BUILD)/4_cts.odb
+	$(call wmp_stamp,$(WMP_GRT_INPUTS),Sources Routing)
+
+# Global routing with its repairs is judged before detailed routing starts.
+$(WMP_BUILD)/5_1_grt.odb: $(WMP_STAMPS)/grt
+	rm -f $(WMP_RESULTS)/5_* $(WMP_RESULTS)/route.guide
+	$(WMP_ORFS) do-5_1_grt
+	cp $(WMP_RESULTS)/5_1_grt.odb $(WMP_RESULTS)/5_1_grt.sdc $(WMP_BUILD)/
+
+$(WMP_STAMPS)/route: wmp_always $(WMP_BUILD)/5_1_grt.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_1_grt.odb,Sources Routing Finishing)
+
+$(WMP_BUILD)/5_route.odb: $(WMP_STAMPS)/route
+	rm -f $(WMP_RESULTS)/5_2_* $(WMP_RESULTS)/5_3_* $(WMP_RESULTS)/5_route.*
+	$(WMP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(WMP_RESULTS)/5_route.odb $(WMP_RESULTS)/5_route.sdc $(WMP_BUILD)/
+
+.PHONY: grt route
+grt: $(WMP_BUILD)/5_1_grt.odb
+route: $(WMP_BUILD)/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ------------------------------------------------------------------------------
+
+$(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_route.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb,Sources Finishing)
+
+$(WMP_BUILD)/6_final.gds: $(WMP_STAMPS)/final
+	rm -f $(WMP_RESULTS)/6_*
+	$(WMP_ORFS) do-finish
+	$(WMP_ORFS) do-gds
+	cp $(addprefix $(WMP_RESULTS)/6_final.,odb sdc v def gds) $(WMP_BUILD)/
+
+.PHONY: final
+final: $(WMP_BUILD)/6_final.gds

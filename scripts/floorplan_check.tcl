@@ -66,8 +66,13 @@ if {[info exists ::env(WMP_STD_AREA)] && $::env(WMP_STD_AREA) ne ""} {
     set cell_area $::env(WMP_STD_AREA)
 }
 set utilization [expr {100.0 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]
-wmp_check utilization [expr {abs($utilization - $::env(WMP_UTILIZATION)) <= 0.5}] \
-    [format "%.2f%% of the core less the macros, target %.1f%%%s" $utilization $::env(WMP_UTILIZATION) $note]
+# The outline is fixed from the lag-2 revision at 48%, so the base revision
+# sits below that by the drop's share of the area: about 44.5% if the drop adds
+# 8%, as planned. The check allows 1.5 points either way and stays below 48%.
+wmp_check utilization [expr {abs($utilization - $::env(WMP_UTILIZATION)) <= 1.5 \
+        && $utilization < $::env(WMP_FINAL_UTILIZATION)}] \
+    [format "%.2f%% of the core less the macros, expected %.1f%% +/- 1.5, below %.1f%%%s" $utilization \
+        $::env(WMP_UTILIZATION) $::env(WMP_FINAL_UTILIZATION) $note]
 
 # ------------------------------------------------------------------------------
 # Macros
