@@ -116,11 +116,10 @@ export TNS_END_PERCENT         = 100
 # SRAM clock pins out of the build; cts_repair.tcl joins them to the register
 # tree, reads the SDC again with the tree's latencies and repairs setup and
 # hold at both corners. The stock repair would run before the SDC is read.
-# Gated branches are balanced against free ones by level.
 export PRE_CTS_TCL            = $(WMP_ROOT)/flow/cts_root.tcl
 export POST_CTS_TCL           = $(WMP_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -82,6 +82,11 @@ foreach entry $::wmp_sram_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(WMP_SDC)
 
+# The clk_core port net runs from the south edge to the root and is not part
+# of the built trees, so its long wire is buffered here.
+estimate_parasitics -placement
+repair_clock_nets
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -25,7 +25,9 @@ set port_net [[$block findBTerm clk_core] getNet]
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$port_net getName] \
     -location [list $root_x $root_y] -buffer_name clk_core_root -net_name clk_core_root
 
-# The command appends a number to the names that it is given.
+# The command appends a number to the names that it is given. The tree builder
+# skips a net that already holds one of its own buffers, so the root buffer is
+# marked as part of the netlist.
 set root NULL
 foreach inst [$block getInsts] {
     if {[regexp {^clk_core_root\d*$} [$inst getName]]} {
@@ -36,7 +38,10 @@ if {$root eq "NULL"} {
     error "cts_root: the root buffer was not inserted"
 }
 $root rename clk_core_root
-[[$root findITerm X] getNet] rename clk_core_root
+$root setSourceType NETLIST
+set root_net [[$root findITerm X] getNet]
+$root_net rename clk_core_root
+$root_net setSigType CLOCK
 puts [format "cts_root: clk_core_root at %.2f %.2f um" $root_x $root_y]
 
 # ------------------------------------------------------------------------------
@@ -64,3 +69,30 @@ foreach entry $::wmp_sram_clocks {
 if {[llength $::wmp_sram_clocks] != 6} {
     error "cts_root: found [llength $::wmp_sram_clocks] SRAM clock pins on clock nets, expected 6"
 }
+
+# ------------------------------------------------------------------------------
+# Nets to build
+# ------------------------------------------------------------------------------
+
+# The tree builder starts only from clock ports and gate outputs, so it would
+# leave the root buffer's net unbuilt. Every net of the clock network below
+# the root and the clk_ring port is named to it instead: the root's net, the
+# ring clock's net and each clock gate's output.
+set clock_nets {}
+set queue [list [$block findNet clk_core_root] [[$block findBTerm clk_ring] getNet]]
+while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend clock_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {__s?dlclkp} [$master getName]]} continue
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$gated ne "NULL" && [lsearch -exact $clock_nets [$gated getName]] < 0} {
+            lappend queue $gated
+        }
+    }
+}
+puts "cts_root: [llength $clock_nets] clock nets to build"
+# The names keep the database's escapes, so they are passed as one braced word.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets { }]}"
