@@ -42,7 +42,13 @@ $root setSourceType NETLIST
 set root_net [[$root findITerm X] getNet]
 $root_net rename clk_core_root
 $root_net setSigType CLOCK
-puts [format "cts_root: clk_core_root at %.2f %.2f um" $root_x $root_y]
+# The tree builder moves an unfixed root toward its sinks' centre, so the
+# buffer is legalized where it was put and locked there.
+detailed_placement
+$root setPlacementStatus LOCKED
+lassign [$root getLocation] x y
+puts [format "cts_root: clk_core_root at %.2f %.2f um, asked for %.2f %.2f um" \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $root_x $root_y]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins

@@ -272,6 +272,67 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 wmp_check chains [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops in the eight chains"
 
+# ------------------------------------------------------------------------------
+# Power grid layers
+# ------------------------------------------------------------------------------
+
+set grid_layers {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            # Via stacks carry DRC fill on met2 and met3.
+            if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
+                lappend grid_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+set grid_layers [lsort -unique $grid_layers]
+wmp_check grid_layers [expr {$grid_layers eq {met1 met4 met5}}] "supply straps and rails on $grid_layers"
+
+# ------------------------------------------------------------------------------
+# Clock structure
+# ------------------------------------------------------------------------------
+
+# From the clock tree on: the clk_core root sits at the centre of the cross,
+# and each SRAM clock pin hangs on a leaf of the root's register tree, with
+# only buffers between it and the root.
+set root [$block findInst clk_core_root]
+if {$::env(WMP_CHECK_STAGE) ni {3_3_place_gp 3_place}} {
+    lassign [dict get $plan channel_x] channel_x0 channel_x1
+    set centre_x [expr {($channel_x0 + $channel_x1) / 2.0}]
+    set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
+    if {$root eq "NULL"} {
+        wmp_check clock_root 0 "no clk_core_root instance"
+    } else {
+        lassign [$root getLocation] x y
+        set offset [expr {abs([wmp_um $x] - $centre_x) + abs([wmp_um $y] - $centre_y)}]
+        wmp_check clock_root [expr {$offset <= 20.0}] \
+            [format "clk_core_root %.1f um from the centre of the cross (%.1f, %.1f)" $offset $centre_x $centre_y]
+    }
+    foreach {wrapper inst} [wmp_find_macros $block] {
+        set net [[$inst findITerm clk0] getNet]
+        set path {}
+        set reached 0
+        while {$net ne "NULL" && [llength $path] < 20} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            lappend path [[$cell getMaster] getName]
+            if {$cell eq $root} {
+                set reached 1
+                break
+            }
+            if {![regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[$cell getMaster] getName]]} break
+            set net [[$cell findITerm A] getNet]
+        }
+        wmp_check sram_clock/$wrapper $reached "[llength $path] cells to [expr {$reached ? {clk_core_root} : {no root}}]"
+    }
+}
+
 if {$::failures} {
     puts "floorplan_check: $::failures checks failed"
     exit 1

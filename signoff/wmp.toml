@@ -2,13 +2,13 @@
 # wmp.toml  Sign-off configuration of the base revision
 # ==============================================================================
 
-include = "signoff/wmp.limits.toml"
+include = ["signoff/wmp.limits.toml", "signoff/wmp.power.toml"]
 design  = "design.json"
 
-# The placed database stands until the routed one exists.
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/3_place.odb"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros and modes
