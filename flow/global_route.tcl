@@ -4,6 +4,18 @@
 
 source $::env(WMP_ROOT)/flow/padding.tcl
 
+# Clock nets without the tree's non-default rule
+# The router's maze stage stopped with a heap underflow (GRT-0183) on a clock
+# net that carried the rule. At 84 MHz the tree does not need the wider spacing.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr released
+    }
+}
+puts "global_route: non-default rule taken off $released nets"
+
 # The placer reads the flow's mild adjustment (fastroute.tcl). The router gets
 # more headroom on the lower layers, which carry the cells' pins and most
 # short nets, so that detailed routing finds space where global routing
