@@ -6,8 +6,9 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 THREADS    ?= 8
 SIGNOFF    ?= signoff
+SIGNOFF_ARGS ?=
 
-.PHONY: all cases model bench function check-early ci signoff clean
+.PHONY: all cases model bench function check-early ci signoff power_sources clean
 
 all: bench
 
@@ -37,6 +38,7 @@ function:
 
 include flow/flow.mk
 include eco/lag2.mk
+include scripts/sim.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -57,8 +59,20 @@ ci:
 	$(MAKE) floorplan_check_fault
 	$(MAKE) check-early
 
+# The whole sign-off, then the project's own checks on the final layout. Every
+# check runs, and the target fails at the end if any of them failed.
 signoff: final
-	$(SIGNOFF) run signoff/wmp.toml -j $(THREADS)
+	failed=0; \
+	$(SIGNOFF) run signoff/wmp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/wmp || failed=1; \
+	$(MAKE) floorplan_check WMP_CHECK_STAGE=6_final || failed=1; \
+	$(MAKE) scan_shift || failed=1; \
+	$(MAKE) four_state || failed=1; \
+	exit $$failed
+
+# Feed points of the IR-drop analysis, from the frozen grid.
+power_sources: floorplan
+	WMP_ODB=$(WMP_BUILD)/2_floorplan.odb WMP_OUT=signoff/wmp.power.toml \
+	    openroad -no_init -exit scripts/power_sources.tcl
 
 clean:
 	rm -rf build/*

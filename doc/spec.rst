@@ -374,8 +374,34 @@ with width = 1.2 x height. The core must be at least 3 x 479.78 + 40 + 80 =
 1,559.34 um wide so that the bank gap and a channel fit. If the formula gives
 a narrower core, the macro arrangement is revised before the outline is fixed
 (for example with the macros turned by 90 degrees), rather than the channel
-narrowed or the utilization target missed silently. The figures are given in
-section 12.
+narrowed or the utilization target missed silently.
+
+The outline was fixed at RTL freeze by ``make outline``, which runs the
+outline computation on the lag-2 synthesis of the frozen RTL with the eco/
+patch applied. Flops count at the area of their scan twins. The computation
+and its result are shown below.
+
+    core area = 1,144,275 + 631,889 / 0.48 = 2,460,710 um2
+
+================================  ======================================
+Quantity                          Value
+================================  ======================================
+macro area (six SRAMs)            1,144,275 um2
+lag-2 cell area after scan        631,889 um2
+core (whole sites and rows)       1,722.24 x 1,428.00 um, 48.05% for lag-2
+die margins                       12.42 um (x), 13.60 um (y)
+die                               1,747.08 x 1,455.20 um, 2,542,351 um2
+minimum core width                1,559.34 um, met with 162.90 um to spare
+base revision utilization         43.92% (577,585 um2 after scan)
+================================  ======================================
+
+The base revision sits at 43.92% rather than the expected 44.5%, because the
+lag-2 drop adds 9.4% of cell area instead of the planned 8%. The die, pin
+positions, macro placement and power grid are frozen with the outline
+(flow/outline.mk).
+
+RTL freeze was declared at commit ce2f1e3, the last change to rtl/. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 11 Power, Clock Tree and Scan
 =============================

@@ -5,6 +5,10 @@
 include = ["signoff/wmp.limits.toml", "signoff/wmp.power.toml"]
 design  = "design.json"
 
+# About 100,000 cells and six macros on a 2.5 mm2 die: every tool gets three
+# times its default time-out.
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
