@@ -16,12 +16,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: non-default rule taken off $released nets"
 
-# The placer reads the flow's mild adjustment (fastroute.tcl). The router gets
-# more headroom on the lower layers, which carry the cells' pins and most
-# short nets, so that detailed routing finds space where global routing
-# put the wires.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# The placer reads the flow's mild adjustment (fastroute.tcl). The router keeps
+# a little more headroom on met1 and met2, which carry the cells' pins. At
+# 0.45 and 0.35 the first route needed 15 extra iterations to clear its
+# overflow, and the incremental route after repair did not finish in 20 minutes.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_routing_layers -signal met1-met4
