@@ -125,12 +125,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 # Routing
 # ------------------------------------------------------------------------------
 
-# global_route.tcl sets the router's layer headroom; antenna.tcl repairs
-# antennas with a margin after global routing, in place of the stock repair.
-export PRE_GLOBAL_ROUTE_TCL         = $(WMP_ROOT)/flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(WMP_ROOT)/flow/antenna.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# global_route.tcl sets the router's layer headroom. Antennas are repaired
+# after detailed routing by the antenna stage (flow.mk), not inside the stock
+# stages: their diode legalization stopped the global-route stage (DPL-0036)
+# on two diodes, which the stage cannot leave out.
+export PRE_GLOBAL_ROUTE_TCL          = $(WMP_ROOT)/flow/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT  =
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export SKIP_REPORT_METRICS          = 1
 
 # ------------------------------------------------------------------------------

@@ -164,7 +164,7 @@ cts: $(WMP_BUILD)/4_cts.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl antenna.tcl)
+WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl)
 
 $(WMP_STAMPS)/grt: wmp_always $(WMP_BUILD)/4_cts.odb
 	$(call wmp_stamp,$(WMP_GRT_INPUTS),Sources Routing)
