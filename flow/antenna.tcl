@@ -1,9 +1,27 @@
 # ==============================================================================
-# antenna.tcl  Antenna repair after global routing
+# antenna.tcl  Antenna repair on the routed database
 # ==============================================================================
 
-# The SRAMs' input pins carry the gate area that the run-time LEF adds. A
-# margin of 30% leaves room for the detailed router's longer wires.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(WMP_ROOT)/flow/padding.tcl
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_antenna_drc.rpt -verbose 1]
+
+# Fill leaves no site for a diode, so it comes out for the repair and goes
+# back at the end.
+remove_fillers
+
+set round 0
+while {[check_antennas] && $round < 3} {
+    incr round
+    puts "antenna: round $round"
+    repair_antennas -iterations 1
+    detailed_route {*}$route_args
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.log
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_antenna.odb

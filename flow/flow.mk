@@ -188,14 +188,33 @@ grt: $(WMP_BUILD)/5_1_grt.odb
 route: $(WMP_BUILD)/5_route.odb
 
 # ------------------------------------------------------------------------------
+# Antenna repair
+# ------------------------------------------------------------------------------
+
+# The repair works on a copy of the routed database. The finishing stage reads
+# 5_route.odb, so the repaired database takes that name in the flow's folder.
+$(WMP_STAMPS)/antenna: wmp_always $(WMP_BUILD)/5_route.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb $(WMP_FLOW)/antenna.tcl $(WMP_FLOW)/padding.tcl,Sources Finishing)
+
+$(WMP_BUILD)/5_4_antenna.odb: $(WMP_STAMPS)/antenna
+	cp $(WMP_BUILD)/5_route.odb $(WMP_BUILD)/5_route.sdc $(WMP_RESULTS)/
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/antenna.tcl RUN_LOG_NAME_STEM=5_4_antenna
+	cp $(WMP_RESULTS)/5_4_antenna.odb $(WMP_BUILD)/
+	cp $(WMP_RESULTS)/5_4_antenna.odb $(WMP_RESULTS)/5_route.odb
+
+.PHONY: antenna
+antenna: $(WMP_BUILD)/5_4_antenna.odb
+
+# ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
 
-$(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_route.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb,Sources Finishing)
+$(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_4_antenna.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb,Sources Finishing)
 
 $(WMP_BUILD)/6_final.gds: $(WMP_STAMPS)/final
 	rm -f $(WMP_RESULTS)/6_*
+	cp $(WMP_BUILD)/5_4_antenna.odb $(WMP_RESULTS)/5_route.odb
 	$(WMP_ORFS) do-finish
 	$(WMP_ORFS) do-gds
 	cp $(addprefix $(WMP_RESULTS)/6_final.,odb sdc v def gds) $(WMP_BUILD)/
