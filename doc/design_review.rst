@@ -45,7 +45,7 @@ DR-8   serious   Coefficient writes during a core reset were acknowledged and   
 DR-9   serious   addr0[7:1], csb0 and web0 lie on a short edge, so abutted      The banks of a pair are mirrored to face their short-edge pins  floorplan run, CI floorplan
                  banks had no pin access and the row did not fit.               across a gap of at least 40 um.                                 check
 DR-10  serious   A fixed 200 um channel needed a core of 1,639 um, wider than   Channel widths follow from the outline, and the core must be    outline computation at RTL
-                 a 1.2:1 outline at 48% gives.                                  at least 1,559 um wide.                                         freeze, floorplan run
+                 a 1.2:1 outline at 48% gives.                                  at least 1,559 um wide.                                         freeze, global route
 DR-11  minor     Whitening entries reach about 8, beyond a range of 2.          Coefficients have 8 fraction bits (-8 to +7.996).               test=dr11_transform, test=m8_extreme
 DR-12  minor     With a registered tready, an APPLY between the tready cycle    The set is latched with the first-beat decision.                test=apply
                  and the first beat changed M without the hold.

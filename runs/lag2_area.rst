@@ -28,19 +28,23 @@ base        96,853       1,680,996.31 um2              536,721 um2
 lag-2       106,293      1,732,284.25 um2              588,009 um2 (+9.6%)
 ==========  ===========  ============================  ====================
 
-2 Outline Estimate
-==================
+2 Outline
+=========
 
-The outline is fixed at RTL freeze from the lag-2 area after scan
-replacement, which is not measured yet. Scan replacement added 7.7% to the
-base (569,741 against 529,125 um2 in the trial floorplan), so the lag-2 figure
-is taken as about 633,300 um2 here. This is an estimate:
+The outline was fixed at RTL freeze by ``make outline`` (commit f427f3e),
+which measured the lag-2 revision's area after scan replacement on its
+synthesized netlist (7,013 flops at their scan twins' area):
 
-    core area = 1,144,365 + 633,300 / 0.48 = 2,463,740 um2
-    height = sqrt(2,463,740 / 1.2) = 1,432.9 um, width = 1,719.4 um
+.. code-block:: text
 
-The width is above the 1,559.34 um minimum, so the macro arrangement stands.
-The base revision would then sit at 569,741 / 1,319,375 = 43.2%, below the
-44.5% the requirements expect, because the lag-2 drop adds 9.6% of area
-rather than the planned 8%. RTL freeze has not been declared, and the
-outline has not been run through the floorplan and global route.
+   outline: 7013 flops, cell area 631889 um2, macro area 1144275 um2
+   outline: die 1747.08 x 1455.20 um (aspect 1.201), core 1722.24 x 1428.00 um
+   outline: utilization 48.05% of the core less the macros
+
+The estimate of the earlier trial (633,300 um2) was 0.2% high. The core is
+162.9 um wider than the 1,559.34 um minimum, so the macro arrangement
+stands. The base revision's floorplan on this outline measured 43.92%
+(floorplan check on the clean run's placement, commit f427f3e), below the
+expected 44.5% because the drop adds 9.4% of cell area rather than 8%. The
+same outline was routed globally with overflow 0 (runs/first_pass.rst,
+section 3).
