@@ -8,7 +8,7 @@ THREADS    ?= 8
 SIGNOFF    ?= signoff
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases model bench function check-early ci signoff power_sources clean
+.PHONY: all cases model bench function check-early ci signoff layout_png power_sources clean
 
 all: bench
 
@@ -68,6 +68,13 @@ signoff: final
 	$(MAKE) scan_shift || failed=1; \
 	$(MAKE) four_state || failed=1; \
 	exit $$failed
+
+# Picture of the final layout for the README and runs/.
+WMP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef,$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef,$(WMP_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+layout_png: final
+	klayout -zz -r scripts/layout_png.py -rd def_file=$(WMP_BUILD)/6_final.def -rd lef_files=$(WMP_LEFS) \
+	    -rd png_file=runs/routed_layout.png -rd width=800
 
 # Feed points of the IR-drop analysis, from the frozen grid.
 power_sources: floorplan

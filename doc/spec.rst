@@ -413,8 +413,13 @@ west and east edges, with 4 mW for each SRAM. Static drop must stay within 2%
 per rail. Signals stay on met1 to met4.
 
 The clock enters in the south channel and clk_core is rooted at the centre of
-the cross. The six SRAM clocks are balanced with the register tree. clk_ring
-has its own tree. Scan is full, with eight chains stitched by placement:
+the cross, where one clkbuf_16 drives the tree builder's top buffers for the
+register tree and for the gated branches. The six SRAM clock pins are held
+out of the tree build and then joined to the nearest leaf of that register
+tree, so they are clocked with the registers rather than by a macro tree of
+their own. clk_ring has its own tree. The SDC sets no separate slew limit on
+clock paths, so clock pins are held to the design's 0.75 ns limit with every
+other pin. Scan is full, with eight chains stitched by placement:
 chains 0 to 6 on clk_core and chain 7 on clk_ring, none ending on a
 synchronizer's first stage.
 
