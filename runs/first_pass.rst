@@ -1,0 +1,107 @@
+.. ============================================================================
+.. first_pass.rst  First pass from the placed design to GDS
+.. ============================================================================
+
+=====================
+First Full Pass
+=====================
+
+1 Runs
+======
+
+The base revision was taken from synthesis to GDS by ``make final`` in a
+clean clone of the repository (8 threads), on the fixed outline of the
+design specification (section 10). When a stage failed, its script was
+fixed, committed and pulled into the clone, and make redid the stages whose
+inputs had changed. Slack is setup at ss_100C_1v60 and hold at ff_n40C_1v95
+with the functional SDC, as the flow reports it: placement parasitics up to
+the clock tree, global-route parasitics after global routing.
+
+==============================  =======  ========  ========  ========  =================================
+Stage (commit)                  Result   WNS (ns)  TNS (ns)  Hold      Note
+==============================  =======  ========  ========  ========  =================================
+placement (f427f3e)             pass     n/r       n/r       n/r       43.92% utilization
+clock tree, trial (f427f3e)     fail     -6.07     -4,525    n/r       root net left unbuilt
+clock tree (3bcbc34)            pass     -0.131    -0.158    +0.099    606 hold buffers
+global route (3bcbc34)          fail     n/r       n/r       n/r       GRT-0183 after repair_design
+global route (00e4c44)          stopped  n/r       n/r       n/r       incremental route over 20 min
+global route (b947edd)          fail     +0.003    0.0       +0.100    DPL-0036 in antenna repair
+global route (be4950d)          pass     +0.003    0.0       +0.100    overflow 0, 40.1% usage
+==============================  =======  ========  ========  ========  =================================
+
+The trial clock tree was built on the placement of the trial outline, to
+try the clock scripts before the clean run reached that stage.
+
+2 Clock Tree
+============
+
+The architecture roots clk_core at the centre of the cross, so
+flow/cts_root.tcl inserts a clkbuf_16 there on the port's net before the tree
+is built, and holds the six SRAM clock pins out of the build. On the trial
+placement the tree builder skipped the root buffer's net, because the net
+already held a buffer of the builder's own kind:
+
+.. code-block:: text
+
+   [WARNING CTS-0105] Net "clk_core_root" already has clock buffer clk_core_root. Skipping...
+
+The 732 ungated registers and 16 clock gates then hung on the root, and
+latency balancing strung 21 delay buffers behind it (12.6 ns of insertion to
+u_core_reset_sync, WNS -6.07 ns). The root buffer is now marked as netlist,
+and the builder is given every clock net by name (the root's net, clk_ring
+and the 18 gate outputs). The builder also moved the unfixed root 315 um
+toward its sinks' centre, so the root is legalized where it was put and
+locked. In the clean run it lies 1.4 um from the centre of the cross:
+
+.. code-block:: text
+
+   cts_root: clk_core_root at 1133.44 728.96 um, asked for 1133.43 727.60 um
+
+After the tree, flow/cts_repair.tcl joins each SRAM clock pin to the nearest
+leaf of the root's register tree (58.7 to 181.3 um from the leaf buffer),
+reads the SDC again with the tree's latencies and repairs setup and hold at
+both corners. The worst path after repair runs from s_axis_tvalid to the
+enable of u_core_config/u_applied_gate, a clock gate that is clocked about
+1.5 ns before the registers, because it sits one level above the gated
+branch that it drives.
+
+3 Global Route
+==============
+
+The first global route (layer adjustments 0.45, 0.35, 0.10 and 0.10 on met1
+to met4) reached overflow 0 after 24 extra iterations, and the incremental
+route after repair_design stopped on a clock net that carried the tree's
+non-default rule:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net clknet_0_u_ring_node\/transfer_clk: heap underflow during 3D maze routing.
+
+The rule is now taken off every net before global routing. In the next run
+the incremental route after repair stayed in maze routing for 20 minutes, so
+the met1 and met2 adjustments were relaxed to 0.30 and 0.25. The first route
+then needed 13 extra iterations and every incremental route took under 20 s.
+
+In that run the stock antenna repair with a margin of 30% found 778
+violations, inserted 210 jumpers and then failed to legalize two of its
+diodes (DPL-0036), which stopped the stage. Antenna repair now runs as a
+stage of its own after detailed routing (section 4). Without a margin, the
+same repair on the global-route database found 469 violating nets, 77 of
+them on SRAM input pins, added 98 jumpers and 1,129 diodes, and legalized
+all of them.
+
+The final global route:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            279976        141626           50.59%             0 /  0 /  0
+   met2            292568        139776           47.78%             0 /  0 /  0
+   met3            250334         80214           32.04%             0 /  0 /  0
+   met4            170294         36225           21.27%             0 /  0 /  0
+   Total           993172        397841           40.06%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 4033346 um
+
+repair_design fixed 570 slew and 13 capacitance violations (558 resized, 56
+buffers), repair_timing fixed 65 setup endpoints (WNS +0.003 ns) and 12 hold
+endpoints. Detailed routing started from there.
