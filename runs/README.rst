@@ -20,4 +20,7 @@ place-d4e610b     placement       -1.03      -140.8     +0.08    -         -    
 place-8913d51     placement       -0.55      -2.71      +0.08    0         -     623,586         placement.rst, floorplan.rst
 place-ce2f1e3     placement       -0.04      -0.11      +0.11    -         -     634,698         placement.rst
 lag2-synth        synthesis       -          -         -        -         -     588,009         lag2_area.rst
+outline-f427f3e   floorplan       -          -         -        -         -     631,889 (lag2)  lag2_area.rst
+cts-3bcbc34       clock tree      -0.131     -0.158    +0.099   -         -     n/r             first_pass.rst
+grt-be4950d       global route    +0.003     0.0       +0.100   0         -     n/r             first_pass.rst
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
