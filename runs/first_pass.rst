@@ -105,3 +105,30 @@ The final global route:
 repair_design fixed 570 slew and 13 capacitance violations (558 resized, 56
 buffers), repair_timing fixed 65 setup endpoints (WNS +0.003 ns) and 12 hold
 endpoints. Detailed routing started from there.
+
+4 Detailed Route
+================
+
+Detailed routing of the be4950d global route (8 threads) converged slowly.
+The router's counts after each iteration were:
+
+=========  ==========  =========================
+Iteration  Violations  Time of the iteration
+=========  ==========  =========================
+0          65,829      about 14 min
+1          46,977      about 12 min
+2          43,469      about 13 min
+3          15,178      about 16 min
+4          5,456       about 11 min
+5          3,366       about 15 min
+=========  ==========  =========================
+
+Most of them were met1 shorts and spacing (29,797 shorts and 9,074 spacing
+markers on met1 after iteration 2, 1,785 and 770 after iteration 5). The
+markers of iteration 5 cluster at the foot of the south channel: 2,402 of
+3,366 lie in x = 900 to 1,100 um, y = 400 to 600 um, just above the south
+macros' pin edge and west of the channel, where the ring node and the core
+configuration registers (noise_q, ratio_q, cfg_noise, cfg_ratio, about 2,000
+flops in wide transfer registers) meet the bank and table pins. The next pass
+should spread that logic (a lower placement density there, or padding on
+those flops) rather than change the router's settings.
