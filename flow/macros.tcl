@@ -41,13 +41,8 @@ proc wmp_soft_blockage {block x0 y0 x1 y1} {
     $blockage setSoft
 }
 
-# The south channel stays open. The ring node's ports are at its foot, and
-# with the channel blocked the node piled up at its mouth (92% cell density,
-# most of the detailed router's markers).
 foreach span {gap_x channel_x} {
     lassign [dict get $plan $span] x0 x1
     wmp_soft_blockage $block $x0 $band_y1 $x1 $core_y1
-    if {$span eq "gap_x"} {
-        wmp_soft_blockage $block $x0 $core_y0 $x1 $band_y0
-    }
+    wmp_soft_blockage $block $x0 $core_y0 $x1 $band_y0
 }

@@ -132,3 +132,41 @@ configuration registers (noise_q, ratio_q, cfg_noise, cfg_ratio, about 2,000
 flops in wide transfer registers) meet the bank and table pins. The next pass
 should spread that logic (a lower placement density there, or padding on
 those flops) rather than change the router's settings.
+
+5 Open South Channel
+====================
+
+The soft blockage over the south channel kept the ring node out of the
+channel where its ports are, so the placer packed it at the channel's mouth.
+Cell density in 100 um bins of the placed database, before and after the
+blockage was taken off (the clean run's placement, and a trial clone of
+commit 2929b67 run through global route on 6 threads):
+
+=====================  ===============  ==============
+Bin (x, y in um)       Blocked channel  Open channel
+=====================  ===============  ==============
+900 to 1000, 400       76.4%            34.4%
+1000 to 1100, 400      73.5%            48.9%
+900 to 1000, 500       92.1%            42.3%
+1000 to 1100, 500      91.3%            44.7%
+1100 to 1200, 0 to 400 n/r              73.2 to 78.4%
+=====================  ===============  ==============
+
+With the channel open, 99.9% of the ring node's cell area lay in the south
+channel, and the clock tree's setup WNS improved from -0.131 to -0.012 ns.
+Global routing, however, ended with overflow after its 30 extra iterations,
+most of it over the south coefficient table and in the channel:
+
+.. code-block:: text
+
+   met1            280060        156756           55.97%             2 /  0 / 132
+   met2            292568        151757           51.87%             1 /  3 / 981
+   met3            250334         87593           34.99%             3 /  1 / 167
+   met4            170294         39878           23.42%             0 /  4 / 437
+   Total           993256        435984           43.89%             6 /  8 / 1717
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The change was therefore taken back, and the blocked channel stands. The
+mouth of the south channel stays the place to relieve: by opening only the
+foot of the channel to the ring node, or by padding the ring node's cells,
+judged at global route before detailed routing starts.

@@ -149,10 +149,7 @@ wmp_check halo [expr {[llength $rows] == 0 && [llength $in_halo] == 0}] \
 set regions {}
 foreach span {gap_x channel_x} {
     lassign [dict get $plan $span] x0 x1
-    lappend regions [list $span north $x0 $band_y1 $x1 $core_y1]
-    if {$span eq "gap_x"} {
-        lappend regions [list $span south $x0 $core_y0 $x1 $band_y0]
-    }
+    lappend regions [list $span north $x0 $band_y1 $x1 $core_y1] [list $span south $x0 $core_y0 $x1 $band_y0]
 }
 foreach region $regions {
     lassign $region span row x0 y0 x1 y1
@@ -176,22 +173,6 @@ foreach region $regions {
     wmp_check keepout/[string map {_x {}} $span]/$row [expr {$soft && $fill <= 10.0}] \
         [format "soft blockage %s, %.1f%% filled by cells" [expr {$soft ? "present" : "missing"}] $fill]
 }
-
-# The ring node sits at the foot of the south channel, beside its ports.
-lassign [dict get $plan channel_x] x0 x1
-set inside 0.0
-set total  0.0
-foreach inst [$block getInsts] {
-    if {![string match u_ring_node/* [$inst getName]]} continue
-    set area [expr {[wmp_um [[$inst getMaster] getWidth]] * [wmp_um [[$inst getMaster] getHeight]]}]
-    lassign [$inst getLocation] x y
-    set total [expr {$total + $area}]
-    if {[wmp_um $x] >= $x0 && [wmp_um $x] < $x1 && [wmp_um $y] < $band_y0} {
-        set inside [expr {$inside + $area}]
-    }
-}
-set share [expr {$total > 0 ? 100.0 * $inside / $total : 0.0}]
-wmp_check ring_node [expr {$share >= 50.0}] [format "%.1f%% of the ring node's cell area in the south channel" $share]
 
 # ------------------------------------------------------------------------------
 # Pins
