@@ -23,4 +23,6 @@ lag2-synth        synthesis       -          -         -        -         -     
 outline-f427f3e   floorplan       -          -         -        -         -     631,889 (lag2)  lag2_area.rst
 cts-3bcbc34       clock tree      -0.131     -0.158    +0.099   -         -     n/r             first_pass.rst
 grt-be4950d       global route    +0.003     0.0       +0.100   0         -     n/r             first_pass.rst
+drt-be4950d       route, iter 8   -          -         -        0         1909  n/r             first_pass.rst
+grt-2929b67       global route    -          -         -        1717      -     n/r             first_pass.rst
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

@@ -109,7 +109,8 @@ endpoints. Detailed routing started from there.
 4 Detailed Route
 ================
 
-Detailed routing of the be4950d global route (8 threads) converged slowly.
+Detailed routing of the be4950d global route (8 threads, started in the
+clean clone at commit 6256482) converged slowly.
 The router's counts after each iteration were:
 
 =========  ==========  =========================
@@ -121,7 +122,15 @@ Iteration  Violations  Time of the iteration
 3          15,178      about 16 min
 4          5,456       about 11 min
 5          3,366       about 15 min
+6          2,742       about 10 min
+7          2,213       about 10 min
+8          1,909       about 11 min
 =========  ==========  =========================
+
+Iteration 9 was still running after 17 minutes when the session's runs were
+stopped, so the pass ended without a routed database, antenna repair, GDS
+or a whole sign-off run. The detailed route restarts from the saved global
+route (build/flow/5_1_grt.odb).
 
 Most of them were met1 shorts and spacing (29,797 shorts and 9,074 spacing
 markers on met1 after iteration 2, 1,785 and 770 after iteration 5). The

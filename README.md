@@ -36,8 +36,9 @@ SRAMs' typical-only timing view are estimates.
 | Coverage, lines and branches | 90% | pass | `make function`, commit 9d5b5e0 |
 | Structure and crossings | clean | pass on the placed netlist | runs/logic_checks.rst |
 | Gate-level simulation | every run from every start | pass on the synthesized and placed netlists | runs/logic_checks.rst |
-| Static IR drop | 2% per rail | not run | |
-| Routing, DRC, LVS | clean | not run | |
+| Static IR drop | 2% per rail | not run; feed points at the met5 strap ends are set | |
+| Detailed routing | no marker | 1,909 markers after iteration 8, unfinished | runs/first_pass.rst |
+| DRC, LVS | clean | not run | |
 
 ## Status
 
@@ -51,8 +52,10 @@ Closed: specification, reference model, RTL at eight lanes, testbench
 constraints for both modes, the flow through the clock tree and global route
 on the fixed outline with setup met at global route, the scan shift and
 four-state simulations on the placed netlist, and the lag-2 revision as a
-patch (eco/) with its area. Open: detailed routing, antenna repair, GDS and
-the whole sign-off run (runs/first_pass.rst). The design is not signed off.
+patch (eco/) with its area. Open: detailed routing (1,909 router markers
+after eight iterations, most at the mouth of the south channel, where the
+ring node is packed against the channel's blockage), antenna repair, GDS,
+IR drop and the whole sign-off run (runs/first_pass.rst). The design is not signed off.
 Open items stand in signoff/pending, and the testbench's surviving mutants
 are listed in tb/README.rst.
 
