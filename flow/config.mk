@@ -98,7 +98,11 @@ export FASTROUTE_TCL         = $(WMP_ROOT)/flow/fastroute.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY          ?= 0.60
-export GPL_ROUTABILITY_DRIVEN  = 1
+# Routability-driven placement raised its own target density in each round
+# (0.66 to 0.94 on the first full pass) and packed the mouths of the channels
+# to over 90%, where detailed routing then stalled. Layer headroom is set for
+# global routing alone (global_route.tcl).
+export GPL_ROUTABILITY_DRIVEN  = 0
 # Timing-driven placement runs repair_design inside the placer, which took
 # 8 of its 10 minutes on the stub netlist. Repair follows placement anyway.
 export GPL_TIMING_DRIVEN       = 0
