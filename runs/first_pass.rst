@@ -179,3 +179,107 @@ The change was therefore taken back, and the blocked channel stands. The
 mouth of the south channel stays the place to relieve: by opening only the
 foot of the channel to the ring node, or by padding the ring node's cells,
 judged at global route before detailed routing starts.
+
+6 Placement Density
+===================
+
+The global placement log of the first pass shows why the mouth was packed.
+The soft blockages and macro halos leave less free area than the
+utilization suggests, so the placer raised its target density from 0.60 to
+0.66 (GPL-0302), and each round of routability-driven placement then raised
+it again, to 0.94 in the last round:
+
+.. code-block:: text
+
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   Automatically adjusting to uniform density 0.6600.
+   [INFO GPL-0079] New target density: 0.7441597
+   ...
+   [INFO GPL-0063] New Target Density:             0.9360
+
+Routability-driven placement reads the low layer headroom of
+flow/fastroute.tcl, not the headroom that global routing uses, so it saw 28%
+of its tiles overflowed in every round. Two trial clones were run from
+synthesis through global route (7 threads each): trial A turned
+routability-driven placement off (commit 90f64cb); trial B did the same and
+also made the two channels' soft blockages partial, at a maximum density of
+40%, so that part of the ring node could sit near its ports. Cell density in
+the densest 50 um window (standard cells without taps and fill, by cell
+centre; measured with a script of the session, not committed):
+
+=====================  ==================  ===========  ===========
+Stage                  First pass          Trial A      Trial B
+=====================  ==================  ===========  ===========
+global placement       0.88                0.72         0.68
+detailed placement     1.00                0.81         0.79
+clock tree             1.04                0.97         0.90
+global route           1.03                0.96         0.90
+=====================  ==================  ===========  ===========
+
+=====================================  ===========  ===========  ===========
+Global route                           First pass   Trial A      Trial B
+=====================================  ===========  ===========  ===========
+target density of the placer           0.66 to 0.94 0.66         0.62
+setup WNS after the clock tree (ns)    -0.131       +0.010       +0.002
+hold buffers of the clock tree stage   606          615          613
+overflow                               0            0            0
+usage                                  40.06%       38.02%       39.52%
+wirelength (um)                        4,033,346    3,850,296    3,969,680
+setup WNS after repair (ns)            +0.003       +0.001       +0.003
+hold WNS after repair (ns)             +0.100       +0.101       +0.106
+router markers after iteration 0       65,829       60,777       55,526
+=====================================  ===========  ===========  ===========
+
+After the clock tree the densest windows are no longer at the south mouth
+but in the west of the band (x = 350 to 500 um, y = 650 to 800 um), where the
+whitening array's registers lie: there, of 19,319 um2 of cells in a 150 um
+square after the tree, 10,239 are flops, 1,550 clock buffers and 1,561 hold
+buffers (trial A). Trial A keeps the architecture's plan (the ring node in
+the band at the foot of the south channel), uses less wire, and was taken.
+Trial B was stopped during its second routing iteration.
+
+7 Detailed Route
+================
+
+Trial A's clone was reset to commit 90f64cb (the same content) and ``make
+signoff SIGNOFF_ARGS=--record`` was started in it; every stage before the
+detailed route came from the trial's build (7 threads), and every stage
+from detailed routing on runs at the configured 8 threads. The router's
+counts after each iteration:
+
+=========  ==========  =====================
+Iteration  Violations  Time of the iteration
+=========  ==========  =====================
+0          60,777      23 min 10 s
+1          39,774      23 min 10 s
+2          38,791      18 min 9 s
+3          11,284      16 min 21 s
+4          2,370       7 min 29 s
+5          923         3 min 54 s
+6          400         2 min 54 s
+7          236         3 min 20 s
+8          143         3 min 16 s
+9          48          2 min 55 s
+10         3           3 s
+11         3           3 s
+12         0           1 min 47 s
+=========  ==========  =====================
+
+Iterations 0 and 1 ran beside trial B's router (14 threads in all). The
+stage took 1 h 58 min with pin access, and ended with no marker:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 2688136 um.
+   Total wire length on LAYER met1 = 951811 um.
+   Total wire length on LAYER met2 = 942645 um.
+   Total wire length on LAYER met3 = 566362 um.
+   Total wire length on LAYER met4 = 227316 um.
+   [INFO ANT-0002] Found 330 net violations.
+   [INFO ANT-0001] Found 382 pin violations.
+
+The 923 markers after iteration 5 lay in the west of the band (92 in the
+50 um square at x = 450, y = 950 um, the densest), none above 92 in one
+square; 827 of them on met1.
