@@ -209,12 +209,15 @@ antenna: $(WMP_BUILD)/5_4_antenna.odb
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
 
+# flow/names.tcl renames each net that shares an instance's name, which a
+# Verilog netlist cannot hold, ahead of the finishing steps.
 $(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_4_antenna.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb,Sources Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/names.tcl,Sources Finishing)
 
 $(WMP_BUILD)/6_final.gds: $(WMP_STAMPS)/final
 	rm -f $(WMP_RESULTS)/6_*
 	cp $(WMP_BUILD)/5_4_antenna.odb $(WMP_RESULTS)/5_route.odb
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_names
 	$(WMP_ORFS) do-finish
 	$(WMP_ORFS) do-gds
 	cp $(addprefix $(WMP_RESULTS)/6_final.,odb sdc v def gds) $(WMP_BUILD)/
