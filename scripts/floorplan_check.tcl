@@ -163,7 +163,9 @@ foreach region $regions {
     }
     set used 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+        # Taps and filler cells close the rows in every channel and say nothing
+        # of where the logic went.
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
         lassign [$inst getLocation] x y
         if {[wmp_um $x] >= $x0 && [wmp_um $x] < $x1 && [wmp_um $y] >= $y0 && [wmp_um $y] < $y1} {
             set used [expr {$used + [wmp_um [[$inst getMaster] getWidth]] * [wmp_um [[$inst getMaster] getHeight]]}]
