@@ -8,8 +8,11 @@ WMP Runs
 
 Every run that decided something is listed below with its record. Slack is
 setup at ss_100C_1v60 with 5% OCV and 0.3 ns uncertainty, hold at
-ff_n40C_1v95, in ns. Overflow is global-route overflow, and a dash marks a
-figure that the stage does not give.
+ff_n40C_1v95, in ns; a sign-off row gives the worst hold over all corners.
+Overflow is global-route overflow, DRC the router's markers (and for a
+sign-off row the deck's as well), and a dash marks a figure that the stage
+does not give. signoff.csv is written by ``make signoff
+SIGNOFF_ARGS=--record`` and read by the sign-off's record check.
 
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
 Run               Stage reached   WNS        TNS       Hold     Overflow  DRC   Area (um2)      Record
@@ -25,4 +28,10 @@ cts-3bcbc34       clock tree      -0.131     -0.158    +0.099   -         -     
 grt-be4950d       global route    +0.003     0.0       +0.100   0         -     n/r             first_pass.rst
 drt-be4950d       route, iter 8   -          -         -        0         1909  n/r             first_pass.rst
 grt-2929b67       global route    -          -         -        1717      -     n/r             first_pass.rst
+cts-90f64cb       clock tree      +0.010     0.0       +0.100   -         -     n/r             first_pass.rst
+grt-90f64cb       global route    +0.001     0.0       +0.101   0         -     n/r             first_pass.rst
+grt-trial-b       global route    +0.003     0.0       +0.106   0         -     n/r             first_pass.rst
+drt-90f64cb       route           -          -         -        0         0     n/r             first_pass.rst
+signoff-90f64cb   sign-off        -0.251     -0.830    +0.085   0         0     652,107         first_pass.rst
+signoff-9a29679   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst, signoff.csv
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

@@ -283,3 +283,167 @@ stage took 1 h 58 min with pin access, and ended with no marker:
 The 923 markers after iteration 5 lay in the west of the band (92 in the
 50 um square at x = 450, y = 950 um, the densest), none above 92 in one
 square; 827 of them on met1.
+
+8 Antenna Repair
+================
+
+The antenna stage (flow/antenna.tcl) took the routed database through its
+three rounds of repair_antennas and detailed routing (each round 14 to 25
+minutes, most of it in pin access and the router's first passes):
+
+=====  ======================  ========  ===========================
+Round  Nets violating before   Diodes    Router markers, first / last
+=====  ======================  ========  ===========================
+1      330                     1,160     3,159 / 0
+2      69                      586       n/r / 0
+3      52                      426       2,248 / 0
+end    36                      -         -
+=====  ======================  ========  ===========================
+
+Of the 36 nets left, 34 end on pins of the north SRAMs: 24 din0 and 3 addr0
+pins of the north coefficient table (u_coef_0), and 7 addr0 pins of the
+north banks. The other two are a capture register's net (a nand2 input) and
+the port ring_in_data[12] (its input buffer). On the SRAM nets the violation
+is the side-area ratio of a long met4 segment into the macro pin, for
+example:
+
+.. code-block:: text
+
+   Net: u_coef_tables/u_coef_0/net1950
+     Pin:   u_coef_tables/u_coef_0/u_macro/din0[21] (sky130_sram_1kbyte_1rw1r_32x256_8)
+       Layer: met4
+         Partial area ratio: 14079.07
+         Required ratio: 9407.24 (Side area) (VIOLATED)
+
+Three rounds of diode repair left them (the stage's log also warns
+GRT-0243, "Unable to repair antennas on net with diodes"); a buffer or a layer change next to the pin, which shortens the met4 segment
+that the pin sees, is left to closure.
+
+9 Whole Sign-off
+================
+
+9.1 First run, commit 90f64cb
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` went on in trial A's clone after the
+antenna stage: the finishing steps and the GDS (6 minutes), then the whole
+``signoff run`` with 8 jobs (40 minutes, DRC the longest at 38 minutes). The
+clone lay where the locked limits could not be found, so lock was N/A, and
+the pending list was the one of the unrouted design, so each check that now
+passes failed on its stale row. Every check that reads the final netlist
+stopped at once on a name that the netlist held twice:
+
+.. code-block:: text
+
+   layout/final.v:102801: ERROR: Cannot add cell `\clk_core_root' because a
+   signal with the same name was already created at layout/final.v:506.7-506.20!
+
+flow/cts_root.tcl names both the root buffer and its output net
+clk_core_root, which a Verilog module cannot hold. That stopped rtl, equiv,
+structure, crossings, gatesim on the final netlist, power and ir, and left
+the root net without parasitics. The final stage now renames such nets on
+the routed database (flow/names.tcl, commit 9a29679: one net, to
+clk_core_root_net); the routing is untouched, so only the finishing steps
+were redone (section 9.2). This run's figures are kept in section 9.3
+beside the second run's.
+
+9.2 Second run, commit 9a29679
+------------------------------
+
+A clean clone of commit 9a29679, lying beside the locked limits, was given a
+copy of trial A's build folder (its stamps matched, so make kept every stage
+up to the antenna stage) and ran ``make signoff SIGNOFF_ARGS=--record``
+(8 jobs): names.tcl, the finishing steps and the GDS (6 minutes), the whole
+``signoff run`` (about 40 minutes, DRC 37), the floorplan check on the final
+database, and the scan shift and four-state simulations of the final
+netlist. runs/signoff.csv was written by this run (``--record``).
+
+The pending list was still the one of the unrouted design, so the verdict
+was FAIL: 16 checks passed every item of their own and failed only on a
+stale pending row ("nothing fails under the pending row: remove the row").
+Four checks failed on the design itself and were open; the pending list now
+holds those four and no other:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design, size, coverage, bench, goals, constrained, exceptions, sdc, mutants
+   FAIL  structure    7 of 8    crossings 6 of 7    equiv 6 of 7    rtl 6 of 7
+   FAIL  gatesim     24 of 25   placement 4 of 5    macros 7 of 8   grid 7 of 8
+   FAIL  routing      6 of 7    parasitics 3 of 4   power 4 of 5    ir 2 of 3
+   FAIL  corners     12 of 13   lvs 10 of 11        drc 3 of 4      record 0 of 1
+         (each: fail pending/*: nothing fails under the pending row: remove the row)
+   OPEN  antenna      0 of 1 items passed, 183 s
+   OPEN  electrical  13 of 19 items passed
+   OPEN  slack       44 of 45 items passed, 322 s
+   OPEN  clocks      15 of 16 items passed, 702 s
+   SIGNOFF FAIL wmp (not signed off): 10 passed; failed: gatesim, equiv, rtl,
+   structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+   corners, parasitics, record; open: antenna, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults
+
+The lines above are condensed from the run's output; the verdict line is
+as printed. No whole run has been made with the new pending list, so the
+verdict that it gives (OPEN, if nothing else changes) has not been seen.
+
+9.3 Figures
+-----------
+
+From the second run's report (the first run's figures differ by 10 ps or
+less):
+
+=======================================  ==================================
+Figure                                   Value
+=======================================  ==================================
+placed cells, cell area                  103,106, 652,107 um2
+wire length, vias                        2,696,123 um, 657,211
+router markers, DRC markers              0, 0
+setup WNS, func, ss_100C_1v60            -0.251 ns, 7 of 13,197 endpoints
+setup WNS, func, tt / ff                 +2.681 ns / +3.749 ns
+setup WNS, shift, ss_100C_1v60           +8.530 ns
+hold WNS, worst corner                   +0.082 ns
+clk_core port skew, ss                   0.671 ns (at most 0.5)
+power, total                             65.5 mW
+static IR drop                           0.14% VDD, 0.13% VSS (2% limit)
+antenna                                  36 nets
+slew over 0.75 ns at ss                  1,376 pins (median 0.80, worst 1.013 ns)
+capacitance over the limit               4 SRAM dout0 pins, worst 29.92 fF
+=======================================  ==================================
+
+The worst setup path runs through 32 cells of the SNR estimator's bin
+compare, and its capture clock arrives 0.30 ns before its launch clock
+(3.016 against 3.315 ns, from two branches of the same trunk):
+
+.. code-block:: text
+
+   Startpoint: u_snr_estimator/power[0]$_SDFFE_PP0P_
+   Endpoint: u_snr_estimator/bin_flags[6]$_DFFE_PP_
+      3.3145 ^ u_snr_estimator/power[0]$_SDFFE_PP0P_/CLK
+     14.6478 v u_snr_estimator/bin_flags[6]$_DFFE_PP_/D
+     14.9200 ^ u_snr_estimator/bin_flags[6]$_DFFE_PP_/CLK
+     -0.3000   clock uncertainty
+     +0.2133   clock reconvergence pessimism
+     -0.4364   library setup time
+     -0.2509   slack (VIOLATED)
+
+The slew misses are spread over the logic (582 pins in the lag array, 363
+in the whitening array, 178 in the estimator, 114 in the ring node); at
+global route, repair_design had cleared every slew miss with estimated
+parasitics, and 2,172 diodes were added after it. Closure starts from these
+four items: a repair_design and repair_timing round on the routed database
+with extracted parasitics, as a scripted ECO stage; a buffer or a layer
+change at the 34 SRAM pins with long met4 segments; and the clock skew
+between the estimator's and the ports' registers.
+
+9.4 Project Checks on the Final Layout
+--------------------------------------
+
+In the same ``make signoff``, the floorplan check on 6_final.odb passed 38
+of its 40 items and failed keepout/channel/north and south ("soft blockage
+present, 90.0% and 90.7% filled by cells"): on the final database the
+channels' rows are closed with filler cells, which the check counted as
+logic. In the south channel 86,274 um2 of the cells were fillers, against
+about 1,300 um2 of buffers, flops and diodes. The check now leaves filler
+cells out, as it left taps out (scripts/floorplan_check.tcl). It still fails
+on trial B's placement, whose channels held logic (17.6% and 21.9%), and
+its result on the final database after the change is given below.
