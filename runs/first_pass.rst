@@ -445,5 +445,13 @@ channels' rows are closed with filler cells, which the check counted as
 logic. In the south channel 86,274 um2 of the cells were fillers, against
 about 1,300 um2 of buffers, flops and diodes. The check now leaves filler
 cells out, as it left taps out (scripts/floorplan_check.tcl). It still fails
-on trial B's placement, whose channels held logic (17.6% and 21.9%), and
-its result on the final database after the change is given below.
+on trial B's placement, whose channels held logic (17.6% and 21.9%). Run
+again on the same 6_final.odb at commit 5c9e2f7 (``make floorplan_check
+WMP_CHECK_STAGE=6_final``), every item passed: utilization 43.92%, channels
+0.4% and 1.3% filled, clock root 1.4 um from the centre of the cross, each
+SRAM clock six cells from the root, 6,474 flops in the eight chains.
+
+The simulations of the final netlist passed: SCAN SHIFT PASS (732 s of
+simulation, chains of 765 or 766 flops on clk_core and 1,116 on clk_ring)
+and FOUR STATE PASS (8 s). ``make signoff`` exited with an error because of
+the sign-off's FAIL verdict and the floorplan check's two channel items.

@@ -7,7 +7,7 @@ with a programmable 4x4 transform chosen by an SNR bin, and returns for every
 gate one record of lag-0, lag-1 and cross-correlation sums. It is one flat
 block in sky130hd at 84 MHz with six 256x32 SRAM macros.
 
-![Placed layout](runs/placed_layout.png)
+![Routed layout](runs/routed_layout.png)
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, and the review findings with their coverage are in
@@ -26,19 +26,23 @@ SRAMs' typical-only timing view are estimates.
 | Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | runs/synthesis.rst |
 | Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | runs/placement.rst |
 | Outline, fixed at RTL freeze | 1.2:1, 48% with the lag-2 drop | 1,747.08 x 1,455.20 um die, lag-2 at 48.05% | `make outline`, runs/lag2_area.rst |
-| Utilization, base revision | about 44.5% | 43.92% | floorplan check, clean run f427f3e |
+| Utilization, base revision | about 44.5% | 43.92% | floorplan check, final database, 5c9e2f7 |
 | Clock root | centre of the cross | 1.4 um from it | runs/first_pass.rst |
-| Setup slack after global route, ss_100C_1v60 | 0 | +0.003 ns (global-route parasitics) | runs/first_pass.rst, be4950d |
-| Global-route overflow, fixed outline | 0 | 0, 40.1% usage | runs/first_pass.rst, be4950d |
-| Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS on the placed netlist | `make scan_shift` |
-| Control outputs after reset | never unknown | FOUR STATE PASS on the placed netlist | `make four_state` |
-| Mutants caught | 26 of 30, 14 of 20 | pass, 8 survivors | `make function`, commit 53a6ec1 |
-| Coverage, lines and branches | 90% | pass | `make function`, commit 9d5b5e0 |
-| Structure and crossings | clean | pass on the placed netlist | runs/logic_checks.rst |
-| Gate-level simulation | every run from every start | pass on the synthesized and placed netlists | runs/logic_checks.rst |
-| Static IR drop | 2% per rail | not run; feed points at the met5 strap ends are set | |
-| Detailed routing | no marker | 1,909 markers after iteration 8, unfinished | runs/first_pass.rst |
-| DRC, LVS | clean | not run | |
+| Global-route overflow, fixed outline | 0 | 0, 38.0% usage | runs/first_pass.rst, 90f64cb |
+| Detailed routing | no marker | 0 markers after 13 iterations | runs/first_pass.rst, 90f64cb |
+| Setup slack, routed, ss_100C_1v60 | 0 | -0.251 ns, 7 endpoints (open) | whole sign-off, 9a29679 |
+| Hold slack, routed | 0 | +0.082 ns (worst corner) | whole sign-off, 9a29679 |
+| Antenna | no violation | 36 nets (open) | whole sign-off, 9a29679 |
+| Slew and capacitance | SDC and Liberty limits | 1,376 pins over 0.75 ns, 4 over capacitance (open) | whole sign-off, 9a29679 |
+| Port skew, clk_core | 0.5 ns | 0.671 ns (open) | whole sign-off, 9a29679 |
+| Static IR drop | 2% per rail | 0.14% VDD, 0.13% VSS, 65.5 mW | whole sign-off, 9a29679 |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off, 9a29679 |
+| Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, final netlist, 9a29679 |
+| Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, final netlist, 9a29679 |
+| Mutants caught | 26 of 30, 14 of 20 | 93.3% and 80.0%, 6 survivors | whole sign-off, 9a29679 |
+| Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
+| Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
+| Gate-level simulation | every run from every start | pass on the synthesized and final netlists | whole sign-off, 9a29679 |
 
 ## Status
 
@@ -49,15 +53,20 @@ failing test.
 
 Closed: specification, reference model, RTL at eight lanes, testbench
 (twelve runs, BENCH PASS on every run), coverage and mutants (both in CI),
-constraints for both modes, the flow through the clock tree and global route
-on the fixed outline with setup met at global route, the scan shift and
-four-state simulations on the placed netlist, and the lag-2 revision as a
-patch (eco/) with its area. Open: detailed routing (1,909 router markers
-after eight iterations, most at the mouth of the south channel, where the
-ring node is packed against the channel's blockage), antenna repair, GDS,
-IR drop and the whole sign-off run (runs/first_pass.rst). The design is not signed off.
-Open items stand in signoff/pending, and the testbench's surviving mutants
-are listed in tb/README.rst.
+constraints for both modes, and the first full pass. A clean clone of commit
+90f64cb was taken from synthesis to GDS by `make grt` and `make signoff`;
+after the final netlist's names were fixed (commit 9a29679), `make signoff`
+in a clean clone of that commit, given a copy of that build, redid the
+finishing steps and the GDS and ran the whole sign-off at full size
+(runs/first_pass.rst). Detailed routing ends with no marker, and DRC,
+LVS, the netlist checks and IR drop pass. Open, each in signoff/pending with
+its figure: 36 antenna nets into the north SRAMs' pins, slew over 0.75 ns on
+1,376 pins after routing, setup at ss short by 0.251 ns on 7 endpoints, and
+clk_core's port skew of 0.671 ns. That run's verdict was SIGNOFF FAIL,
+since 16 passing checks still had pending rows of the unrouted design; the
+list now names only the four open checks, and no whole run has been made
+with it. The design is not signed off. The
+testbench's surviving mutants are listed in tb/README.rst.
 
 ## Tools
 
