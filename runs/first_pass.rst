@@ -385,6 +385,10 @@ holds those four and no other:
 The lines above are condensed from the run's output; the verdict line is
 as printed. No whole run has been made with the new pending list, so the
 verdict that it gives (OPEN, if nothing else changes) has not been seen.
+With the new list, ``signoff run signoff/wmp.toml --only
+antenna,slack,clocks,electrical`` on the same database (commit 49c2f60)
+showed each of the four as OPEN under its row, with the same figures
+(SIGNOFF PARTIAL).
 
 9.3 Figures
 -----------

@@ -65,7 +65,7 @@ its figure: 36 antenna nets into the north SRAMs' pins, slew over 0.75 ns on
 clk_core's port skew of 0.671 ns. That run's verdict was SIGNOFF FAIL,
 since 16 passing checks still had pending rows of the unrouted design; the
 list now names only the four open checks, and no whole run has been made
-with it. The design is not signed off. The
+with it (a run of those four alone shows each OPEN under its row). The design is not signed off. The
 testbench's surviving mutants are listed in tb/README.rst.
 
 ## Tools
