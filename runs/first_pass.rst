@@ -205,7 +205,7 @@ routability-driven placement off (commit 90f64cb); trial B did the same and
 also made the two channels' soft blockages partial, at a maximum density of
 40%, so that part of the ring node could sit near its ports. Cell density in
 the densest 50 um window (standard cells without taps and fill, by cell
-centre; measured with a script of the session, not committed):
+centre; measured with an uncommitted script):
 
 =====================  ==================  ===========  ===========
 Stage                  First pass          Trial A      Trial B
