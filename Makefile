@@ -39,6 +39,7 @@ function:
 include flow/flow.mk
 include eco/lag2.mk
 include scripts/sim.mk
+include scripts/clock_slew.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -65,6 +66,7 @@ signoff: final
 	failed=0; \
 	$(SIGNOFF) run signoff/wmp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/wmp || failed=1; \
 	$(MAKE) floorplan_check WMP_CHECK_STAGE=6_final || failed=1; \
+	$(MAKE) clock_slew || failed=1; \
 	$(MAKE) scan_shift || failed=1; \
 	$(MAKE) four_state || failed=1; \
 	exit $$failed
