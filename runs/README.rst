@@ -34,4 +34,5 @@ grt-trial-b       global route    +0.003     0.0       +0.106   0         -     
 drt-90f64cb       route           -          -         -        0         0     n/r             first_pass.rst
 signoff-90f64cb   sign-off        -0.251     -0.830    +0.085   0         0     652,107         first_pass.rst
 signoff-9a29679   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst, signoff.csv
+signoff-8fe3fc3   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst section 10
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

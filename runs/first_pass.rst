@@ -459,3 +459,52 @@ The simulations of the final netlist passed: SCAN SHIFT PASS (732 s of
 simulation, chains of 765 or 766 flops on clk_core and 1,116 on clk_ring)
 and FOUR STATE PASS (8 s). ``make signoff`` exited with an error because of
 the sign-off's FAIL verdict and the floorplan check's two channel items.
+
+10 Whole Sign-off with the Open List
+====================================
+
+``make signoff`` ran again in a clean clone of commit 8fe3fc3, whose build
+folder held the build of section 9 with matching content stamps, so no flow
+stage was redone. Every sign-off check ran, then the floorplan check, the
+clock-path slew check, the scan shift and the four-state simulations. The
+target exited 0.
+
+The verdict was ``SIGNOFF OPEN wmp (not signed off): 26 passed; open:
+antenna, slack, clocks, electrical; not applicable: frozen, rebuilt,
+levels, faults``. The four open checks show the figures of section 9, each
+under its row of signoff/pending; every other check passed. The floorplan
+check passed all its items, SCAN SHIFT PASS after 808 s of simulation and
+FOUR STATE PASS after 7 s.
+
+10.1 Clock-Path Slew
+--------------------
+
+The SDC's slew limit of 0.75 ns is set on the whole design, so it holds the
+clock paths too. ``make clock_slew`` (scripts/clock_slew.mk and
+scripts/clock_slew.tcl) extracts the final layout at each corner with the
+kit's OpenRCX rules (maximum at ss, nominal at tt, minimum at ff), then reads
+the slew of every cell pin that a clock reaches as a clock, in each mode:
+9,321 pins (6,492 register and clock-gate clock pins, 1,400 buffer and
+inverter inputs, 870 buffer outputs, 530 inverter outputs, 18 clock-gate
+outputs, 6 SRAM clk0 pins and 5 diodes). It fails if any pin is over the SDC's clock-path limit, if the SDC
+sets none or sets one in a form the script does not read, or if a run ends
+without its result line. The clock ports are left out: their slew is the
+SDC's input transition.
+
+====================  ===========  ==========================================  ========
+Corner, both modes    Clock pins   Worst pin                                   Slew
+====================  ===========  ==========================================  ========
+ss_100C_1v60          9,321        clk_core_root/A                             0.5598 ns
+tt_025C_1v80          9,321        clkbuf_4_5_0_u_lag_array/power_clk/A        0.3532 ns
+ff_n40C_1v95          9,321        clkbuf_4_5_0_u_lag_array/power_clk/A        0.2569 ns
+====================  ===========  ==========================================  ========
+
+Every pin is under 0.75 ns at every corner and mode. The worst is the root
+buffer's input at the end of the clk_core port net. ``make
+clock_slew_fault`` runs the same measurement at ss with the SDC and one more
+line, ``set_max_transition -clock_path 0.05 [all_clocks]``; it ended
+``clock_slew FAIL fault: 9321 clock pins, 8717 over; worst clk_core_root/A
+0.5598 ns (at most 0.0500)``, as it should (run on the same layout, from
+the working tree of commit 8fe3fc3 before it was committed, with the same
+scripts).
+

@@ -35,6 +35,7 @@ SRAMs' typical-only timing view are estimates.
 | Antenna | no violation | 36 nets (open) | whole sign-off, 9a29679 |
 | Slew and capacitance | SDC and Liberty limits | 1,376 pins over 0.75 ns, 4 over capacitance (open) | whole sign-off, 9a29679 |
 | Port skew, clk_core | 0.5 ns | 0.671 ns (open) | whole sign-off, 9a29679 |
+| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.560 ns at ss, 0.353 at tt, 0.257 at ff | `make clock_slew` in `make signoff`, 8fe3fc3 |
 | Static IR drop | 2% per rail | 0.14% VDD, 0.13% VSS, 65.5 mW | whole sign-off, 9a29679 |
 | DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off, 9a29679 |
 | Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, final netlist, 9a29679 |
@@ -62,10 +63,10 @@ finishing steps and the GDS and ran the whole sign-off at full size
 LVS, the netlist checks and IR drop pass. Open, each in signoff/pending with
 its figure: 36 antenna nets into the north SRAMs' pins, slew over 0.75 ns on
 1,376 pins after routing, setup at ss short by 0.251 ns on 7 endpoints, and
-clk_core's port skew of 0.671 ns. That run's verdict was SIGNOFF FAIL,
-since 16 passing checks still had pending rows of the unrouted design; the
-list now names only the four open checks, and no whole run has been made
-with it (a run of those four alone shows each OPEN under its row). The design is not signed off. The
+clk_core's port skew of 0.671 ns. `make signoff` in a clean clone of commit
+8fe3fc3 (the same layout) ended SIGNOFF OPEN with only those four open, and
+every project check passed, the clock-path slew check among them
+(runs/first_pass.rst, section 10). The design is not signed off. The
 testbench's surviving mutants are listed in tb/README.rst.
 
 ## Tools
@@ -82,7 +83,8 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `antenna`, `final` | flow stages, each saved under build/flow; `final` writes 6_final.* and the GDS |
-| `make signoff` | everything to GDS, then the whole `signoff run`, the floorplan check on the final database, `scan_shift` and `four_state`; fails if any fails |
+| `make signoff` | everything to GDS, then the whole `signoff run`, the floorplan check on the final database, `clock_slew`, `scan_shift` and `four_state`; fails if any fails |
+| `make clock_slew` | slew on every clock-path pin of the final layout at each corner and mode, against the SDC; `clock_slew_fault` shows it failing on a 0.05 ns limit |
 | `make scan_shift`, `four_state` | scan shift through every chain and four-state reset simulation (Icarus) of the final netlist; the `_fault` targets show each failing on a bad netlist or bench |
 | `make outline` | the fixed outline (flow/outline.mk) from the lag-2 synthesis; run once, at RTL freeze |
 | `make power_sources` | the IR-drop feed points (signoff/wmp.power.toml) from the grid |
