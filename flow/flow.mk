@@ -206,6 +206,43 @@ $(WMP_BUILD)/5_4_antenna.odb: $(WMP_STAMPS)/antenna
 antenna: $(WMP_BUILD)/5_4_antenna.odb
 
 # ------------------------------------------------------------------------------
+# Engineering change on the routed database
+# ------------------------------------------------------------------------------
+
+# The change stage gives its input the net names of the final stage
+# (flow/names.tcl: a net named like an instance cannot be read back from
+# SPEF either), extracts parasitics at the slow and fast corners (the kit's
+# maximum and minimum OpenRCX rules), repairs the database by flow/eco.tcl
+# and routes the change incrementally. The final stage still reads the
+# antenna stage's database: the change stage joins the chain once a run of it
+# has been judged by the sign-off (runs/eco.rst).
+WMP_ECO       = $(WMP_BUILD)/eco
+WMP_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+$(WMP_STAMPS)/eco: wmp_always $(WMP_BUILD)/5_4_antenna.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/eco.tcl $(WMP_FLOW)/names.tcl $(WMP_FLOW)/padding.tcl $(WMP_FLOW)/global_route.tcl $(WMP_ROOT)/scripts/extract.tcl $(WMP_ROOT)/constraints/wmp_func.sdc,Engineering_change Routing Finishing)
+
+$(WMP_BUILD)/5_5_eco.odb: $(WMP_STAMPS)/eco
+	rm -rf $(WMP_ECO) && mkdir -p $(WMP_ECO)
+	rm -f $(WMP_RESULTS)/5_5_eco.odb
+	cp $(WMP_BUILD)/5_4_antenna.odb $(WMP_RESULTS)/5_route.odb
+	cp $(WMP_BUILD)/5_route.sdc $(WMP_RESULTS)/
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_eco_names
+	WMP_ODB=$(WMP_RESULTS)/5_route.odb WMP_RULES=$(WMP_ECO_RULES).max.calibre WMP_SPEF=$(WMP_ECO)/slow.spef \
+	    openroad -no_splash -no_init -threads 1 -exit $(WMP_ROOT)/scripts/extract.tcl > $(WMP_ECO)/slow.log 2>&1 & slow=$$!; \
+	WMP_ODB=$(WMP_RESULTS)/5_route.odb WMP_RULES=$(WMP_ECO_RULES).min.calibre WMP_SPEF=$(WMP_ECO)/fast.spef \
+	    openroad -no_splash -no_init -threads 1 -exit $(WMP_ROOT)/scripts/extract.tcl > $(WMP_ECO)/fast.log 2>&1 & fast=$$!; \
+	wait $$slow && wait $$fast
+	test -s $(WMP_ECO)/slow.spef && test -s $(WMP_ECO)/fast.spef
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	    WMP_ECO_IN=5_route.odb WMP_ECO_OUT=5_5_eco.odb \
+	    WMP_ECO_SPEF_SLOW=$(WMP_ECO)/slow.spef WMP_ECO_SPEF_FAST=$(WMP_ECO)/fast.spef
+	cp $(WMP_RESULTS)/5_5_eco.odb $(WMP_BUILD)/
+
+.PHONY: eco
+eco: $(WMP_BUILD)/5_5_eco.odb
+
+# ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
 

@@ -83,6 +83,7 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `antenna`, `final` | flow stages, each saved under build/flow; `final` writes 6_final.* and the GDS |
+| `make eco` | the engineering change on the routed database (flow/eco.tcl, runs/eco.rst); not yet read by `final` |
 | `make signoff` | everything to GDS, then the whole `signoff run`, the floorplan check on the final database, `clock_slew`, `scan_shift` and `four_state`; fails if any fails |
 | `make clock_slew` | slew on every clock-path pin of the final layout at each corner and mode, against the SDC; `clock_slew_fault` shows it failing on a 0.05 ns limit |
 | `make scan_shift`, `four_state` | scan shift through every chain and four-state reset simulation (Icarus) of the final netlist; the `_fault` targets show each failing on a bad netlist or bench |
