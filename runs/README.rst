@@ -36,5 +36,5 @@ signoff-90f64cb   sign-off        -0.251     -0.830    +0.085   0         0     
 signoff-9a29679   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst, signoff.csv
 signoff-8fe3fc3   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst section 10
 eco-trial         change, est.    +0.052     0.0       +0.100   0         -     n/r             eco.rst, no OCV, estimated
-eco-trial-drt     route, iter 9   -          -         -        -         2742  n/r             eco.rst (stopped)
+eco-trial-drt     route, iter 10  -          -         -        -         1257  n/r             eco.rst (stopped)
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

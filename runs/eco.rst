@@ -110,6 +110,7 @@ Iteration  Violations  Elapsed
 7          3,167       12 min
 8          3,122       28 min
 9          2,742       30 min
+10         1,257       22 min
 =========  ==========  ============
 
 The routing of the change costs about as much as the first pass's whole
@@ -120,14 +121,16 @@ time), so a few regions hold the remaining violations; where they lie was
 not read, since the router writes its marker report only at the end.
 After iteration 9 the violations were 1,490 met1 and 394 met2 shorts, 642
 met1, 205 met2 and 7 met3 spacing, and two cut spacing: pin access and
-lower-layer crowding, not the upper layers.
+lower-layer crowding, not the upper layers. Iteration 10 more than halved
+them (356 met1 and 95 met2 spacing among the 1,257), so the route was
+converging when it was stopped.
 
 The change is spread over the die: read from the stage's placed checkpoint
 (5_5_eco_placed.odb) against its input, 1,053 cells were resized and 213
 are new, at most 71 of them in any 200 um square.
 
-The run was stopped in iteration 10, about three and a half hours after it
-started, so this trial has no routed result and the sign-off has not judged
+The run was stopped in iteration 11, about four hours after it started,
+so this trial has no routed result and the sign-off has not judged
 the change. The final stage still reads the antenna stage's database, so
 ``make signoff`` is unchanged by this stage, and the four checks stay open
 with the figures of first_pass.rst section 9.
@@ -135,8 +138,8 @@ with the figures of first_pass.rst section 9.
 5 Next
 ======
 
-- Run the stage to its end (about two and a half hours of routing at this
-  rate, then up to three antenna rounds) with a checkpoint written after
+- Run the stage to its end (about four hours of routing at this rate,
+  then up to three antenna rounds) with a checkpoint written after
   detailed routing, then judge it with the four open checks before it
   joins the chain.
 - Fewer touched nets: 1,053 resized cells came from slew repair with 15%
