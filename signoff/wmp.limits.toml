@@ -79,3 +79,18 @@ max    = 2.0
 [[goal]]
 figure = "bench_latency_beyond_gate_cycles"
 max    = 16
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 1,747.08 x 1,455.20 um: the lag-2 revision at 48% utilization, 1.2:1.
+[[goal]]
+figure = "die_area_um2"
+max    = 2542400
+
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 1.19
+max    = 1.21
