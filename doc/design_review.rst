@@ -106,3 +106,20 @@ DR-26  serious   The outline formula can give a core narrower than the          
                  1,559.34 um macro row (about 10.3 um2 a cell at 41,000          for a revised macro arrangement before the outline is fixed.    freeze
                  cells), and the plan did not say which wins.
 =====  ========  =============================================================  ==============================================================  ===============================
+
+5 Sign-off Findings
+===================
+
+The whole sign-off of the routed design gave the finding below, and its fix
+is now in the WMP Design Specification, section 5.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix                                                             Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-27  serious   Setup at ss_100C_1v60 failed by 0.251 ns from                  The compares read the registered total one edge later, and      all runs (gate latency, DR-3
+                 u_snr_estimator/power[0] to bin_flags[6], through the          pass_start follows them, so the bin register loads at edge 3    assertion); routed timing not
+                 five-operand power sum and the fifteen compares that DR-2 had  and the gate latency is 8M + 15. This undoes the merge of       yet rerun
+                 put in one cycle (32 cells, whole sign-off, 9a29679).          DR-2. Pulse 0 may be requested one cycle earlier, so its first
+                                                                                read lands on the edge that moves the previous pass's last
+                                                                                pulse.
+=====  ========  =============================================================  ==============================================================  ===============================

@@ -135,8 +135,8 @@ record, in the format of ``s_axis_tuser`` with bit 3 low. Records leave in
 window order. ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are
 stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. A record
 is never dropped. Without backpressure the first beat of a record is accepted
-8M + 14 cycles after the window's last beat (``FIGURE
-latency_beyond_gate_cycles`` is 14).
+8M + 15 cycles after the window's last beat (``FIGURE
+latency_beyond_gate_cycles`` is 15).
 
 The lag-2 revision (``wmp_lag2``) adds R2_H_re in bits 359:320 and R2_H_im in
 bits 399:360, sends seven beats with ``m_axis_tlast`` on beat 6, and leaves

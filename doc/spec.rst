@@ -175,21 +175,27 @@ Step                                                                     Registe
 =======================================================================  ===============
 last beat in the bank write registers                                    0
 I^2+Q^2 of the last beat, one unit per polarization                      1
-power total merged with the 15 threshold compares, bin register          2
-first coefficient word of the pass clocked into the table                3
-last coefficient word of the pass clocked into the table                 8M + 2
-capture at the table pins (half cycle)                                   8M + 3
-fan-out register                                                         8M + 4
-16x12 multiply, two stages                                               8M + 6
-sum over the row and rounding, then saturation                           8M + 8
-16x16 multiply, slot A then slot B, two stages each                      8M + 11
-accumulate                                                               8M + 12
-record register, first beat valid                                        8M + 13
-first beat accepted                                                      8M + 14
+power total                                                              2
+15 threshold compares, bin register                                      3
+first coefficient word of the pass clocked into the table                4
+last coefficient word of the pass clocked into the table                 8M + 3
+capture at the table pins (half cycle)                                   8M + 4
+fan-out register                                                         8M + 5
+16x12 multiply, two stages                                               8M + 7
+sum over the row and rounding, then saturation                           8M + 9
+16x16 multiply, slot A then slot B, two stages each                      8M + 12
+accumulate                                                               8M + 13
+record register, first beat valid                                        8M + 14
+first beat accepted                                                      8M + 15
 =======================================================================  ===============
 
-Two edges are spare. The bin register holds the fifteen compare results, and
-the 4-bit bin is counted from them in front of the table address.
+One edge is spare. The bin register holds the fifteen compare results, and
+the 4-bit bin is counted from them in front of the table address. The
+compares read the registered power total in a stage of their own, because
+the total and the compares in one cycle missed setup at ss_100C_1v60 after
+routing (WMP Design Review Record, section 5). The next window's first beat
+clears the total at edge 3 at the earliest, and its thresholds start to shift
+at edge 4, so neither disturbs the compare.
 
 5.3 Sample Fetch
 ----------------
@@ -201,9 +207,10 @@ register. Pulse 0 is read from the bank that is still being written, in the
 port's free cycles: a beat accepted at edge e is written at edge e + 1, so
 with one beat every two cycles every other edge is free. The next-pulse
 registers become free when the previous pass moves its last pulse to the
-current registers, which in steady traffic is edge -3. The four reads at edges
--4, -2, 0 and 2 then load the registers at -2, 0, 2 and 4, in time for the
-first word to reach the multipliers at edge 5. A pass that ended earlier, a
+current registers, which in steady traffic is edge -2. A read may load them
+at that edge, because the move takes their old contents. The four reads at
+edges -4, -2, 0 and 2 then load the registers at -2, 0, 2 and 4, in time for
+the first word to reach the multipliers at edge 6. A pass that ended earlier, a
 stream with gaps and a held first beat all leave more free cycles. An
 assertion in the whitening array checks in every simulation that pulse 0 is in
 place when the first coefficient reaches the multipliers.
@@ -212,7 +219,7 @@ place when the first coefficient reaches the multipliers.
 --------------
 
 Window g + 1's first beat can be accepted two edges after window g's last
-beat, and its last beat at edge 8M. Its pass then starts at edge 8M + 3, just
+beat, and its last beat at edge 8M. Its pass then starts at edge 8M + 4, just
 as the pass of window g has clocked its last word, so the passes abut without
 overlap on a multiplier or a bank. The sustained rate is one sample pair every
 two cycles, 42 M pairs/s at 84 MHz against the 36 M pairs/s that six beams
@@ -435,7 +442,7 @@ Figure                                          Value                Run
 cells at first synthesis, stock mapping         38,079               synthesis, commit d4e610b
 cells at first synthesis, flow mapping          95,035               synthesis, commit 8913d51
 pair interval, sustained workload               2.0 cycles           testbench workload
-gate latency beyond 8M                          14 cycles            testbench workload
+gate latency beyond 8M                          15 cycles            testbench workload
 trial die                                       1,734.66 x 1,444.32  floorplan, commit 16de1ed
 utilization of the trial outline                44.58%               floorplan check
 placed setup WNS at ss_100C_1v60                -0.04 ns             placement, commit ce2f1e3

@@ -26,7 +26,7 @@ module wmp_snr_estimator (
   // ---------------------------------------------------------------------------
 
   // Each polarization registers its two squares. They are added into the power
-  // total in the next stage together with the compares.
+  // total in the next stage, and the total is compared one stage later.
   logic signed [15:0] component [4];
   logic [30:0]        square [4];
   logic               square_valid;
@@ -54,14 +54,13 @@ module wmp_snr_estimator (
     end
   end
 
-  assign pass_start = square_last;
-
   // ---------------------------------------------------------------------------
   // Power total and bin compare
   // ---------------------------------------------------------------------------
 
   logic [40:0] power;
   logic [40:0] power_total;
+  logic        power_ready;
   logic [39:0] threshold [15];
 
   assign power_total = power + 41'(square[0]) + 41'(square[1]) + 41'(square[2]) + 41'(square[3]);
@@ -77,13 +76,28 @@ module wmp_snr_estimator (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_ready <= 1'b0;
+    end else begin
+      power_ready <= square_last;
+    end
+  end
+
+  // The registered total is compared one edge after the last add, to keep the
+  // adder off the compare path. The next window's clear comes at this edge at
+  // the earliest, and its first threshold shift one edge later.
   always_ff @(posedge clk) begin
-    if (square_last) begin
+    if (power_ready) begin
       for (int k = 0; k < 15; k++) begin
-        bin_flags[k] <= power_total >= {1'b0, threshold[k]};
+        bin_flags[k] <= power >= {1'b0, threshold[k]};
       end
     end
   end
+
+  // The pass starts with the compare, and its first coefficient read takes the
+  // bin from the new flags.
+  assign pass_start = power_ready;
 
   // ---------------------------------------------------------------------------
   // Threshold multiplier, two stages

@@ -187,6 +187,7 @@ module wmp_whitening_array (
   logic       awaiting_move;
   logic [2:0] prefetch_count;
   logic       held;
+  logic       last_pulse_next;
   logic       next_free;
   logic       written;
   logic       prefetch;
@@ -208,10 +209,13 @@ module wmp_whitening_array (
   end
 
   // A read lands in the next-pulse registers three edges after it is issued,
-  // so pulse 0 may be requested from the edge that clocks the first word of
-  // the running pass's last pulse.
+  // and the running pass's last pulse leaves them two edges after its first
+  // word is clocked. Pulse 0 may therefore be requested from the last word of
+  // the pulse before, and its first sample then lands on the edge of the move.
+  assign last_pulse_next = (word[2:0] == 3'd7) && (6'(pulse + 6'd1) == running_last_pulse);
+
   assign held       = pending_valid || awaiting_move;
-  assign next_free  = !running || last_pulse;
+  assign next_free  = !running || last_pulse || last_pulse_next;
   assign written    = pending_valid || (window_open && (window_beats > {5'd0, prefetch_count}));
   assign prefetch   = (prefetch_count != 3'd4) && !stream_ready && next_free && written;
   assign pass_fetch = running && !word[2] && !last_pulse;

@@ -874,7 +874,7 @@ module wmp_tb;
       expectation e = expect_q[i];
       foreach (e.alt_table[a]) begin
         if (e.alt_table[a] == standby && e.latch_time < t &&
-            (e.last_cycle < 0 || e.last_time + (8.0 * e.alt_pulses[a] + 2.0) * period_ns > t))
+            (e.last_cycle < 0 || e.last_time + (8.0 * e.alt_pulses[a] + 3.0) * period_ns > t))
           fail($sformatf("COEF_DATA acknowledged while window %0d still uses table %0d", e.segment_id, standby));
       end
     end
