@@ -10,8 +10,9 @@ block in sky130hd at 84 MHz with six 256x32 SRAM macros.
 ![Routed layout](runs/routed_layout.png)
 
 The specification is doc/spec.rst, the ports and registers are in
-doc/interface.rst, and the review findings with their coverage are in
-doc/design_review.rst. Runs and their records are under runs/.
+doc/interface.rst, what chip integration needs is in doc/integration.rst,
+and the review findings with their coverage are in doc/design_review.rst.
+Runs and their records are under runs/.
 
 ## Targets and measured results
 
@@ -89,6 +90,8 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make scan_shift`, `four_state` | scan shift through every chain and four-state reset simulation (Icarus) of the final netlist; the `_fault` targets show each failing on a bad netlist or bench |
 | `make outline` | the fixed outline (flow/outline.mk) from the lag-2 synthesis; run once, at RTL freeze |
 | `make power_sources` | the IR-drop feed points (signoff/wmp.power.toml) from the grid |
+| `make handoff` | the integration views (GDS, abstract LEF, netlist, Liberty and SPEF at three corners, SDC of each mode) of a final database into the build folder, read back; `HANDOFF_BUILD` and `HANDOFF_OUT` name the revision's flow folder and the output; `handoff_fault` shows it failing |
+| `make pin_table` | the pin table of the integration datasheet (doc/integration.rst) from the final database |
 | `make cases` | regenerates tests/cases from the reference model |
 
 `build/` may be a link to a cache folder. A stage is redone when the content
