@@ -9,7 +9,7 @@ LAG2_PATCH   = $(WMP_ROOT)/eco/lag2.patch
 LAG2_DESIGN  = $(LAG2_BUILD)/design.json
 LAG2_THREADS ?= 3
 
-.PHONY: lag2_src lag2_bench lag2_synth
+.PHONY: lag2_src lag2_bench lag2_function
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -76,23 +76,27 @@ lag2_bench: $(LAG2_DESIGN)
 	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
-# Synthesis
+# Function checks
 # ------------------------------------------------------------------------------
 
-LAG2_STAT = $(LAG2_BUILD)/flow/reports/sky130hd/wmp/base/synth_stat.txt
+SIGNOFF            ?= signoff
+LAG2_SIGNOFF_JOBS  ?= 2
 
-# The flow reads the SRAM views from its own work folder, so the base flow's
-# edited views are copied in first.
-lag2_synth: $(LAG2_DESIGN)
-	rm -rf $(LAG2_BUILD)/flow
-	mkdir -p $(LAG2_BUILD)/flow
-	cp -r $(WMP_ROOT)/build/flow/views $(LAG2_BUILD)/flow/views
-	cd $(WMP_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(WMP_ROOT)/flow/config.mk WORK_HOME=$(LAG2_BUILD)/flow \
-	    WMP_ROOT=$(WMP_ROOT) WMP_BUILD=$(LAG2_BUILD)/flow NUM_CORES=$(LAG2_THREADS) \
-	    WMP_VERILOG_FILES="$(LAG2_RTL)" synth
-	awk '/=== design hierarchy ===/ { top = 1 } top && / cells$$/ { print; exit }' $(LAG2_STAT)
-	grep 'Chip area for top module' $(LAG2_STAT)
+lag2_function: $(LAG2_DESIGN)
+	cd $(WMP_ROOT) && $(SIGNOFF) run signoff/wmp_lag2.toml --only lock,design,bench,coverage,mutants \
+	    -j $(LAG2_SIGNOFF_JOBS) --out build/signoff/lag2_function
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+# Every stage of flow/flow.mk, in a build folder of its own and from the
+# patched sources: lag2_synth, lag2_place, lag2_grt and so on. The file list is
+# read when the recipe runs, after the patched copy exists.
+LAG2_FILES = $$(python3 -c "import json; print(' '.join('$(WMP_ROOT)/' + f for f in json.load(open('$(LAG2_DESIGN)'))['files']))")
+
+lag2_%: $(LAG2_DESIGN)
+	$(MAKE) --no-print-directory -C $(WMP_ROOT) $* WMP_BUILD=$(LAG2_BUILD)/flow WMP_VERILOG_FILES="$(LAG2_FILES)"
 
 # ------------------------------------------------------------------------------
 # Outline

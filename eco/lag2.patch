@@ -344,7 +344,7 @@ diff -ruN a/rtl/wmp_whitening_array.sv b/rtl/wmp_whitening_array.sv
      last:       last_word
    };
  
-@@ -361,6 +364,7 @@
+@@ -365,6 +368,7 @@
        y_valid      <= 1'b0;
        y_pulse_zero <= 1'b0;
        y_pulse_one  <= 1'b0;
@@ -352,7 +352,7 @@ diff -ruN a/rtl/wmp_whitening_array.sv b/rtl/wmp_whitening_array.sv
        y_row_zero   <= 1'b0;
        y_last       <= 1'b0;
      end else begin
-@@ -368,6 +372,7 @@
+@@ -372,6 +376,7 @@
        if (row_tag.valid) begin
          y_pulse_zero <= row_tag.pulse_zero;
          y_pulse_one  <= row_tag.pulse_one;
@@ -447,7 +447,7 @@ diff -ruN a/tb/wmp_tb.sv b/tb/wmp_tb.sv
        return;
      end
      fail($sformatf("record with no window owed (tuser %h)", record_user));
-@@ -1503,7 +1507,7 @@
+@@ -1511,7 +1515,7 @@
      string folder = {"tests/cases/", name, "/"};
      int lines;
      if (!file_ok({folder, "settings.memh"}) || !file_ok({folder, "beats.memh"}) ||
@@ -456,7 +456,7 @@ diff -ruN a/tb/wmp_tb.sv b/tb/wmp_tb.sv
        $display("BENCH FAIL case %s incomplete", name);
        ok = 1'b0;
        return;
-@@ -1515,9 +1519,9 @@
+@@ -1523,9 +1527,9 @@
      lines = count_lines({folder, "beats.memh"}, 21);
      if (lines > CASE_BEATS) fail("beats.memh too long");
      $readmemh({folder, "beats.memh"}, case_beats);
@@ -469,7 +469,7 @@ diff -ruN a/tb/wmp_tb.sv b/tb/wmp_tb.sv
      read_info({folder, "info.txt"});
  
      case_setting_count = -1;
-@@ -1535,8 +1539,9 @@
+@@ -1543,8 +1547,9 @@
        return;
      end
      ok = 1'b1;
@@ -481,6 +481,15 @@ diff -ruN a/tb/wmp_tb.sv b/tb/wmp_tb.sv
      $display("case %s: %0d ring writes, %0d beats, %0d record beats", name, case_setting_count, case_beat_count,
               case_record_count);
    endtask
+@@ -1689,7 +1694,7 @@
+     bring_up(s);
+ 
+     // one cycle before each beat of a record in turn
+-    for (int beat = 0; beat < 5; beat++) begin
++    for (int beat = 0; beat < RECORD_BEATS; beat++) begin
+       sink_stall_beat = beat;
+       send_random(3, 8, 0);
+       wait_records();
 diff -ruN a/tb/wmp_tb_pkg.sv b/tb/wmp_tb_pkg.sv
 --- a/tb/wmp_tb_pkg.sv
 +++ b/tb/wmp_tb_pkg.sv

@@ -395,17 +395,16 @@ CASES = {
 # Output
 # ------------------------------------------------------------------------------
 
-def write_case(folder, writes, beats, description, lag2):
+def write_case(folder, writes, beats, description):
     folder.mkdir(parents=True, exist_ok=True)
     settings = wmp.settings_from_writes(writes)
     records, errors, bins = wmp.run(settings, beats)
+    lag2_records = wmp.run(settings, beats, lag2=True)[0]
 
     wmp.write_memh(folder / "settings.memh", [(a << 32) | d for a, d in writes], 10)
     wmp.write_memh(folder / "beats.memh", [wmp.stream_word(b) for b in beats], 21)
     wmp.write_memh(folder / "records.memh", [wmp.stream_word(b) for b in records], 21)
-    if lag2:
-        lag2_records = wmp.run(settings, beats, lag2=True)[0]
-        wmp.write_memh(folder / "records_lag2.memh", [wmp.stream_word(b) for b in lag2_records], 21)
+    wmp.write_memh(folder / "records_lag2.memh", [wmp.stream_word(b) for b in lag2_records], 21)
 
     info = [
         f"M            {settings.m}",
@@ -464,7 +463,7 @@ def write_index(root, rows):
         "   * - records.memh",
         "     - expected record beat, same layout as a sample beat",
         "   * - records_lag2.memh",
-        "     - expected record beat of the lag-2 revision (workload only)",
+        "     - expected record beat of the lag-2 revision, seven beats a record",
         "   * - info.txt",
         "     - M, windows, records, framing errors, bins and a description",
         "",
@@ -487,7 +486,7 @@ def generate(root):
     rows = {}
     for name, build in CASES.items():
         writes, beats, description = build()
-        rows[name] = write_case(root / name, writes, beats, description, lag2=(name == "workload"))
+        rows[name] = write_case(root / name, writes, beats, description)
     write_index(root, rows)
     return rows
 

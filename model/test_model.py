@@ -14,7 +14,7 @@ import gen_cases  # noqa: E402
 import wmp_model as wmp  # noqa: E402
 
 CASES = gen_cases.CASES_DIR
-CASE_FILES = ["settings.memh", "beats.memh", "records.memh", "info.txt", "README"]
+CASE_FILES = ["settings.memh", "beats.memh", "records.memh", "records_lag2.memh", "info.txt", "README"]
 
 
 def load_case(name):
@@ -222,11 +222,21 @@ def test_cases_match_model():
         assert int(info["errors"]) == errors
         assert info["bins"].split() == [str(b) for b in bins]
 
-    settings, beats, _ = load_case("workload")
-    lag2 = wmp.run(settings, beats, lag2=True)[0]
-    expected = wmp.read_stream(CASES / "workload" / "records_lag2.memh")
-    assert len(expected) == 7 * 24
-    assert wmp.compare_records(expected, lag2) == []
+        lag2 = wmp.run(settings, beats, lag2=True)[0]
+        expected_lag2 = wmp.read_stream(CASES / name / "records_lag2.memh")
+        assert wmp.compare_records(expected_lag2, lag2) == [], name
+        assert len(expected_lag2) == 7 * int(info["records"]), name
+
+        # The lag-2 record keeps the base record's 320 bits in its first five beats
+        for index in range(len(bins)):
+            base = [tdata for _, _, tdata in expected[5 * index:5 * index + 5]]
+            final = [tdata for _, _, tdata in expected_lag2[7 * index:7 * index + 5]]
+            assert base == final, (name, index)
+            assert [last for last, _, _ in expected_lag2[7 * index:7 * index + 7]] == [0] * 6 + [1], (name, index)
+            assert expected_lag2[7 * index + 6][2] >> 16 == 0, (name, index)
+
+    _, _, info = load_case("workload")
+    assert int(info["records"]) == 24
 
 
 def test_cases_are_current():
@@ -234,8 +244,7 @@ def test_cases_are_current():
         gen_cases.generate(Path(scratch))
         assert filecmp.cmp(Path(scratch) / "README.rst", CASES / "README.rst", shallow=False)
         for name in gen_cases.CASES:
-            names = CASE_FILES + (["records_lag2.memh"] if name == "workload" else [])
-            match, mismatch, missing = filecmp.cmpfiles(Path(scratch) / name, CASES / name, names, shallow=False)
+            match, mismatch, missing = filecmp.cmpfiles(Path(scratch) / name, CASES / name, CASE_FILES, shallow=False)
             assert mismatch == [] and missing == [], (name, mismatch, missing)
 
 
@@ -326,6 +335,25 @@ def test_check_notices_lag_across_gates():
         spanning += wmp.record_beats(sums, window[0][1])
     misses = wmp.compare_records(expected, spanning)
     assert misses and all(index >= 5 for index, _, _ in misses)
+
+
+def test_check_notices_lag2_across_gates():
+    settings, beats, _ = load_case("dr1_beams")
+    windows, _ = wmp.framer(beats, settings.m)
+    expected = wmp.read_stream(CASES / "dr1_beams" / "records_lag2.memh")
+    matrix = [wmp.table_matrix(settings.tables[settings.active], gen_cases.bin_for(w, settings)) for w in windows]
+    ys = [wmp.whiten(wmp.window_pulses(w), mat) for w, mat in zip(windows, matrix)]
+
+    # Lag-2 products of pulses 0 and 1 taken against the previous gate's last two pulses
+    spanning = []
+    for index, (window, y) in enumerate(zip(windows, ys)):
+        sums = wmp.lag_sums(y, lag2=True)
+        if index:
+            sums[8:10] = wmp.lag_sums(ys[index - 1][-2:] + y, lag2=True)[8:10]
+        spanning += wmp.record_beats(sums, window[0][1])
+    misses = wmp.compare_records(expected, spanning)
+    assert misses and all(index >= 7 for index, _, _ in misses)
+    assert {index % 7 for index, _, _ in misses} <= {5, 6}
 
 
 def test_check_notices_edited_file():

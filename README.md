@@ -88,6 +88,7 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make signoff` | everything to GDS, then the whole `signoff run`, the floorplan check on the final database, `clock_slew`, `scan_shift` and `four_state`; fails if any fails |
 | `make clock_slew` | slew on every clock-path pin of the final layout at each corner and mode, against the SDC; `clock_slew_fault` shows it failing on a 0.05 ns limit |
 | `make scan_shift`, `four_state` | scan shift through every chain and four-state reset simulation (Icarus) of the final netlist; the `_fault` targets show each failing on a bad netlist or bench |
+| `make lag2_function` | `signoff run signoff/wmp_lag2.toml --only lock,design,bench,coverage,mutants` on the lag-2 revision, after `make lag2_src` has patched its copy of rtl/ and tb/ |
 | `make outline` | the fixed outline (flow/outline.mk) from the lag-2 synthesis; run once, at RTL freeze |
 | `make power_sources` | the IR-drop feed points (signoff/wmp.power.toml) from the grid |
 | `make handoff` | the integration views (GDS, abstract LEF, netlist, Liberty and SPEF at three corners, SDC of each mode) of a final database into the build folder, read back; `HANDOFF_BUILD` and `HANDOFF_OUT` name the revision's flow folder and the output; `handoff_fault` shows it failing |
