@@ -40,6 +40,7 @@ include flow/flow.mk
 include eco/lag2.mk
 include scripts/sim.mk
 include scripts/clock_slew.mk
+include scripts/port_skew.mk
 include scripts/handoff.mk
 
 # ------------------------------------------------------------------------------

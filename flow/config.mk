@@ -9,7 +9,7 @@ WMP_VIEWS ?= $(WMP_BUILD)/views
 export DESIGN_NAME     = wmp
 export DESIGN_NICKNAME = wmp
 export PLATFORM        = sky130hd
-export NUM_CORES       = 8
+export NUM_CORES       = 7
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -111,6 +111,10 @@ export PRE_DETAIL_PLACE_TCL    = $(WMP_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL   = $(WMP_ROOT)/flow/supply.tcl
 export HOLD_SLACK_MARGIN       = 0.10
 export TNS_END_PERCENT         = 100
+# Routed slew came out 16% over the estimate on the median pin (runs/closure.rst),
+# so repair after placement already keeps the headroom that global route uses.
+export SLEW_MARGIN             = 25
+export CAP_MARGIN              = 15
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -125,18 +129,27 @@ export POST_CTS_TCL           = $(WMP_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 
+# Early port registers are brought to within this window of the late group
+# behind the output stage's clock gate (port_balance.tcl).
+export WMP_PORT_WINDOW_NS     = 0.2
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-# global_route.tcl sets the router's layer headroom. Antennas are repaired
-# after detailed routing by the antenna stage (flow.mk), not inside the stock
-# stages: their diode legalization stopped the global-route stage (DPL-0036)
-# on two diodes, which the stage cannot leave out.
+# global_route.tcl sets the router's layer headroom and this stage's repair
+# margins. Antennas are repaired on the global route, ahead of detailed
+# routing; the SRAM inputs are buffered at their pins (macro_pins.tcl), so no
+# diode has to sit at a macro pin. The antenna stage after detailed routing
+# takes what is left.
 export PRE_GLOBAL_ROUTE_TCL          = $(WMP_ROOT)/flow/global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT  =
+export POST_GLOBAL_ROUTE_TCL         = $(WMP_ROOT)/flow/macro_pins_check.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export SKIP_REPORT_METRICS          = 1
+export WMP_GRT_SLEW_MARGIN           = 25
+export WMP_GRT_CAP_MARGIN            = 15
+export WMP_GRT_SETUP_MARGIN          = 0.15
 
 # ------------------------------------------------------------------------------
 # Engineering change

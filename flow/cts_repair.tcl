@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_repair.tcl  SRAM clocks on the register tree, then timing repair
+# cts_repair.tcl  SRAM clocks, port balance, then timing repair
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -86,6 +86,11 @@ read_sdc $::env(WMP_SDC)
 # of the built trees, so its long wire is buffered here.
 estimate_parasitics -placement
 repair_clock_nets
+
+source $::env(WMP_ROOT)/flow/port_balance.tcl
+
+# The port budgets count from the mean arrival, which the balance moved.
+read_sdc $::env(WMP_SDC)
 
 estimate_parasitics -placement
 repair_timing_helper

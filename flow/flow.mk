@@ -102,8 +102,8 @@ floorplan: $(WMP_BUILD)/2_floorplan.odb
 # Placement
 # ------------------------------------------------------------------------------
 
-WMP_PLACE_INPUTS = $(WMP_BUILD)/2_floorplan.odb $(addprefix $(WMP_FLOW)/,global_place.tcl scan_stitch.tcl \
-    supply.tcl padding.tcl)
+WMP_PLACE_INPUTS = $(WMP_BUILD)/2_floorplan.odb $(addprefix $(WMP_FLOW)/,global_place.tcl macro_pins.tcl \
+    scan_stitch.tcl supply.tcl padding.tcl)
 
 $(WMP_STAMPS)/place: wmp_always $(WMP_BUILD)/2_floorplan.odb
 	$(call wmp_stamp,$(WMP_PLACE_INPUTS),Sources Placement)
@@ -147,7 +147,7 @@ floorplan_check_fault: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
 # ------------------------------------------------------------------------------
 
 WMP_CTS_INPUTS = $(WMP_BUILD)/3_place.odb $(WMP_ROOT)/constraints/wmp_func.sdc \
-    $(addprefix $(WMP_FLOW)/,plan.tcl padding.tcl cts_root.tcl cts_repair.tcl)
+    $(addprefix $(WMP_FLOW)/,plan.tcl padding.tcl cts_root.tcl cts_repair.tcl port_balance.tcl port_registers.tcl)
 
 $(WMP_STAMPS)/cts: wmp_always $(WMP_BUILD)/3_place.odb
 	$(call wmp_stamp,$(WMP_CTS_INPUTS),Sources Clock_tree)
@@ -164,7 +164,7 @@ cts: $(WMP_BUILD)/4_cts.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl)
+WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl macro_pins_check.tcl)
 
 $(WMP_STAMPS)/grt: wmp_always $(WMP_BUILD)/4_cts.odb
 	$(call wmp_stamp,$(WMP_GRT_INPUTS),Sources Routing)

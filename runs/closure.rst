@@ -1,0 +1,132 @@
+.. ============================================================================
+.. closure.rst  Closure of the four open sign-off classes
+.. ============================================================================
+
+============================
+Closure of the Base Revision
+============================
+
+The whole sign-off of commit 8fe3fc3 (runs/first_pass.rst, section 10) left
+four classes open: antenna, electrical, slack and clocks. Each is traced
+below to the stage that makes it, and fixed there, so that one detailed route
+comes out near clean. Figures before the change are from that sign-off and
+its build (the routed build of 9a29679) unless a line says otherwise.
+
+1 Causes
+========
+
+1.1 Antenna
+-----------
+
+Of the 36 nets left after three rounds of diode repair, 34 end on input pins
+of the north SRAMs (runs/first_pass.rst, section 8). The SRAM's port-0 pins
+lie on its long edge on met4 (din0, wmask0, addr0[0]) and on its short edge
+on met3 (addr0[7:1], csb0, web0). Their drivers sat in the centre band or
+beyond it, so the router brought a long met4 segment into the pin, and a
+diode at the pin does not cover a segment of that length. The flow's
+run-time LEF gives each SRAM input a gate area, so the stock repair does see
+these nets, but it stops on a net that already holds diodes (GRT-0243). The
+same repair on the global route, with a 30% ratio margin, stopped the stage
+on two diodes that could not be legalised (DPL-0036); without the margin it
+put 1,129 diodes, 77 nets of them on SRAM input pins, and all legalised
+(runs/first_pass.rst, section 3). Diodes for a macro pin are placed at the
+pin, just outside the macro, where the halo and the channel's rows leave the
+fewest sites.
+
+1.2 Electrical
+--------------
+
+scripts/slew_compare.tcl read, at ss_100C_1v60, the slew of the 1,375 pins
+that the sign-off found over 0.75 ns: once on the global-route database
+(5_1_grt.odb, the flow's global-route estimate) and once on the final
+database with the sign-off's own extraction. 1,357 pins are in both (the
+others are diode pins added after global routing).
+
+==========================================  ===========================
+Figure                                      Value
+==========================================  ===========================
+slew at global route, median / worst        0.702 / 0.876 ns
+routed over estimated, median               1.158
+routed over estimated, 90th percentile      1.235
+routed over estimated, worst                1.773
+pins whose net holds a diode                50 (median ratio 1.180)
+pins whose net holds none                   1,307 (median ratio 1.156)
+==========================================  ===========================
+
+Both readings are at the slow corner, so the corner has no share. The
+diodes have little: 50 of the pins are on a net with a diode, and their
+ratio is close to the rest. The share is the routed RC against the estimate,
+by about 16% on the median pin. The pins that would still be over after a
+repair to the limit less a margin, if each kept its ratio, are:
+
+=============  ===========================
+Slew margin    Pins still over 0.75 ns
+=============  ===========================
+10%            1,020
+15%              489
+20%              101
+25%               16
+30%                5
+=============  ===========================
+
+Most drivers of these pins are repair buffers (446 buf_2) and scan flops
+(160 sdfxtp_1) with long nets. The four u_bank_h1 dout0 pins over their
+27.56 fF limit drive the capture cells of the window banks, which global
+placement had put away from the pins.
+
+1.3 Clocks
+----------
+
+scripts/port_skew.tcl measures what the sign-off's port-skew item measures:
+for every register on a port path of a clock, its late arrival above the
+mean of the late arrivals, and its early arrival (with the SDC's early
+derates) below it. On the final database with the sign-off's extraction it
+read a worst of 0.720 ns at u_whitening_array/pending_last_pulse[2], the
+register that the sign-off names at 0.671 ns. The script leaves out the
+clock port's driving cell, which adds about 0.1 ns to every arrival in the
+sign-off, so it reads about 0.05 ns worse.
+
+On the tree's own database (4_cts.odb, placement estimate) the 492 port
+registers of clk_core fall in two groups:
+
+====================================  =============  ===============
+Group                                 Registers      Late arrival
+====================================  =============  ===============
+ungated branch (input framer, others) 157            3.21 to 3.34 ns
+behind u_output_stage's clock gate    335            3.70 to 3.84 ns
+====================================  =============  ===============
+
+The tree is built from the root buffer's net and each gate's output as
+separate nets (flow/cts_root.tcl), and the builder does not balance a gated
+net against the ungated one. The gate's delay and its own tree put the
+output stage's registers about 0.5 ns late, and the derates widen that to
+0.67 ns at sign-off.
+
+1.4 Slack
+---------
+
+The worst path ran from u_snr_estimator/power[0] through the five-operand
+power sum and the fifteen threshold compares into bin_flags[6], 32 cells,
+with a capture clock 0.30 ns earlier than its launch clock. The depth is the
+cause; the skew between the two leaves made it fail.
+
+2 Fixes
+=======
+
+=============  ==============================================================  ====================
+Class          Fix                                                             Where
+=============  ==============================================================  ====================
+antenna        A buf_2 beside every driven SRAM input pin, outside the halo,   flow/macro_pins.tcl
+               after global placement, so the long wire ends on a cell input
+antenna        Diode repair on the global route (5 iterations) ahead of        flow/config.mk
+               detailed routing; the antenna stage takes what is left
+electrical     Repair at global route with 25% slew and 15% capacitance        flow/global_route.tcl
+               headroom (16 of 1,357 pins would stay over at 25%)
+electrical     The loads of each SRAM read pin, and the flops that they alone  flow/macro_pins.tcl
+               feed, placed beside the pin
+clocks         A delay cell ahead of each leaf buffer that clocks early port   flow/port_balance.tcl
+               registers, sized to bring them within 0.2 ns of the gated
+               group, at the tree stage, ahead of timing repair
+slack          Bin compare one edge after the last add (RTL, gate latency      commit f7abb02
+               8M + 15); setup repaired at global route with 0.15 ns in hand
+=============  ==============================================================  ====================
