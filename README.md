@@ -21,8 +21,8 @@ SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample pair interval (workload) | 2.0 cycles | 2.0 | `make bench`, commit ce2f1e3 |
-| Gate latency beyond 8M | 16 cycles | 14 | `make bench`, commit ce2f1e3 |
+| Sample pair interval (workload) | 2.0 cycles | 2.0, lag-2 2.0 | `make function`, commit f7abb02; `make lag2_function`, 6566acc |
+| Gate latency beyond 8M | 16 cycles | 15, lag-2 15 | `make function`, commit f7abb02; `make lag2_function`, 6566acc |
 | Lanes | 4 to 8 | 8 | first synthesis, runs/synthesis.rst |
 | Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | runs/synthesis.rst |
 | Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | runs/placement.rst |
@@ -41,7 +41,7 @@ SRAMs' typical-only timing view are estimates.
 | DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off, 9a29679 |
 | Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, final netlist, 9a29679 |
 | Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, final netlist, 9a29679 |
-| Mutants caught | 26 of 30, 14 of 20 | 93.3% and 80.0%, 6 survivors | whole sign-off, 9a29679 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20, 6 survivors; lag-2 28 of 30 and 17 of 20 | `make function`, f7abb02; `make lag2_function`, 6566acc |
 | Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
 | Gate-level simulation | every run from every start | pass on the synthesized and final netlists | whole sign-off, 9a29679 |
