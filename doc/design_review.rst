@@ -123,3 +123,50 @@ DR-27  serious   Setup at ss_100C_1v60 failed by 0.251 ns from                  
                                                                                 read lands on the edge that moves the previous pass's last
                                                                                 pulse.
 =====  ========  =============================================================  ==============================================================  ===============================
+
+6 Review of the Closure Changes
+===============================
+
+The changed plan was reviewed again from the requirements alone, after the
+estimator change of DR-27 and three changes to the physical design: a buffer
+beside every driven SRAM input pin and the read pins' capture cells placed at
+the pins, a balance of the gated port registers at the clock-tree stage, and
+repair margins at placement and global route. The reviewer timed the tree
+and global-placement databases of the first trial of these changes and of
+the routed build of 9a29679, and walked the estimator and pass timing cycle
+by cycle. Its findings are listed below.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix                                                             Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-28  serious   The first balance delayed the 33 ungated leaves that clock     The gated branch is made earlier instead: the output stage's    runs/closure.rst, clock tree
+                 early port registers (clkdlybuf4s50_2 on each), which moved    clock gate takes its clock from a tree net higher up, through   and port_skew
+                 the mean arrival from 3.781 to 4.063 ns. The SDC's port        a sized buffer, so the mean falls. The SDC is read again after
+                 budgets count from that mean, and the tree's repair had read   the balance, ahead of timing repair.
+                 it before the balance, so s_axis_tvalid to the applied-set
+                 clock gate failed setup by 0.094 ns when the SDC was read
+                 again.
+DR-29  serious   The read pins' capture cells were not put at the pins: the     Every cell from the pin along nets with one load, down to the   macro_pins_check at the end of
+                 capture enable is built as nand3 or nand2 into nand2 into the  flop, is placed beside the pin, and the global-route stage     global route
+                 flop, and only the first gate moved. Capture flops lay 17.7    fails if a capture flop is more than 60 um from its pin.
+                 to 808.5 um from their pins (median 212.8 um).
+DR-30  serious   Delaying whole leaves delayed 93 registers that are not port   Superseded by the fix of DR-28, which delays no register.       runs/closure.rst, clock tree
+                 registers (estimator, whitening and lag arrays, a
+                 synchronizer), and placed setup fell from +0.010 to -0.330 ns
+                 before repair, with 827 hold buffers after it.
+DR-31  minor     Cells placed 12 um beside a north macro's pins reached 0.72    Cells are placed 15 um from the macro edge.                     placement log (macro_pins)
+                 um into the 10 um halo.
+DR-32  minor     Nothing checked that the pin buffers survived the repairs,     macro_pins_check.tcl fails the global-route stage if a driven   macro_pins_check at the end of
+                 and repair_timing may remove a buffer.                         SRAM input's driver is more than 40 um from the pin. It failed  global route
+                                                                                on the routed build of 9a29679 (351 pins over).
+DR-33  minor     The README still gave a gate latency of 8M + 14.               The figure is 15, from the function run of f7abb02.             README
+=====  ========  =============================================================  ==============================================================  ===============================
+
+The reviewer found the estimator change sound in every case walked: the
+compare at edge 3 reads the total before the next window's clear, passes
+abut at 8M + 3, the pending fields cannot be overwritten, and the pulse-0
+read issued on word 7 of the last pulse but one lands on the edge of the
+move with two edges in hand. The delay cells' input and output slews were
+under 0.45 ns at ss, and no SRAM clock pin was on a delayed leaf. Global
+route with the new margins, detailed routing and sign-off were outside the
+review.
