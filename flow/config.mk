@@ -156,11 +156,9 @@ export WMP_GRT_SETUP_MARGIN          = 0.15
 # ------------------------------------------------------------------------------
 
 # The change stage (flow/eco.tcl) repairs the routed database against the
-# parasitics extracted from it. Port registers of clk_core more than 0.25 ns
-# before the mean arrival get a delay buffer (sign-off allows 0.5 ns). Slew and
-# capacitance are repaired with 15% and 10% of headroom, since the reroute
-# after the change moves wires again, and setup with 0.05 ns.
-export WMP_ECO_SKEW_NS      = 0.25
+# parasitics extracted from it. Slew and capacitance are repaired with 15% and
+# 10% of headroom, since the reroute after the change moves wires again, and
+# setup with 0.05 ns.
 export WMP_ECO_SLEW_MARGIN  = 15
 export WMP_ECO_CAP_MARGIN   = 10
 export WMP_ECO_SETUP_MARGIN = 0.05

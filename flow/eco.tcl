@@ -6,21 +6,17 @@
 # with the parasitics extracted from that database at the slow and fast
 # corners (maximum and minimum rules of the kit):
 #
-#   1. Port registers of clk_core on the ungated branch of the tree arrive
-#      about 0.5 ns before those behind the output stage's clock gate. Each
-#      one more than WMP_ECO_SKEW_NS before the mean gets a delay buffer on
-#      its clock pin, eight registers at most to a buffer.
-#   2. A net that breaks an antenna rule at a macro pin gets a buffer beside
+#   1. A net that breaks an antenna rule at a macro pin gets a buffer beside
 #      that pin, so that its long wire ends on a cell input that a diode can
 #      protect and the macro pin sees a short wire.
-#   3. Slew and capacitance repair, then setup and hold repair at both corners.
-#   4. Only new and resized cells are legalised. The wires of every net whose
+#   2. Slew and capacitance repair, then setup and hold repair at both corners.
+#   3. Only new and resized cells are legalised. The wires of every net whose
 #      pins changed or moved are removed, and global and detailed routing run
 #      incrementally.
-#   5. Antenna repair on the new routes, as in the antenna stage.
+#   4. Antenna repair on the new routes, as in the antenna stage.
 #
 # Environment: WMP_ECO_IN, WMP_ECO_OUT (databases in RESULTS_DIR),
-# WMP_ECO_SPEF_SLOW, WMP_ECO_SPEF_FAST, WMP_ECO_SKEW_NS.
+# WMP_ECO_SPEF_SLOW, WMP_ECO_SPEF_FAST.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(WMP_ECO_IN) 5_route.sdc
@@ -146,52 +142,23 @@ proc wmp_reroute {before} {
 }
 
 # ------------------------------------------------------------------------------
-# 1. Port registers of clk_core held near the mean arrival
+# New cells
 # ------------------------------------------------------------------------------
 
-# Registers with a path from a data input or to an output, clocked by clk_core.
-proc wmp_port_register_clocks {} {
-    set inputs {}
-    foreach port [get_ports -filter "direction==input"] {
-        # scan_en is left free in the flow and is static in every mode.
-        if {[get_name $port] ni {clk_core clk_ring scan_en scan_mode}} { lappend inputs $port }
-    }
-    set cells {}
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        lappend cells [get_full_name [get_cells -of_objects $pin]]
-    }
-    foreach pin [get_fanin -to [get_ports -filter "direction==output"] -startpoints_only -flat] {
-        if {[get_property $pin is_port]} continue
-        lappend cells [get_full_name [get_cells -of_objects $pin]]
-    }
-    set clocks {}
-    foreach name [lsort -unique $cells] {
-        foreach pin [get_pins -of_objects [get_cells $name]] {
-            if {![get_property $pin is_register_clock]} continue
-            set names [lmap clock [get_property $pin clocks] { get_name $clock }]
-            if {$names eq "clk_core"} { lappend clocks $pin }
-        }
-    }
-    return $clocks
-}
-
-# New cells take their module's path in front of the name given. They are
-# kept from later repair, and the first one's place is printed.
-proc wmp_hold {prefix} {
+# New cells take their module's path in front of the name given. A kept cell
+# would stop repair_design on its input net (RSZ-3006), so they are counted
+# and the first one's place is printed.
+proc wmp_count {prefix} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match *${prefix}* [$inst getName]]} continue
         if {$count == 0} {
             puts "eco: [$inst getName] placed at [lmap v [$inst getLocation] { expr {$v / double($::dbu)} }] um"
         }
-        $inst setDoNotTouch 1
         incr count
     }
-    puts "eco: $count cells named *${prefix}* kept from repair"
+    puts "eco: $count cells named *${prefix}*"
 }
-
-set skew_limit $::env(WMP_ECO_SKEW_NS)
-set delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
 
 # Fillers leave no site for new cells; they go back at the end.
 remove_fillers
@@ -199,50 +166,8 @@ set before [wmp_snapshot]
 
 global_route -start_incremental
 
-set port_clocks [wmp_port_register_clocks]
-set total 0.0
-foreach pin $port_clocks {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-}
-set mean [expr {$total / [llength $port_clocks]}]
-puts [format "eco: %d clk_core port registers, mean arrival %.3f ns at the slow corner" \
-    [llength $port_clocks] $mean]
-
-# Early registers by leaf net.
-set early [dict create]
-foreach pin $port_clocks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival >= $mean - $skew_limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend early [[$iterm getNet] getName] $iterm
-}
-set delayed 0
-set buffers 0
-foreach net_name [dict keys $early] {
-    set iterms [dict get $early $net_name]
-    for {set i 0} {$i < [llength $iterms]} {incr i 8} {
-        set group [lrange $iterms $i [expr {$i + 7}]]
-        set x 0; set y 0
-        set pins {}
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found px py
-            set x [expr {$x + $px}]
-            set y [expr {$y + $py}]
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-        set n [llength $group]
-        set location [list [expr {$x / $n / double($::dbu)}] [expr {$y / $n / double($::dbu)}]]
-        insert_buffer -buffer_cell $delay_cell -net [get_nets $net_name] -load_pins $pins \
-            -location $location -buffer_name eco_clock_delay_$buffers -net_name eco_clock_delay_net_$buffers
-        incr buffers
-        incr delayed $n
-    }
-}
-puts "eco: $delayed early port registers behind $buffers delay buffers ($delay_cell)"
-wmp_hold eco_clock_delay_
-
 # ------------------------------------------------------------------------------
-# 2. Buffers at macro pins that break an antenna rule
+# 1. Buffers at macro pins that break an antenna rule
 # ------------------------------------------------------------------------------
 
 # check_antennas reports each net, then each pin with its layers; a pin is
@@ -285,10 +210,10 @@ foreach pin_name [wmp_antenna_pins $::env(REPORTS_DIR)/5_5_eco_antenna_before.rp
     incr antenna_buffers
 }
 puts "eco: $antenna_buffers buffers at macro pins for antenna rules"
-wmp_hold eco_antenna_buffer_
+wmp_count eco_antenna_buffer_
 
 # ------------------------------------------------------------------------------
-# 3. Slew, capacitance and timing repair
+# 2. Slew, capacitance and timing repair
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $::env(WMP_ECO_SLEW_MARGIN) -cap_margin $::env(WMP_ECO_CAP_MARGIN) -verbose
@@ -297,15 +222,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 wmp_eco_report "after repair, new nets estimated"
 
 # ------------------------------------------------------------------------------
-# 4. Legalisation and incremental routing
+# 3. Legalisation and incremental routing
 # ------------------------------------------------------------------------------
 
 wmp_legalise $before
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
 wmp_reroute $before
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
 
 # ------------------------------------------------------------------------------
-# 5. Antenna repair on the new routes
+# 4. Antenna repair on the new routes
 # ------------------------------------------------------------------------------
 
 set round 0
