@@ -407,6 +407,12 @@ lag-2 drop adds 9.4% of cell area instead of the planned 8%. The die, pin
 positions, macro placement and power grid are frozen with the outline
 (flow/outline.mk).
 
+Every driven SRAM input pin is driven by a buffer placed beside the pin,
+15 um from the macro edge, so no long wire ends on a macro pin, where no
+diode can protect it. The cells from each read pin to its capture flop are
+placed beside that pin, so each read pin drives one short net. The flow
+checks both after global routing (40 um and 60 um at most).
+
 RTL freeze was declared at commit ce2f1e3, the last change to rtl/. A later
 RTL change needs a reason from a report, a review or a failing test.
 
@@ -424,7 +430,13 @@ the cross, where one clkbuf_16 drives the tree builder's top buffers for the
 register tree and for the gated branches. The six SRAM clock pins are held
 out of the tree build and then joined to the nearest leaf of that register
 tree, so they are clocked with the registers rather than by a macro tree of
-their own. clk_ring has its own tree. The SDC sets no separate slew limit on
+their own. The tree builder does not balance a gated branch against the
+ungated one, and the output stage's port registers sit behind a clock gate.
+That gate therefore takes its clock from a tree net above the leaves,
+through a buffer sized so that its port registers arrive with the ungated
+ones (within 0.2 ns of their mean at ss), since every port register must be
+within 0.5 ns of the mean with the derates applied. clk_ring has its own
+tree. The SDC sets no separate slew limit on
 clock paths, so clock pins are held to the design's 0.75 ns limit with every
 other pin. Scan is full, with eight chains stitched by placement:
 chains 0 to 6 on clk_core and chain 7 on clk_ring, none ending on a
