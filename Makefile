@@ -8,7 +8,8 @@ THREADS    ?= 8
 SIGNOFF    ?= signoff
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases model bench function check-early ci signoff layout_png power_sources clean
+.PHONY: all cases model bench function check-early ci signoff signoff_wmp signoff_wmp_lag2 \
+    signoff_checks_wmp signoff_checks_wmp_lag2 layout_png power_sources clean
 
 all: bench
 
@@ -62,15 +63,86 @@ ci:
 	$(MAKE) floorplan_check_fault
 	$(MAKE) check-early
 
-# The whole sign-off, then the project's own checks on the final layout. Every
-# check runs, and the target fails at the end if any of them failed.
-signoff: final
+# ------------------------------------------------------------------------------
+# Whole sign-off of each revision
+# ------------------------------------------------------------------------------
+
+# The whole sign-off, then the project's own checks on the final layout, each
+# in the revision's own folders. Every check runs, and the target fails at the
+# end if any of them failed.
+# $(call wmp_signoff,NAME,FLOORPLAN CHECK,FLOW FOLDER,CHECK FOLDER,SIMULATION FOLDER)
+define wmp_signoff
 	failed=0; \
-	$(SIGNOFF) run signoff/wmp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/wmp || failed=1; \
-	$(MAKE) floorplan_check WMP_CHECK_STAGE=6_final || failed=1; \
-	$(MAKE) clock_slew || failed=1; \
-	$(MAKE) scan_shift || failed=1; \
-	$(MAKE) four_state || failed=1; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(1) || failed=1; \
+	$(MAKE) $(2) WMP_CHECK_STAGE=6_final || failed=1; \
+	$(MAKE) clock_slew WMP_CS_ODB=$(3)/6_final.odb WMP_CS=$(4)/clock_slew || failed=1; \
+	$(MAKE) scan_shift WMP_NETLIST=$(3)/6_final.v WMP_SIM=$(5) || failed=1; \
+	$(MAKE) four_state WMP_NETLIST=$(3)/6_final.v WMP_SIM=$(5) || failed=1; \
+	exit $$failed
+endef
+
+signoff_checks_wmp:
+	$(call wmp_signoff,wmp,floorplan_check,$(WMP_BUILD),$(WMP_ROOT)/build/checks,$(WMP_ROOT)/build/sim)
+
+signoff_checks_wmp_lag2: $(LAG2_DESIGN)
+	$(call wmp_signoff,wmp_lag2,lag2_floorplan_check,$(LAG2_BUILD)/flow,$(LAG2_BUILD)/checks,$(LAG2_BUILD)/sim)
+
+signoff_wmp: final
+	$(MAKE) signoff_checks_wmp
+
+# The lag-2 sign-off compares its layout with the base revision's final
+# database, which must therefore be built first.
+signoff_wmp_lag2: final lag2_final
+	$(MAKE) signoff_checks_wmp_lag2
+
+# ------------------------------------------------------------------------------
+# Whole sign-off of both revisions
+# ------------------------------------------------------------------------------
+
+# The two flows run side by side, each at the configuration's NUM_CORES, with
+# their output in build/signoff/logs. The base revision's checks start when its
+# flow ends, and the lag-2 checks when both flows have ended. The checks of the
+# two revisions may overlap, so each sign-off run gets THREADS_BOTH jobs.
+THREADS_BOTH ?= 7
+SIGNOFF_LOGS  = $(WMP_ROOT)/build/signoff/logs
+
+# $(call wmp_flow_wait,PID,TARGET) waits for a flow and says how it ended.
+define wmp_flow_wait
+	if wait $(1); then echo "signoff: $(2) done after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	else tail -5 $(SIGNOFF_LOGS)/$(2).log; echo "signoff: $(2) failed, see $(SIGNOFF_LOGS)/$(2).log"; false; fi
+endef
+
+# $(call wmp_checks_start,NAME) runs a revision's checks in the background,
+# each line of their output marked with the revision's name.
+define wmp_checks_start
+	( set -o pipefail; $(MAKE) --no-print-directory signoff_checks_$(1) THREADS=$(THREADS_BOTH) 2>&1 \
+	    | tee $(SIGNOFF_LOGS)/$(1).log | sed -u 's/^/$(1): /' ) &
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.log
+	@start=$$(date +%s); failed=0; \
+	$(MAKE) --no-print-directory final > $(SIGNOFF_LOGS)/final.log 2>&1 & base_flow=$$!; \
+	$(MAKE) --no-print-directory lag2_final > $(SIGNOFF_LOGS)/lag2_final.log 2>&1 & lag2_flow=$$!; \
+	echo "signoff: final and lag2_final started, logs in $(SIGNOFF_LOGS)"; \
+	base_checks=""; lag2_checks=""; \
+	if $(call wmp_flow_wait,$$base_flow,final); then \
+	    $(call wmp_checks_start,wmp) base_checks=$$!; \
+	else \
+	    failed=1; echo "signoff: the checks of wmp were not run, because its flow failed"; \
+	fi; \
+	if $(call wmp_flow_wait,$$lag2_flow,lag2_final) && [ -n "$$base_checks" ]; then \
+	    $(call wmp_checks_start,wmp_lag2) lag2_checks=$$!; \
+	else \
+	    failed=1; echo "signoff: the checks of wmp_lag2 were not run, because its flow or the base flow failed"; \
+	fi; \
+	for pid in $$base_checks $$lag2_checks; do wait $$pid || failed=1; done; \
+	echo "signoff: results of both revisions"; \
+	for name in wmp wmp_lag2; do \
+	    test -f $(SIGNOFF_LOGS)/$$name.log && grep -E '^(SIGNOFF |floorplan_check: [0-9]+ checks failed|floorplan_check: all|clock_slew: |SCAN SHIFT (PASS|FAIL)|FOUR STATE (PASS|FAIL))' \
+	        $(SIGNOFF_LOGS)/$$name.log | sed "s/^/$$name: /"; \
+	done; \
+	echo "signoff: $$( [ $$failed -eq 0 ] && echo 'every check of both revisions ran and passed' || echo 'a flow or a check failed' )"; \
 	exit $$failed
 
 # Picture of the final layout for the README and runs/.

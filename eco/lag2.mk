@@ -99,6 +99,31 @@ lag2_%: $(LAG2_DESIGN)
 	$(MAKE) --no-print-directory -C $(WMP_ROOT) $* WMP_BUILD=$(LAG2_BUILD)/flow WMP_VERILOG_FILES="$(LAG2_FILES)"
 
 # ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+# The lag-2 revision is held at the 48% that the outline was sized for, with
+# the base revision's tolerance of 1.5 points. The core was rounded to whole
+# sites and rows, which put the lag-2 area at 48.05% at RTL freeze, so that is
+# the ceiling. Its SRAMs and met4 straps are compared with the base revision's
+# database of the same stage, or with LAG2_REFERENCE.
+LAG2_UTILIZATION ?= 48.0
+LAG2_CEILING     ?= 48.05
+LAG2_REFERENCE   ?= $(WMP_ROOT)/build/flow/$(WMP_CHECK_STAGE).odb
+
+LAG2_CHECK = $(MAKE) --no-print-directory -C $(WMP_ROOT) WMP_BUILD=$(LAG2_BUILD)/flow WMP_VERILOG_FILES="$(LAG2_FILES)" \
+    WMP_CHECK_UTILIZATION=$(LAG2_UTILIZATION) WMP_CHECK_CEILING=$(LAG2_CEILING) \
+    WMP_CHECK_REFERENCE=$(abspath $(LAG2_REFERENCE))
+
+.PHONY: lag2_floorplan_check lag2_floorplan_check_fault
+
+lag2_floorplan_check: $(LAG2_DESIGN)
+	$(LAG2_CHECK) floorplan_check
+
+lag2_floorplan_check_fault: $(LAG2_DESIGN)
+	$(LAG2_CHECK) floorplan_check_revision_fault
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 

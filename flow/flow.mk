@@ -129,18 +129,48 @@ place: $(WMP_BUILD)/3_place.odb
 # ------------------------------------------------------------------------------
 
 # The check reads the global placement, which CI builds, or WMP_CHECK_STAGE=3_place.
-WMP_CHECK_STAGE ?= 3_3_place_gp
+# A revision on the frozen floorplan also gives its own utilization figures and
+# the base revision's database to compare with (eco/lag2.mk).
+WMP_CHECK_STAGE       ?= 3_3_place_gp
+WMP_CHECK_UTILIZATION ?=
+WMP_CHECK_CEILING     ?=
+WMP_CHECK_REFERENCE   ?=
+
+WMP_CHECK_ARGS = WMP_CHECK_STAGE=$(WMP_CHECK_STAGE) WMP_CHECK_UTILIZATION=$(WMP_CHECK_UTILIZATION) \
+    WMP_CHECK_CEILING=$(WMP_CHECK_CEILING) WMP_CHECK_REFERENCE=$(WMP_CHECK_REFERENCE)
 
 .PHONY: floorplan_check
 floorplan_check: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
 	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-	    WMP_CHECK_STAGE=$(WMP_CHECK_STAGE)
+	    $(WMP_CHECK_ARGS)
 
 # The check must fail on a placement with one macro turned round.
 .PHONY: floorplan_check_fault
 floorplan_check_fault: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
 	! $(WMP_ORFS) run RUN_SCRIPT=$(WMP_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_fault \
 	    WMP_CHECK_STAGE=$(WMP_CHECK_STAGE) WMP_CHECK_FAULT=rotate_macro
+
+# A revision's own items must fail on a placement with one macro moved, on a
+# reference with one met4 strap shifted, and on cell area 0.1 point over the
+# ceiling. Each run must fail on the item that its fault is aimed at.
+WMP_CHECK_FAULTS = move_macro:base_macro/u_bank_v1 shift_strap:base_met4 over_ceiling:utilization
+
+.PHONY: floorplan_check_revision_fault
+floorplan_check_revision_fault: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
+	@test -n "$(WMP_CHECK_REFERENCE)" -a -n "$(WMP_CHECK_UTILIZATION)" \
+	    || { echo "floorplan_check_revision_fault FAIL: WMP_CHECK_REFERENCE or WMP_CHECK_UTILIZATION is not set"; exit 1; }
+	@for case in $(WMP_CHECK_FAULTS); do \
+	    fault=$${case%%:*}; item=$${case#*:}; \
+	    log=$(WMP_LOGS)/floorplan_check_$$fault.log; \
+	    if $(WMP_ORFS) run RUN_SCRIPT=$(WMP_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_$$fault \
+	            $(WMP_CHECK_ARGS) WMP_CHECK_FAULT=$$fault > /dev/null 2>&1; then \
+	        echo "floorplan_check_revision_fault FAIL: the check passed with $$fault, see $$log"; exit 1; \
+	    fi; \
+	    grep '^floorplan_check: fault planted' $$log; \
+	    grep "^floorplan_check: FAIL $$item " $$log \
+	        || { tail -5 $$log; echo "floorplan_check_revision_fault FAIL: $$fault failed for another reason"; exit 1; }; \
+	done
+	@echo "floorplan_check_revision_fault PASS: every fault failed the check, as it should"
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -10,12 +10,13 @@ source $::env(WMP_ROOT)/flow/port_registers.tcl
 # the input side's at the slow corner. Sign-off holds every port register
 # within 0.5 ns of their mean with the derates on top, and the derates grow
 # with the latency, so the gated branch is made earlier rather than the free
-# one later. The gate's clock pin is moved to the tree net one or more levels
-# up whose arrival puts its port registers at or before the ungated ones, and
-# a buffer beside the gate, of the size that brings them closest, drives it.
+# one later. The gate's clock pin is moved to a tree net one or more levels
+# up, through a buffer beside the gate, and the net and buffer size that
+# leave every port register closest to the mean are kept.
 set ::wmp_gate_buffers {
     sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -76,6 +77,17 @@ proc wmp_port_groups {clock label} {
     return $groups
 }
 
+# Worst distance of a port register from the mean, as the sign-off reads it:
+# late arrivals above their mean, and early ones below it. The SDC derates
+# cells and nets by 0.95 early and 1.05 late, so an early arrival is taken
+# as 0.95 / 1.05 of the late one.
+proc wmp_port_worst {groups} {
+    set late [concat {*}[dict values $groups]]
+    set mean [wmp_mean $late]
+    set early_factor [expr {0.95 / 1.05}]
+    expr {max([tcl::mathfunc::max {*}$late] - $mean, $mean - $early_factor * [tcl::mathfunc::min {*}$late])}
+}
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set window $::env(WMP_PORT_WINDOW_NS)
@@ -84,47 +96,57 @@ if {![dict exists $groups ungated]} {
     error "port_balance: no clk_core port register on the ungated tree"
 }
 set target [wmp_mean [dict get $groups ungated]]
+puts [format "port_balance: worst %.3f ns from the mean after the tree" [wmp_port_worst $groups]]
 
 dict for {group times} $groups {
     if {$group eq "ungated" || [wmp_mean $times] - $target <= $window} continue
     set gate  [$block findInst $group]
     set clock [$gate findITerm CLK]
-    set now   [get_property [get_pins $group/CLK] arrival_max_rise]
+    lassign [$gate getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
-    # Nearest tree net early enough for the gate's port registers.
-    set chosen NULL
+    # Every tree net above the gate and every buffer size is timed, and the
+    # pair that leaves the smallest worst distance from the mean is kept.
+    set best {}
+    set buffer NULL
     foreach entry [wmp_ancestors $clock] {
-        lassign $entry net arrival
-        if {[wmp_mean $times] - ($now - $arrival) <= $target} {
-            set chosen $net
-            break
+        set net [lindex $entry 0]
+        if {$buffer eq "NULL"} {
+            $clock disconnect
+            $clock connect $net
+            estimate_parasitics -placement
+            insert_buffer -buffer_cell [lindex $::wmp_gate_buffers 0] -net [get_nets [$net getName]] \
+                -load_pins [get_pins $group/CLK] -location $location \
+                -buffer_name port_balance -net_name port_balance_net
+            set buffer [[wmp_driver_iterm [$clock getNet]] getInst]
+        } else {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+        }
+        foreach cell $::wmp_gate_buffers {
+            replace_cell [get_cells [$buffer getName]] $cell
+            set worst [wmp_port_worst [wmp_port_groups clk_core "[$net getName], $cell"]]
+            puts [format "port_balance: %s through %s, worst %.3f ns" [$net getName] $cell $worst]
+            if {![llength $best] || $worst < [lindex $best 2]} {
+                set best [list $net $cell $worst]
+            }
         }
     }
-    if {$chosen eq "NULL"} {
-        puts "port_balance: no tree net early enough for $group, left as it is"
+    if {$buffer eq "NULL"} {
+        puts "port_balance: no tree net above $group, left as it is"
         continue
     }
-    $clock disconnect
-    $clock connect $chosen
+    lassign $best net cell worst
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
     estimate_parasitics -placement
-    lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell [lindex $::wmp_gate_buffers 0] -net [get_nets [$chosen getName]] \
-        -load_pins [get_pins $group/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name port_balance -net_name port_balance_net
-    set buffer [[wmp_driver_iterm [$clock getNet]] getInst]
-    puts "port_balance: $group clocked from [$chosen getName] through [$buffer getName]"
-
-    # The buffer size that brings the gated port registers closest.
-    set best {}
-    foreach cell $::wmp_gate_buffers {
-        replace_cell [get_cells [$buffer getName]] $cell
-        set mean [wmp_mean [dict get [wmp_port_groups clk_core $cell] $group]]
-        if {![llength $best] || abs($mean - $target) < [lindex $best 1]} {
-            set best [list $cell [expr {abs($mean - $target)}]]
-        }
-    }
-    replace_cell [get_cells [$buffer getName]] [lindex $best 0]
+    replace_cell [get_cells [$buffer getName]] $cell
     global_connect
     $buffer setDoNotTouch 1
+    puts [format "port_balance: %s clocked from %s through %s (%s), worst %.3f ns" $group [$net getName] \
+        [$buffer getName] $cell $worst]
 }
-wmp_port_groups clk_core "balanced"
+puts [format "port_balance: worst %.3f ns from the mean after the balance" [wmp_port_worst [wmp_port_groups clk_core "balanced"]]]

@@ -20,12 +20,21 @@ proc wmp_um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# A planted fault, for showing that the check fails: one macro turned round.
-if {[info exists ::env(WMP_CHECK_FAULT)] && $::env(WMP_CHECK_FAULT) eq "rotate_macro"} {
+# Planted faults, for showing that the check fails: one macro turned round or
+# moved, or one met4 strap of the reference shifted (planted further down).
+set fault [expr {[info exists ::env(WMP_CHECK_FAULT)] ? $::env(WMP_CHECK_FAULT) : ""}]
+if {$fault eq "rotate_macro"} {
     set inst [dict get [wmp_find_macros $block] u_bank_h0]
     $inst setPlacementStatus PLACED
     $inst setOrient R0
     puts "floorplan_check: fault planted, u_bank_h0 turned to R0"
+}
+if {$fault eq "move_macro"} {
+    set inst [dict get [wmp_find_macros $block] u_bank_v1]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 10 * $dbu}] $y
+    puts "floorplan_check: fault planted, u_bank_v1 moved 10 um east"
 }
 
 set plan [wmp_plan $block]
@@ -65,14 +74,30 @@ if {[info exists ::env(WMP_STD_AREA)] && $::env(WMP_STD_AREA) ne ""} {
     set note ", stub netlist at $::env(WMP_STD_AREA) um2"
     set cell_area $::env(WMP_STD_AREA)
 }
-set utilization [expr {100.0 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
 # The outline is fixed from the lag-2 revision at 48%, so the base revision
 # sits below that by the drop's share of the area: about 44.5% if the drop adds
 # 8%, as planned. The check allows 1.5 points either way and stays below 48%.
-wmp_check utilization [expr {abs($utilization - $::env(WMP_UTILIZATION)) <= 1.5 \
-        && $utilization < $::env(WMP_FINAL_UTILIZATION)}] \
-    [format "%.2f%% of the core less the macros, expected %.1f%% +/- 1.5, below %.1f%%%s" $utilization \
-        $::env(WMP_UTILIZATION) $::env(WMP_FINAL_UTILIZATION) $note]
+# A revision with its own figures passes them in WMP_CHECK_UTILIZATION and
+# WMP_CHECK_CEILING (eco/lag2.mk).
+set expected $::env(WMP_UTILIZATION)
+set ceiling  $::env(WMP_FINAL_UTILIZATION)
+if {[info exists ::env(WMP_CHECK_UTILIZATION)] && $::env(WMP_CHECK_UTILIZATION) ne ""} {
+    set expected $::env(WMP_CHECK_UTILIZATION)
+    set ceiling  $::env(WMP_CHECK_CEILING)
+    if {$fault eq "over_ceiling"} {
+        set utilization [expr {$ceiling + 0.1}]
+        puts [format "floorplan_check: fault planted, cell area raised to %.0f um2" [expr {$utilization / 100.0 * $free_area}]]
+    }
+    wmp_check utilization [expr {abs($utilization - $expected) <= 1.5 && $utilization <= $ceiling}] \
+        [format "%.2f%% of the core less the macros, expected %.1f%% +/- 1.5, at most %.2f%%%s" $utilization \
+            $expected $ceiling $note]
+} else {
+    wmp_check utilization [expr {abs($utilization - $expected) <= 1.5 && $utilization < $ceiling}] \
+        [format "%.2f%% of the core less the macros, expected %.1f%% +/- 1.5, below %.1f%%%s" $utilization \
+            $expected $ceiling $note]
+}
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -291,6 +316,107 @@ foreach net_name {VDD VSS} {
 }
 set grid_layers [lsort -unique $grid_layers]
 wmp_check grid_layers [expr {$grid_layers eq {met1 met4 met5}}] "supply straps and rails on $grid_layers"
+
+# ------------------------------------------------------------------------------
+# Macros and met4 straps of the base revision
+# ------------------------------------------------------------------------------
+
+# A revision on the frozen floorplan is compared with the base revision's
+# database. The sign-off's frozen check keeps only the outline, the pins and
+# met5, since placement there covers every cell and met4 carries signal wires.
+proc wmp_macro_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $places
+}
+
+proc wmp_met4_straps {block} {
+    set straps {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "met4"} {
+                    lappend straps [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return [lsort $straps]
+}
+
+proc wmp_strap_text {strap} {
+    lassign $strap net x0 y0 x1 y1
+    return [format "%s (%.3f %.3f %.3f %.3f)" $net [wmp_um $x0] [wmp_um $y0] [wmp_um $x1] [wmp_um $y1]]
+}
+
+set reference [expr {[info exists ::env(WMP_CHECK_REFERENCE)] ? $::env(WMP_CHECK_REFERENCE) : ""}]
+if {$reference ne "" && ![file exists $reference]} {
+    wmp_check base_macros 0 "reference $reference not found"
+    wmp_check base_met4 0 "reference $reference not found"
+} elseif {$reference ne ""} {
+    set reference_db [odb::dbDatabase_create]
+    odb::read_db $reference_db $reference
+    set reference_block [[$reference_db getChip] getBlock]
+    set reference_name [file tail $reference]
+
+    if {$fault eq "shift_strap"} {
+        foreach swire [[$reference_block findNet VDD] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "met4"} {
+                    odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + 5 * $dbu}] [$box yMin] \
+                        [expr {[$box xMax] + 5 * $dbu}] [$box yMax] [$box getWireShapeType]
+                    puts "floorplan_check: fault planted, VDD met4 strap at x [format %.3f [wmp_um [$box xMin]]] of the reference shifted 5 um east"
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+            break
+        }
+    }
+
+    set here  [wmp_macro_places $block]
+    set there [wmp_macro_places $reference_block]
+    set missing {}
+    set extra   {}
+    foreach name [dict keys $there] {
+        if {![dict exists $here $name]} { lappend missing $name }
+    }
+    foreach name [dict keys $here] {
+        if {![dict exists $there $name]} { lappend extra $name }
+    }
+    set detail "[dict size $here] SRAMs here, [dict size $there] in $reference"
+    if {[llength $missing]} { append detail ", [llength $missing] missing here [lrange $missing 0 2]" }
+    if {[llength $extra]} { append detail ", [llength $extra] not in the reference [lrange $extra 0 2]" }
+    wmp_check base_macros [expr {[dict size $there] == 6 && [llength $missing] == 0 && [llength $extra] == 0}] $detail
+    dict for {wrapper inst} [wmp_find_macros $block] {
+        set name [$inst getName]
+        if {![dict exists $there $name]} continue
+        lassign [dict get $here $name] x y orient
+        lassign [dict get $there $name] base_x base_y base_orient
+        wmp_check base_macro/$wrapper [expr {$x == $base_x && $y == $base_y && $orient eq $base_orient}] \
+            [format "%s at %.3f %.3f, %s at %.3f %.3f in %s" $orient [wmp_um $x] [wmp_um $y] \
+                $base_orient [wmp_um $base_x] [wmp_um $base_y] $reference_name]
+    }
+
+    set here  [wmp_met4_straps $block]
+    set there [wmp_met4_straps $reference_block]
+    set only_here  {}
+    set only_there {}
+    foreach strap $here {
+        if {$strap ni $there} { lappend only_here [wmp_strap_text $strap] }
+    }
+    foreach strap $there {
+        if {$strap ni $here} { lappend only_there [wmp_strap_text $strap] }
+    }
+    set detail "[llength $here] VDD and VSS straps here, [llength $there] in $reference_name"
+    if {[llength $only_here]} { append detail ", [llength $only_here] only here [join [lrange $only_here 0 1] {, }]" }
+    if {[llength $only_there]} { append detail ", [llength $only_there] only there [join [lrange $only_there 0 1] {, }]" }
+    wmp_check base_met4 [expr {[llength $there] > 0 && [llength $only_here] == 0 && [llength $only_there] == 0}] $detail
+}
 
 # ------------------------------------------------------------------------------
 # Clock structure

@@ -127,6 +127,14 @@ module wmp_tb;
   bit      source_valid  = 1'b0;
   int      segment_count = 0;
 
+  // The handle test stands alone, because Verilator 5.046 evaluated it false
+  // inside the longer OR while a window was still being sent.
+  function automatic bit source_busy();
+    if (source_q.size() > 0 || source_valid) return 1'b1;
+    if (source_now != null) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Record sink
   // ----------------------------------------------------------------------------
@@ -322,6 +330,15 @@ module wmp_tb;
         $finish;
       end
     join_none
+  end
+
+  // Write both resets once from module scope. When only class tasks write
+  // them, Verilator 5.046 evaluates the design's logic on these pins (the AND
+  // in front of the FIFO reset synchronizers) at time zero and never again.
+  initial begin : reset_pins
+    #(0.05);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
   end
 
   // ============================================================================
@@ -733,8 +750,10 @@ module wmp_tb;
     end
   end
 
-  function automatic bit loaded_low_certain(realtime t);
-    if (t < core_reset_from + 4.0 * ring_period_ns) return 1'b0;
+  // The FIFO write reset refuses from the fall of rst_core_n, and LOADED low
+  // takes over before that reset is released.
+  function automatic bit core_refusal_certain(realtime t);
+    if (t <= core_reset_from) return 1'b0;
     if (core_reset_to > core_reset_from && t > core_reset_to + 1.5 * ring_period_ns) return 1'b0;
     return 1'b1;
   endfunction
@@ -757,11 +776,11 @@ module wmp_tb;
       REG_ID, REG_STATUS, REG_FRAME_ERR: return 2;
       REG_PULSES: return (data >= 8 && data <= 64) ? 1 : 2;
       REG_APPLY: begin
-        if (settling || loaded_low_certain(slot.sampled) || just_applied) return 2;
+        if (settling || core_refusal_certain(slot.sampled) || just_applied) return 2;
         if (load_lost == 1 && reg_file.table_select != applied_table_node) return 2;
         return 0;
       end
-      REG_COEF_DATA: return (settling || loaded_low_certain(slot.sampled) || just_applied) ? 2 : 0;
+      REG_COEF_DATA: return (settling || core_refusal_certain(slot.sampled) || just_applied) ? 2 : 0;
       default: return 1;
     endcase
   endfunction
@@ -900,7 +919,7 @@ module wmp_tb;
       int standby = 1 - set_of(latest_set()).table_select;
       for (int a = 0; a < 128; a++) coef_known[standby][a] = 1'b0;
     end
-    if (address == REG_APPLY && !settling && !just_applied && !loaded_low_certain(slot.sampled)) begin
+    if (address == REG_APPLY && !settling && !just_applied && !core_refusal_certain(slot.sampled)) begin
       wmp_set s = reg_before_reset.copy();
       if (set_pending >= 0 && pending_group < 0) set_confirmed = set_pending;
       s.id = sets.size();
@@ -1351,7 +1370,7 @@ module wmp_tb;
 
   task automatic wait_source_idle();
     int waited = 0;
-    while (source_q.size() > 0 || source_now != null || source_valid) begin
+    while (source_busy()) begin
       @(posedge clk_core);
       if (++waited > 200000) begin
         fail("sample stream stuck");
@@ -2003,12 +2022,12 @@ module wmp_tb;
     write_set(s);
   endtask
 
-  // A core reset in each of the first cycles of a pass, then a dropped window
-  // of eight beats ahead of a good one. The dropped window's pulse-0 fetch must
-  // not carry over into the next window.
+  // A core reset in each of the first ten cycles after a window's last beat,
+  // then a dropped window of eight beats ahead of a good one. The dropped
+  // window's pulse-0 fetch must not carry over into the next window.
   task automatic reset_at_pass_start();
     wmp_set s = set_of(latest_set());
-    for (int d = 0; d < 7; d++) begin
+    for (int d = 0; d < 10; d++) begin
       segment seg = random_window(s.pulses, 400 + d, s);
       wait_records();
       send(seg);
@@ -2178,6 +2197,68 @@ module wmp_tb;
     // ring reset alone in each cycle of a FIFO transfer
     for (int d = 0; d < 4; d++) fifo_transfer_reset(d, 1'b0);
     check_frame_errors();
+
+    ring_reset_in_handshake();
+  endtask
+
+  // A ring reset against an APPLY handshake. The reset falls at twelve points
+  // of the APPLY's own ring cycle, so req is cut after less than one core
+  // cycle up to about four, and then in each later ring cycle until the node
+  // has seen ack low. Its length of 3 to 5 ring cycles moves the release
+  // across the third to the twelfth ring cycle after the APPLY. Each case
+  // starts from random traffic, backpressure, M and set values.
+  task automatic ring_reset_in_handshake();
+    wmp_set s = sweep_set(8, set_of(latest_set()).table_select, 64'd3_000_000);
+    write_set(s);
+    apply_must();
+    wait_transfer_done();
+    for (int k = 0; k < 18; k++) begin
+      wmp_set next = s.copy();
+      int ticket;
+      int group;
+      int offered;
+      logic [47:0] answer;
+      bit dropped;
+      real fall_ns = (k < 12) ? 0.6 + 4.0 * real'(k) : 50.0 * real'(k - 11) + real'(urand(46000)) / 1000.0 + 2.0;
+      real length = (3.0 + real'(k % 3) + real'(urand(900)) / 1000.0) * ring_period_ns;
+
+      next.pulses = urand(2) ? 16 : 8;
+      for (int b = 0; b < BEAMS; b++) next.noise[b] = 64'd1_000_000 + 64'(urand(3_000_000));
+      for (int r = 0; r < THRESHOLDS; r++) next.ratio[r] = 128 + 200 * r + urand(150);
+      write_set(next);
+      sink_percent = 60 + urand(41);
+      send_random(2 + urand(5), s.pulses, urand(30));
+      repeat (urand(400)) @(posedge clk_core);
+
+      @(posedge clk_ring);
+      ring_issue(ring_word(OP_WRITE, NODE_ID, REG_APPLY, 1), ticket);
+      @(posedge clk_ring);
+      $display("note: handshake case %0d, APPLY sampled at %0.1f ns, ring reset at +%0.1f ns for %0.1f ns, M %0d to %0d",
+               k, $realtime, fall_ns, length, s.pulses, next.pulses);
+      #(fall_ns);
+      ring_reset(length);
+      ring_await(ticket, answer, dropped);
+
+      // windows of both M values, so either set gives records
+      sink_percent = 100;
+      for (int w = 0; w < 8; w++)
+        send(make_window((w % 2 == 1) ? 16 : 8, w % BEAMS, 200 + w, (3 + 5 * w) % 16, set_of(latest_set())));
+      group = pending_group;
+      offered = set_pending;
+      resolve_group();
+      if (group >= 0 && group_choice.exists(group))
+        $display("note: handshake case %0d left the %s set in the core", k, (group_choice[group] == offered) ? "new" : "old");
+      wait_records();
+
+      repeat (4) @(posedge clk_ring);
+      write_set(s);
+      apply_must();
+      wait_transfer_done();
+      send_random(3, s.pulses, 0);
+      wait_records();
+    end
+    sink_percent = 100;
+    check_frame_errors();
   endtask
 
   // ============================================================================
@@ -2254,6 +2335,8 @@ module wmp_tb;
     s = sweep_set(8, 0, 64'd2_000_000);
     bring_up_again(s);
 
+    refusal_from_core_reset_fall();
+
     // refusals: APPLY and COEF_DATA during a core reset, and APPLY while settling
     send_random(4, 8, 0);
     repeat (150) @(posedge clk_core);
@@ -2291,6 +2374,30 @@ module wmp_tb;
       if (!value[ST_LOADED] || value[ST_APPLIED_TABLE]) fail($sformatf("STATUS %h after both resets", value));
     end
     sink_percent = 100;
+  endtask
+
+  // COEF_DATA and APPLY presented at every ring edge from the first one after
+  // rst_core_n falls, with the fall at four phases of the ring cycle. The words
+  // are queued before the fall, so the first is sampled at the next edge.
+  task automatic refusal_from_core_reset_fall();
+    for (int i = 0; i < 4; i++) begin
+      int tickets [6];
+      logic [47:0] answer;
+      bit dropped;
+      wait_transfer_done();
+      write_must(REG_COEF_ADDR, 32'(16 * i));
+      @(posedge clk_ring);
+      foreach (tickets[k])
+        ring_issue(ring_word(OP_WRITE, NODE_ID, (k % 2 == 1) ? REG_APPLY : REG_COEF_DATA, (k % 2 == 1) ? 1 : urand(1 << 24)),
+                   tickets[k]);
+      #(2.0 * skew_ns + 10.0 * real'(i) + real'(urand(8000)) / 1000.0);
+      core_reset_assert();
+      foreach (tickets[k]) ring_await(tickets[k], answer, dropped);
+      if ($realtime < core_reset_from + 6.0 * ring_period_ns) #(core_reset_from + 6.0 * ring_period_ns - $realtime);
+      core_reset_release();
+      repeat (4) @(posedge clk_ring);
+    end
+    wait_transfer_done();
   endtask
 
   // Table contents survive the resets, so power-up can be repeated on known tables

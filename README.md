@@ -85,7 +85,10 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `antenna`, `final` | flow stages, each saved under build/flow; `final` writes 6_final.* and the GDS |
 | `make eco` | the engineering change on the routed database (flow/eco.tcl, runs/eco.rst); not yet read by `final` |
-| `make signoff` | everything to GDS, then the whole `signoff run`, the floorplan check on the final database, `clock_slew`, `scan_shift` and `four_state`; fails if any fails |
+| `make signoff` | both revisions: `final` and `lag2_final` side by side, then the checks of `signoff_wmp` and `signoff_wmp_lag2`, the base's when its flow ends and the lag-2 revision's when both have ended, with logs in build/signoff/logs; fails if any flow or check fails |
+| `make signoff_wmp` | the base revision: everything to GDS, then the whole `signoff run` (build/signoff/wmp), the floorplan check on the final database, `clock_slew`, `scan_shift` and `four_state`; fails if any fails |
+| `make signoff_wmp_lag2` | the lag-2 revision: both final databases, then the same checks with `signoff/wmp_lag2.toml` and `lag2_floorplan_check`, in build/signoff/wmp_lag2, build/lag2/checks and build/lag2/sim |
+| `make lag2_floorplan_check` | the floorplan check on a lag-2 database (`WMP_CHECK_STAGE`), with utilization at 48% (within 1.5 points, at most 48.05%) and the SRAMs and met4 straps equal to those of the base revision's database of the same stage (`LAG2_REFERENCE`); `lag2_floorplan_check_fault` shows it failing on a moved macro, a shifted strap and area over the ceiling |
 | `make clock_slew` | slew on every clock-path pin of the final layout at each corner and mode, against the SDC; `clock_slew_fault` shows it failing on a 0.05 ns limit |
 | `make scan_shift`, `four_state` | scan shift through every chain and four-state reset simulation (Icarus) of the final netlist; the `_fault` targets show each failing on a bad netlist or bench |
 | `make lag2_function` | `signoff run signoff/wmp_lag2.toml --only lock,design,bench,coverage,mutants` on the lag-2 revision, after `make lag2_src` has patched its copy of rtl/ and tb/ |
