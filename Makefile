@@ -55,13 +55,19 @@ check-early: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
+# The function checks run beside placement, which leaves most cores idle
+# while its steps run one thread; their output follows the flow's.
+CI_LOG = build/ci_function.log
+
 ci:
 	$(PYTHON) model/test_model.py
-	$(MAKE) function
-	$(MAKE) place
-	$(MAKE) floorplan_check
-	$(MAKE) floorplan_check_fault
-	$(MAKE) check-early
+	@mkdir -p build
+	$(MAKE) function > $(CI_LOG) 2>&1 & function=$$!; \
+	flow=0; \
+	$(MAKE) place && $(MAKE) floorplan_check && $(MAKE) floorplan_check_fault && $(MAKE) check-early || flow=1; \
+	wait $$function; checks=$$?; \
+	cat $(CI_LOG); \
+	[ $$flow -eq 0 ] && [ $$checks -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Whole sign-off of each revision
