@@ -130,3 +130,44 @@ clocks         A delay cell ahead of each leaf buffer that clocks early port   f
 slack          Bin compare one edge after the last add (RTL, gate latency      commit f7abb02
                8M + 15); setup repaired at global route with 0.15 ns in hand
 =============  ==============================================================  ====================
+
+3 Clock Tree
+============
+
+The first trial of the balance (commit 2565f05) delayed the ungated leaves
+that clock early port registers. On the tree of that trial it put
+clkdlybuf4s50_2 on all 33 such leaves and moved the mean arrival from 3.781
+to 4.063 ns; the derates then take about 0.1 of the latency off every early
+arrival, and the design review found the port budgets moved with the mean
+(doc/design_review.rst, DR-28 and DR-30). The balance now brings the gated
+branch earlier instead, and judges each choice by the sign-off's own
+measure (late arrivals above their mean, early ones below it). The trial
+run was stopped at global route, and the tree was rebuilt at commit 196fd83
+(``make signoff_wmp NUM_CORES=12`` in a clean clone, run1):
+
+.. code-block:: text
+
+   port_balance: after the tree, ungated                  157 port registers, 3.283 to 3.491 ns
+   port_balance: after the tree, u_output_stage/u_head_gate  335 port registers, 3.959 to 4.051 ns
+   port_balance: worst 0.834 ns from the mean after the tree
+   port_balance: clknet_0_clk_core_root through sky130_fd_sc_hd__clkbuf_8, worst 0.480 ns
+   port_balance: clk_core_root through sky130_fd_sc_hd__clkdlybuf4s25_2, worst 0.432 ns
+   port_balance: u_output_stage/u_head_gate/u_cell clocked from clk_core_root through
+                 u_output_stage/u_head_gate/port_balance2916 (sky130_fd_sc_hd__clkdlybuf4s25_2), worst 0.432 ns
+
+scripts/port_skew.tcl on the tree's database (placement estimate, ss) read
+the result below; before the change the same script read 0.723 ns on the
+tree of 9a29679.
+
+.. code-block:: text
+
+   port_skew clk_core: 492 port registers, late arrival 3.305 to 3.684 ns, mean 3.421,
+             early from 2.991; worst 0.431 (u_output_stage/head[173]$_DFF_P_/CLK), 0 over 0.500
+   port_skew clk_ring: 641 port registers, late arrival 2.774 to 2.850 ns, mean 2.811,
+             early from 2.510; worst 0.301, 0 over 1.500
+   port_skew PASS: every port register within the limit of its clock's mean
+
+About 0.30 ns of the 0.431 ns is the derates acting on a 3.4 ns latency, so
+the measure leaves little for the tree's own spread. The tree stage's
+repair then ended at setup +0.039 ns and hold +0.100 ns (placement
+estimate).
