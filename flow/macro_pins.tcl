@@ -8,21 +8,29 @@ set dbu   [$block getDbUnitsPerMicron]
 # few sites wide stays clear of it.
 set ::wmp_pin_gap [expr {int(($::env(WMP_MACRO_HALO) + 5.0) * $dbu)}]
 
-# A point beside a macro pin, outside the macro and its halo.
-proc wmp_beside_pin {iterm} {
+# A point beside a macro pin, outside the macro and its halo, and depth um
+# farther from the macro edge.
+proc wmp_beside_pin {iterm depth} {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     set box [$inst getBBox]
+    set away [expr {$::wmp_pin_gap + int($depth * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set sides [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] \
                     [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
     switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
-        0 { set y [expr {[$box yMin] - $::wmp_pin_gap}] }
-        1 { set y [expr {[$box yMax] + $::wmp_pin_gap}] }
-        2 { set x [expr {[$box xMin] - $::wmp_pin_gap}] }
-        3 { set x [expr {[$box xMax] + $::wmp_pin_gap}] }
+        0 { set y [expr {[$box yMin] - $away}] }
+        1 { set y [expr {[$box yMax] + $away}] }
+        2 { set x [expr {[$box xMin] - $away}] }
+        3 { set x [expr {[$box xMax] + $away}] }
     }
     return [list $x $y]
 }
+
+# The long edge carries 69 pins of port 0 on 257 um. Stacked in one or two
+# rows, their buffers and capture cells overflowed the global route at the
+# pins' mouths, so neighbouring pins take turns over the rows: input buffers
+# over the first two rows, capture cells over the ten rows behind them.
+set ::wmp_row 2.72
 
 proc wmp_driver {net} {
     foreach iterm [$net getITerms] {
@@ -46,6 +54,7 @@ foreach inst [$block getInsts] {
 # on a cell input that diode repair can protect. Tied pins are left alone.
 set buffers 0
 foreach inst $macros {
+    set turn 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
         set net [$iterm getNet]
@@ -54,7 +63,8 @@ foreach inst $macros {
         if {$driver eq "NULL" || [regexp {__conb_} [[$driver getMaster] getName]]} continue
         if {[[$iterm getMTerm] getName] in {clk0 clk1}} continue
 
-        lassign [wmp_beside_pin $iterm] x y
+        lassign [wmp_beside_pin $iterm [expr {($turn % 2) * $::wmp_row}]] x y
+        incr turn
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$net getName]] -load_pins $pin \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -86,11 +96,13 @@ if {$found != $buffers} {
 set moved 0
 set flops 0
 foreach inst $macros {
+    set turn 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lassign [wmp_beside_pin $iterm] x y
+        lassign [wmp_beside_pin $iterm [expr {(2 + $turn % 10) * $::wmp_row}]] x y
+        incr turn
         set queue [lmap load [$net getITerms] { if {[$load isInputSignal]} { $load getInst } else continue }]
         for {set depth 0} {$depth < 4 && [llength $queue]} {incr depth} {
             set next {}
