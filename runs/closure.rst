@@ -171,3 +171,42 @@ About 0.30 ns of the 0.431 ns is the derates acting on a 3.4 ns latency, so
 the measure leaves little for the tree's own spread. The tree stage's
 repair then ended at setup +0.039 ns and hold +0.100 ns (placement
 estimate).
+
+4 Global Route
+==============
+
+4.1 First Trials
+----------------
+
+Both revisions were taken to global route with the fixes of section 2, the
+base in a clean clone of 196fd83 (run1, 12 threads) and the lag-2 revision
+in the working tree (3 threads). Neither stage finished.
+
+The base stage routed with overflow 0 and its repair ran, but the pin check
+at its end failed:
+
+.. code-block:: text
+
+   macro_pins_check: 234 SRAM inputs, driver at most 205.7 um away; 176 capture flops, at most 44.4 um away
+   Error: macro_pins_check: 56 SRAM pins over the limit, such as {u_window_banks/u_bank_h0/u_macro/din0[9]
+          driven from 48.3 um} {u_window_banks/u_bank_h0/u_macro/din0[10] driven from 40.7 um} ...
+
+The lag-2 stage's first route had overflow 0 (41.30% usage, 4,191,543 um),
+and repair_design fixed 1,302 slew violations, but the incremental route
+after it stopped on two GCells at the pins of u_bank_v1:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   violation type: Vertical congestion
+       srcs: net:u_window_banks/v_data\[9\] net:u_window_banks/u_bank_v1/macro_pin_net_209590 ...
+       comment: capacity:2 usage:3 overflow:1
+       bbox = (724.5000, 407.1000) - (731.4000, 414.0000)
+
+Both have one cause. macro_pins.tcl put every pin's buffer, or every pin's
+capture cone, on one spot beside the pin. The long edge carries 69 port-0
+pins on 257 um, and their cells need about 450 um of row, so legalisation
+spread them up to 206 um away and the cells that stayed filled the pins'
+mouths. Neighbouring pins now take turns over the rows: input buffers over
+the first two rows outside the halo and capture cones over the ten rows
+behind them (commit 2f23fa3). Both runs were restarted from placement.
