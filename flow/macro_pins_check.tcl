@@ -4,13 +4,27 @@
 
 # The repairs may take out a pin buffer or move a capture cell, which would
 # give an SRAM pin its long wire back. The stage fails if any driven input
-# pin's driver, or any read pin's capture flop, lies farther from the pin than
-# the limits below (in um, Manhattan, cell origin to pin).
+# pin's driver, or any read pin's capture flop, lies farther than the limits
+# below (in um, Manhattan, cell origin to pin) beyond the nearest row. The
+# short-edge pins of the banks face the gap between them, which has no rows,
+# so their nearest place for a cell is in the band.
 set input_limit   40.0
 set capture_limit 60.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set rows  [lmap row [$block getRows] { $row getBBox }]
+
+proc wmp_to_rows {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set nearest {}
+    foreach box $::rows {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {![llength $nearest] || $dx + $dy < $nearest} { set nearest [expr {$dx + $dy}] }
+    }
+    expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
 
 proc wmp_distance {iterm inst} {
     lassign [$iterm getAvgXY] found px py
@@ -36,10 +50,10 @@ foreach inst [$block getInsts] {
                 if {[$other isOutputSignal]} { set driver [$other getInst] }
             }
             if {$driver eq "NULL" || [regexp {__conb_} [[$driver getMaster] getName]]} continue
-            set distance [wmp_distance $iterm $driver]
+            set distance [expr {[wmp_distance $iterm $driver] - [wmp_to_rows $iterm]}]
             set worst_input [expr {max($worst_input, $distance)}]
             incr inputs
-            if {$distance > $input_limit} { lappend far [format "%s driven from %.1f um" $pin $distance] }
+            if {$distance > $input_limit} { lappend far [format "%s driven from %.1f um beyond the rows" $pin $distance] }
             continue
         }
 
@@ -49,7 +63,7 @@ foreach inst [$block getInsts] {
             set next {}
             foreach cell $queue {
                 if {[regexp {__s?df} [[$cell getMaster] getName]]} {
-                    set distance [wmp_distance $iterm $cell]
+                    set distance [expr {[wmp_distance $iterm $cell] - [wmp_to_rows $iterm]}]
                     set worst_capture [expr {max($worst_capture, $distance)}]
                     incr captures
                     if {$distance > $capture_limit} { lappend far [format "%s captured %.1f um away" $pin $distance] }
@@ -65,7 +79,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts [format "macro_pins_check: %d SRAM inputs, driver at most %.1f um away; %d capture flops, at most %.1f um away" \
+puts [format "macro_pins_check: %d SRAM inputs, driver at most %.1f um beyond the nearest row; %d capture flops, at most %.1f um" \
     $inputs $worst_input $captures $worst_capture]
 if {$inputs == 0 || $captures == 0} {
     error "macro_pins_check: found no SRAM input driver or no capture flop"
