@@ -210,3 +210,13 @@ spread them up to 206 um away and the cells that stayed filled the pins'
 mouths. Neighbouring pins now take turns over the rows: input buffers over
 the first two rows outside the halo and capture cones over the ten rows
 behind them (commit 2f23fa3). Both runs were restarted from placement.
+
+On the new placement of run1 the check still found 36 pins over 40 um, all
+short-edge pins of the banks (addr0[7:1], csb0, web0) at up to 213 um. Those
+pins face the gap between the two banks of a row, which has no rows (the
+tap step drops rows under 41 um), so no cell can be placed beside them and
+the nearest site lies in the band. The check now measures each distance
+beyond the nearest row to the pin (commit 89b90fc). On the same placement it
+read 31.7 um for the inputs and 46.5 um for the capture flops, and on the
+routed build of 9a29679 it still fails, with drivers up to 547 um beyond the
+nearest row.
