@@ -13,12 +13,12 @@ set capture_limit 60.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set rows  [lmap row [$block getRows] { $row getBBox }]
+set ::wmp_rows [lmap row [$block getRows] { $row getBBox }]
 
 proc wmp_to_rows {iterm} {
     lassign [$iterm getAvgXY] found x y
     set nearest {}
-    foreach box $::rows {
+    foreach box $::wmp_rows {
         set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
         set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
         if {![llength $nearest] || $dx + $dy < $nearest} { set nearest [expr {$dx + $dy}] }
