@@ -220,3 +220,28 @@ beyond the nearest row to the pin (commit 89b90fc). On the same placement it
 read 31.7 um for the inputs and 46.5 um for the capture flops, and on the
 routed build of 9a29679 it still fails, with drivers up to 547 um beyond the
 nearest row.
+
+4.2 Base Revision, run1
+-----------------------
+
+The pin check then held a variable that a stage hook cannot share (hooks are
+sourced inside a procedure), which stopped the stage at its very end; after
+that fix (commit 5ee85a6) the global-route stage of run1 ran through. All
+figures below are the stage's own, with the global route's parasitic
+estimate.
+
+==========================================  ==================================
+Figure                                      run1, commit 5ee85a6
+==========================================  ==================================
+overflow, usage, wire length                0, 38.51%, 3,894,429 um
+repair_design (25% slew, 15% cap)           1,204 slew and 5 cap violations; 1,164 resized, 65 buffers
+repair_timing (0.15 ns setup margin)        21 endpoints; setup +0.154 ns, hold +0.101 ns, 14 hold buffers
+antenna repair (3 iterations)               891, 139 and 16 diodes; 0 nets left
+macro_pins_check                            inputs 31.7 um, capture flops 46.5 um beyond the nearest row
+port_skew, clk_core                         worst 0.402 ns (limit 0.5), 492 port registers
+port_skew, clk_ring                         worst 0.328 ns (limit 1.5)
+==========================================  ==================================
+
+The 1,046 diodes went in and legalised without the DPL-0036 stop of the
+first pass. ``make port_skew_fault`` holds the tree's database to 0.05 ns on
+every clock; it failed as it should (492 and 641 registers over).
