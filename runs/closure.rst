@@ -244,4 +244,6 @@ port_skew, clk_ring                         worst 0.328 ns (limit 1.5)
 
 The 1,046 diodes went in and legalised without the DPL-0036 stop of the
 first pass. ``make port_skew_fault`` holds the tree's database to 0.05 ns on
-every clock; it failed as it should (492 and 641 registers over).
+every clock; on run1's tree (``WMP_BUILD`` pointed at run1, with ``-o`` so
+that make rebuilt nothing) the check failed as it should, with 492 and 641
+registers over, and the target exited 0.
