@@ -247,3 +247,38 @@ first pass. ``make port_skew_fault`` holds the tree's database to 0.05 ns on
 every clock; on run1's tree (``WMP_BUILD`` pointed at run1, with ``-o`` so
 that make rebuilt nothing) the check failed as it should, with 492 and 641
 registers over, and the target exited 0.
+
+4.3 Lag-2 Revision
+------------------
+
+The lag-2 revision was taken through the same scripts in the working tree
+(``make lag2_grt NUM_CORES=3``, scripts of commit 2f23fa3 to placement and
+of 196fd83 at the tree). At the tree stage the balance chose the same net
+and cell as for the base (clk_core_root through clkdlybuf4s25_2, worst
+0.420 ns from 1.011 ns), and the tree's repair ended at setup +0.278 ns and
+hold +0.099 ns. Its first global route had overflow 0 (41.58% usage,
+4,211,739 um), and repair_design fixed 1,299 slew and 1 capacitance
+violations (1,260 resized, 85 buffers). The incremental route after that
+repair stopped again:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   violation type: Vertical congestion
+       srcs: net:u_window_banks/v_data\[4\] net:u_window_banks/v_data\[5\]
+             net:u_window_banks/u_bank_v1/macro_pin_net_201582
+       comment: capacity:2 usage:3 overflow:1
+       bbox = (690.0000, 407.1000) - (696.9000, 414.0000)
+   violation type: Horizontal congestion
+       srcs: net:cfg_noise\[91\] net:u_ring_node/_0086_ ... net:u_snr_estimator/_14773_ ...
+       comment: capacity:23 usage:24 overflow:1
+       bbox = (676.2000, 414.0000) - (683.1000, 420.9000)
+
+Each of the GCells over by one lies on the row of GCells that straddles the
+south banks' top edge (y = 411.1 um), where the port-0 pins sit about 2.7 um
+apart on met4, or just above it in the band. There the macro leaves two or
+three met4 tracks to a GCell, and the 10% met4 adjustment of global_route.tcl
+can take one of them, so one pin's net or one detour fills the GCell. The
+first route resolves these with its extra iterations, the incremental route
+after repair does not. A lag-2 global route with the met4 adjustment at 0
+was started from the same tree database to test this.
