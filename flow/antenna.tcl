@@ -12,6 +12,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_antenna_drc.rpt -verbos
 # back at the end.
 remove_fillers
 
+# A diode put against a flop's RESET_B left that pin without an access point
+# (DRT-1231) and stopped the router, so diodes keep a site clear on each side.
+set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+
 set round 0
 while {[check_antennas] && $round < 3} {
     incr round
