@@ -14,9 +14,10 @@ remove_fillers
 
 # Cells beside a new or moved diode get new pin access in the router, and
 # their old wires can leave a pin with no access point: RESET_B of
-# u_ring_node/ratio_q[219] stopped run1's first round (DRT-1231). The wires of
-# every net on a cell in the same or an adjacent row, within 3 um of a cell
-# that the repair added or moved, are taken out and routed again.
+# u_ring_node/ratio_q[219] stopped run1's first round (DRT-1231). Placed cells
+# are locked while diodes go in, so only free sites take them, and the wires
+# of every net on a cell in the same or an adjacent row, within 3 um of a new
+# cell, are taken out and routed again.
 proc wmp_locations {} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -71,7 +72,15 @@ while {[check_antennas] && $round < 3} {
     incr round
     puts "antenna: round $round"
     set before [wmp_locations]
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
     repair_antennas -iterations 1
+    foreach inst $held { $inst setPlacementStatus PLACED }
     wmp_clear_beside_changes $before
     detailed_route {*}$route_args
 }
