@@ -68,7 +68,7 @@ proc wmp_clear_beside_changes {before} {
 }
 
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < $::env(WMP_ANTENNA_ROUNDS)} {
     incr round
     puts "antenna: round $round"
     set before [wmp_locations]

@@ -167,6 +167,9 @@ export WMP_ECO_SETUP_MARGIN = 0.05
 # Finishing
 # ------------------------------------------------------------------------------
 
+# Rounds of diode repair and rerouting in the antenna stage.
+export WMP_ANTENNA_ROUNDS ?= 3
+
 # Filler cells close every row. The sign-off deck reads no metal fill, so the
 # flow adds none (USE_FILL stays off).
 export USE_FILL = 0
