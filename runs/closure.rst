@@ -282,3 +282,73 @@ can take one of them, so one pin's net or one detour fills the GCell. The
 first route resolves these with its extra iterations, the incremental route
 after repair does not. A lag-2 global route with the met4 adjustment at 0
 was started from the same tree database to test this.
+
+A second lag-2 global route from the same tree database, in a scratch copy
+with the met4 adjustment at 0 (nothing else changed), passed both
+incremental routes after repair: overflow 0 at 40.30% usage, met4 at 22.34%,
+repair_design 1,298 slew and 1 capacitance violations, setup +0.166 ns and
+hold +0.100 ns after repair_timing (64 hold buffers). The antenna repair
+then put 83 jumpers and 984 diodes in, and the incremental route after it
+stopped on the same error (GRT-0232). The met4 adjustment is therefore one
+part of the lag-2 congestion at the south banks' pins but not all of it,
+and the lag-2 revision has not reached the end of global route with these
+scripts. The change was not committed, since the base revision's run had
+been routed with the 10% adjustment.
+
+5 Detailed Route, Base Revision
+===============================
+
+run1 routed at 12 threads (``NUM_CORES=12`` on the command line). The
+router's counts after each iteration:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          60,344
+1          41,508
+2          40,048
+3          11,271
+4          2,548
+5          971
+6          546
+7          279
+8          174
+9          101
+10         29
+11 to 16   6, 6, 1, 1, 1, 0
+=========  ==========
+
+The stage took 1 h 8 min with pin access (the first pass took 1 h 58 min at
+8 threads) and ended with no marker and 2,744,708 um of wire. Its own
+antenna check found 63 nets over the ratio, against 330 in the first pass.
+
+6 Antenna Stage
+===============
+
+The antenna stage's first round put 79 diodes in, and its detailed route
+stopped during pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ring_node/ratio_q\[219\]$_DFFE_PN0P_/RESET_B does not have access point
+   Error: antenna.tcl, 21 DRT-1231
+
+Three changes were tried, each in a rerun of the stage alone, and each
+stopped on the same pin at the same point:
+
+=====================================================================  ==========
+Change                                                                 Result
+=====================================================================  ==========
+one clear site each side of a repair diode (placement padding)         DRT-1231
+wires of the 1,182 nets on cells within 3 um of a new diode removed    DRT-1231
+placed cells locked while the diodes go in (none had moved)            DRT-1231
+=====================================================================  ==========
+
+The flop did not move, none of its nets is among the 63, and its RESET_B net
+is not one that the repair touched. The main route found an access point
+for the same pin in the same place, so the stage's own pin access, run on a
+routed database, sees something that the first one did not. The cause is
+not found. The stage now takes its number of rounds from the configuration
+(WMP_ANTENNA_ROUNDS, 3), and run1 was finished with
+``WMP_ANTENNA_ROUNDS=0`` on the command line, so that the other classes
+could be judged on this layout. The 63 nets stay open, in signoff/pending.
