@@ -164,11 +164,15 @@ export WMP_ECO_CAP_MARGIN   = 10
 export WMP_ECO_SETUP_MARGIN = 0.05
 
 # ------------------------------------------------------------------------------
-# Finishing
+# Antenna repair
 # ------------------------------------------------------------------------------
 
 # Rounds of diode repair and rerouting in the antenna stage.
 export WMP_ANTENNA_ROUNDS ?= 3
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
 
 # Filler cells close every row. The sign-off deck reads no metal fill, so the
 # flow adds none (USE_FILL stays off).

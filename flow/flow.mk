@@ -224,7 +224,7 @@ route: $(WMP_BUILD)/5_route.odb
 # The repair works on a copy of the routed database. The finishing stage reads
 # 5_route.odb, so the repaired database takes that name in the flow's folder.
 $(WMP_STAMPS)/antenna: wmp_always $(WMP_BUILD)/5_route.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb $(WMP_FLOW)/antenna.tcl $(WMP_FLOW)/padding.tcl,Sources Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb $(WMP_FLOW)/antenna.tcl $(WMP_FLOW)/padding.tcl,Sources Antenna_repair Finishing)
 
 $(WMP_BUILD)/5_4_antenna.odb: $(WMP_STAMPS)/antenna
 	cp $(WMP_BUILD)/5_route.odb $(WMP_BUILD)/5_route.sdc $(WMP_RESULTS)/
