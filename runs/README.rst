@@ -37,4 +37,11 @@ signoff-9a29679   sign-off        -0.251     -0.846    +0.082   0         0     
 signoff-8fe3fc3   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst section 10
 eco-trial         change, est.    +0.052     0.0       +0.100   0         -     n/r             eco.rst, no OCV, estimated
 eco-trial-drt     route, iter 10  -          -         -        -         1257  n/r             eco.rst (stopped)
+grt-run1-2565f05  global route    -          -         -        0         -     n/r             closure.rst 4.1 (pin check)
+grt-lag2-2f23fa3  global route    -          -         -        0, then   -     n/r             closure.rst 4.3 (GRT-0232)
+cts-run1-196fd83  clock tree      +0.039     0.0       +0.100   -         -     n/r             closure.rst 3
+grt-run1-5ee85a6  global route    +0.154     0.0       +0.101   0         -     n/r             closure.rst 4.2
+grt-lag2-met4     global route    +0.166     0.0       +0.100   0, then   -     n/r             closure.rst 4.3 (GRT-0232)
+drt-run1-5ee85a6  route           -          -         -        0         0     n/r             closure.rst 5
+ant-run1-a84ecec  antenna stage   -          -         -        -         -     n/r             closure.rst 6 (DRT-1231)
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
