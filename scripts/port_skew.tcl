@@ -65,28 +65,35 @@ if {[info exists ::env(WMP_SPEF)] && $::env(WMP_SPEF) ne ""} {
 # Spread by clock
 # ------------------------------------------------------------------------------
 
-# The mean is of the late arrivals. A register's late arrival is held to it
-# from above and its early arrival, with the SDC's early derates, from below.
+# As the sign-off reads it: nominal arrivals (the SDC's derates taken off),
+# and the mean of every register clock pin of the clock, not of the port
+# registers alone.
+unset_timing_derate
 set report [open $::env(WMP_REPORT) w]
 set failed 0
 foreach clock {clk_core clk_ring} {
     set pins [wmp_port_register_clocks $clock]
     if {![llength $pins]} { wmp_fail "$clock has no port register" }
+    set sinks {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        if {[lmap c [get_property $pin clocks] { get_name $c }] eq $clock} { lappend sinks $pin }
+    }
+    set mean  [wmp_mean [lmap pin $sinks { get_property $pin arrival_max_rise }]]
     set late  [lmap pin $pins { get_property $pin arrival_max_rise }]
-    set early [lmap pin $pins { get_property $pin arrival_min_rise }]
-    set mean  [wmp_mean $late]
     set limit [expr {max($::env(WMP_PERCENT) / 100.0 * [get_property [get_clocks $clock] period], $::env(WMP_LIMIT))}]
     set worst 0.0
+    set worst_pin -
     set over  0
-    foreach pin $pins lag $late lead $early {
-        set off [expr {max($lag - $mean, $mean - $lead)}]
+    foreach pin $pins arrival $late {
+        set off [expr {abs($arrival - $mean)}]
         if {$off > $limit} { incr over }
         if {$off > $worst} { set worst $off; set worst_pin [get_full_name $pin] }
-        puts $report [format "%-8s %-60s %8.4f %8.4f %8.4f" $clock [get_full_name $pin] $lead $lag $off]
+        puts $report [format "%-8s %-60s %8.4f %+8.4f" $clock [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
     }
-    puts [format "port_skew %s: %d port registers, late arrival %.3f to %.3f ns, mean %.3f, early from %.3f; worst %.3f (%s), %d over %.3f (%s parasitics)" \
-        $clock [llength $pins] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $mean \
-        [tcl::mathfunc::min {*}$early] $worst $worst_pin $over $limit $source]
+    puts [format "port_skew %s: %d port registers, arrival %.3f to %.3f ns, mean of %d sinks %.3f; worst %.3f (%s), %d over %.3f (%s parasitics)" \
+        $clock [llength $pins] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [llength $sinks] $mean \
+        $worst $worst_pin $over $limit $source]
     if {$over} { set failed 1 }
 }
 close $report
