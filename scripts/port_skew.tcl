@@ -7,13 +7,14 @@
 # from WMP_SPEF when it is given, else from the global route held in the
 # database, else from placement. Every register on a port path of each clock
 # is held to WMP_PERCENT of its period or WMP_LIMIT (ns), the larger, of the
-# mean arrival of that clock's port registers, early and late. The sign-off's
-# rule for a block with macros is 3% or 0.5 ns. The run fails if a register is over, if a clock has no port
-# register, or if it ends without a result.
+# mean arrival of all the clock's register clock pins, nominal arrivals on
+# both sides. The sign-off's rule for a block with macros is 3% or 0.5 ns.
+# The run fails if a register is over, if a clock has no port register, or
+# if it ends without a result.
 #
 # Environment: WMP_ODB, WMP_LIBS, WMP_SDC, WMP_SPEF (may be empty), WMP_LIMIT,
-# WMP_PERCENT,
-# WMP_REPORT (every port register and its arrival).
+# WMP_PERCENT, WMP_REPORT (every port register, its arrival and its distance
+# from the mean).
 
 proc wmp_fail {text} {
     puts "port_skew FAIL: $text"
@@ -23,7 +24,7 @@ proc wmp_fail {text} {
 foreach name {WMP_ODB WMP_LIBS WMP_SDC WMP_LIMIT WMP_PERCENT WMP_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { wmp_fail "$name is not set" }
 }
-foreach file [list $::env(WMP_ODB) $::env(WMP_SDC) {*}$::env(WMP_LIBS)] {
+foreach file [list $::env(WMP_ODB) $::env(WMP_SDC) {*}$::env(WMP_LIBS) {*}$::env(WMP_SPEF)] {
     if {![file exists $file]} { wmp_fail "$file not found" }
 }
 source [file dirname [info script]]/../flow/port_registers.tcl
