@@ -352,3 +352,81 @@ not found. The stage now takes its number of rounds from the configuration
 (WMP_ANTENNA_ROUNDS, 3), and run1 was finished with
 ``WMP_ANTENNA_ROUNDS=0`` on the command line, so that the other classes
 could be judged on this layout. The 63 nets stay open, in signoff/pending.
+
+7 Sign-off of run1
+==================
+
+``make signoff_wmp NUM_CORES=12 THREADS=12 WMP_ANTENNA_ROUNDS=0`` went on in
+run1's clone at commit 4208acf (the routed database of 5ee85a6 with the
+antenna stage's rounds off), through the finishing steps, the GDS and the
+whole ``signoff run``. The pending list in the clone held the antenna row
+only. The four classes of the first pass read:
+
+=============  ==========================================  ===========================================
+Class          First pass (9a29679)                        run1
+=============  ==========================================  ===========================================
+slack          -0.251 ns at ss, 7 endpoints                PASS, 45 of 45 items
+electrical     1,376 slew pins, 4 capacitance pins         15 slew pins (worst 0.979 ns), 1 capacitance pin (u_bank_v0 dout0[29], 31.61 fF)
+antenna        36 nets after three diode rounds            63 nets, no post-route round (section 6)
+clocks         port skew 0.671 ns                          port skew 0.639 ns, 343 of 501 port registers over
+=============  ==========================================  ===========================================
+
+The slack class is closed: setup and hold pass at every corner and mode.
+The lines of the three classes still open:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 63 nets break an antenna rule: cfg_noise[128] on met3 at u_snr_estimator/_45221_/C
+         (ratio 541.32, at most 400.00), core_rst_n on met2 at u_coef_tables/captured$_DFF_PN0_/RESET_B
+         (ratio 562.49, at most 400.00), record[42] on met1 ... and 60 more
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 15 pins over; worst u_whitening_array/_46770_/B1 0.9791 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_window_banks/u_bank_v0/u_macro/dout0[29] 31.61 fF (at most 27.56)
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/ss_100C_1v60/clk_core: 0.63934 ns (at most 0.5), u_output_stage/head[173]$_DFF_P_/CLK
+         at 3.155, mean 3.794; 343 of 501 port registers over
+
+7.1 Port Skew: the Measure Was Wrong
+------------------------------------
+
+The sign-off's timing facts (timing/func/ss_100C_1v60/sta.tsv) list the
+arrival of every clk_core sink. Their mean over all 5,359 sinks is 3.794 ns,
+the mean that the port-skew item names, and u_output_stage/head[173] has
+3.155 ns, its nominal arrival. So the sign-off holds each port register's
+nominal arrival to the mean of every register of the clock, not to the mean
+of the port registers, and applies no derate. scripts/port_skew.tcl had
+assumed the latter and read 0.425 ns on this layout with the sign-off's own
+extraction; corrected (commit a84ecec's successor, ``port_skew.tcl``
+reading every register clock pin with the derates removed), it reads the
+sign-off's figure exactly:
+
+.. code-block:: text
+
+   port_skew clk_core: 492 port registers, arrival 3.155 to 3.486 ns, mean of 5359 sinks 3.794;
+             worst 0.639 (u_output_stage/head[173]$_DFF_P_/CLK), 343 over 0.500 (extracted parasitics)
+
+On run1's global-route database it reads 0.614 ns, so the miss would have
+shown before routing. The balance of section 3 therefore aimed at the wrong
+point: it moved the output stage's 335 port registers (3.21 ns on average at
+sign-off) to the ungated port registers (the input framer's at 3.38 ns),
+both well before the mean of the whole tree. Before the balance the gated
+group sat near the tree's mean and the ungated port registers were the
+early ones (pending_last_pulse[2] in the first pass). The fix that follows
+from this is the first trial's: leave the gate on its leaf and bring the
+early ungated port registers' leaves toward the mean of all sinks, judged by
+the corrected script at the tree and at global route. It has not been run.
+
+8 State
+=======
+
+Closed by this work: the setup miss (RTL change f7abb02 and the margins at
+global route), most of the slew misses (1,376 to 15), three of the four
+capacitance pins, the SRAM pins' long wires (no SRAM pin among the 63
+antenna nets), and a detailed route that ends clean in 1 h 8 min instead of
+1 h 58 min. Open: antenna (63 nets, the post-route round stops on
+DRT-1231), electrical (15 slew pins, one capacitance pin), clocks (port skew
+0.639 ns, from a wrong measure) and the lag-2 revision's global route
+(GRT-0232 after repair and after antenna repair). Each has a row in
+signoff/pending. run1's database is not the head of the repository: the
+balance, the antenna stage and the port-skew script changed after it.
