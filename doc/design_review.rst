@@ -170,3 +170,19 @@ move with two edges in hand. The delay cells' input and output slews were
 under 0.45 ns at ss, and no SRAM clock pin was on a delayed leaf. Global
 route with the new margins, detailed routing and sign-off were outside the
 review.
+
+7 Sign-off Findings of the Closure Run
+======================================
+
+The whole sign-off of the closure run (runs/closure.rst, section 7) gave
+the finding below.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix                                                             Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-34  serious   The port balance brought the output stage's gated port         Not yet made. The gate stays on its leaf, and the early         scripts/port_skew.tcl at the
+                 registers to the ungated port registers, but the sign-off      ungated port registers' leaves are brought toward the mean of   tree and at global route
+                 holds each port register to the mean of every clk_core sink    all sinks, judged by the corrected script. The script now
+                 (3.794 ns), with no derate. Port skew read 0.639 ns at         reads the sign-off's measure (0.639 ns on the same layout).
+                 u_output_stage/head[173] (3.155 ns), 343 of 501 over.
+=====  ========  =============================================================  ==============================================================  ===============================

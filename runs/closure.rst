@@ -397,7 +397,7 @@ the mean that the port-skew item names, and u_output_stage/head[173] has
 nominal arrival to the mean of every register of the clock, not to the mean
 of the port registers, and applies no derate. scripts/port_skew.tcl had
 assumed the latter and read 0.425 ns on this layout with the sign-off's own
-extraction; corrected (commit a84ecec's successor, ``port_skew.tcl``
+extraction; corrected (commit a59b2df, ``port_skew.tcl``
 reading every register clock pin with the derates removed), it reads the
 sign-off's figure exactly:
 
