@@ -180,9 +180,9 @@ the finding below.
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix                                                             Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
-DR-34  serious   The port balance brought the output stage's gated port         Not yet made. The gate stays on its leaf, and the early         scripts/port_skew.tcl at the
-                 registers to the ungated port registers, but the sign-off      ungated port registers' leaves are brought toward the mean of   tree and at global route
-                 holds each port register to the mean of every clk_core sink    all sinks, judged by the corrected script. The script now
-                 (3.794 ns), with no derate. Port skew read 0.639 ns at         reads the sign-off's measure (0.639 ns on the same layout).
+DR-34  serious   The port balance brought the output stage's gated port         The gate stays on its leaf, and each leaf that clocks early     port_balance on the tree of
+                 registers to the ungated port registers, but the sign-off      ungated port registers gets a delay cell sized toward the mean  9a29679 (0.710 to 0.214 ns); no
+                 holds each port register to the mean of every clk_core sink    of all sinks. The port-skew script now reads the sign-off's     routed run yet
+                 (3.794 ns), with no derate. Port skew read 0.639 ns at         measure (0.639 ns on the same layout).
                  u_output_stage/head[173] (3.155 ns), 343 of 501 over.
 =====  ========  =============================================================  ==============================================================  ===============================

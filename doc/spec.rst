@@ -430,12 +430,11 @@ the cross, where one clkbuf_16 drives the tree builder's top buffers for the
 register tree and for the gated branches. The six SRAM clock pins are held
 out of the tree build and then joined to the nearest leaf of that register
 tree, so they are clocked with the registers rather than by a macro tree of
-their own. The tree builder does not balance a gated branch against the
-ungated one, and the output stage's port registers sit behind a clock gate.
-That gate therefore takes its clock from a tree net above the leaves,
-through a buffer sized so that its port registers arrive with the ungated
-ones (within 0.2 ns of their mean at ss), since every port register must be
-within 0.5 ns of the mean with the derates applied. clk_ring has its own
+their own. Every port register of clk_core must arrive within 0.5 ns of
+the mean arrival of all clk_core registers. The ungated port registers sit
+on leaves that the builder makes early, so each leaf buffer that clocks
+port registers more than 0.2 ns before that mean gets a delay cell at its
+input, of the size that brings them closest to it. clk_ring has its own
 tree. The SDC sets no separate slew limit on
 clock paths, so clock pins are held to the design's 0.75 ns limit with every
 other pin. Scan is full, with eight chains stitched by placement:

@@ -414,8 +414,17 @@ both well before the mean of the whole tree. Before the balance the gated
 group sat near the tree's mean and the ungated port registers were the
 early ones (pending_last_pulse[2] in the first pass). The fix that follows
 from this is the first trial's: leave the gate on its leaf and bring the
-early ungated port registers' leaves toward the mean of all sinks, judged by
-the corrected script at the tree and at global route. It has not been run.
+early ungated port registers' leaves toward the mean of all sinks.
+flow/port_balance.tcl now does that. Run alone on the tree database of
+9a29679 (placement estimate, ss, late arrivals), it read:
+
+.. code-block:: text
+
+   port_balance: after the tree, mean of 5358 sinks 3.920 ns, worst port register 0.710 ns from it
+   port_balance: 27 leaves get a delay cell
+   port_balance: balanced, mean of 5358 sinks 3.947 ns, worst port register 0.214 ns from it
+
+No flow run has used it yet.
 
 8 State
 =======

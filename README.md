@@ -30,12 +30,12 @@ SRAMs' typical-only timing view are estimates.
 | Utilization, base revision | about 44.5% | 43.92% | floorplan check, final database, 5c9e2f7 |
 | Clock root | centre of the cross | 1.4 um from it | runs/first_pass.rst |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | runs/first_pass.rst, 90f64cb |
-| Detailed routing | no marker | 0 markers after 13 iterations | runs/first_pass.rst, 90f64cb |
-| Setup slack, routed, ss_100C_1v60 | 0 | -0.251 ns, 7 endpoints (open) | whole sign-off, 9a29679 |
-| Hold slack, routed | 0 | +0.082 ns (worst corner) | whole sign-off, 9a29679 |
-| Antenna | no violation | 36 nets (open) | whole sign-off, 9a29679 |
-| Slew and capacitance | SDC and Liberty limits | 1,376 pins over 0.75 ns, 4 over capacitance (open) | whole sign-off, 9a29679 |
-| Port skew, clk_core | 0.5 ns | 0.671 ns (open) | whole sign-off, 9a29679 |
+| Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, runs/closure.rst |
+| Setup slack, routed, every corner | 0 | slack check PASS, 45 of 45 items | whole sign-off of run1 (routed at 5ee85a6) |
+| Hold slack, routed | 0 | slack check PASS | whole sign-off of run1 |
+| Antenna | no violation | 63 nets, no post-route repair round (open) | whole sign-off of run1 |
+| Slew and capacitance | SDC and Liberty limits | 15 pins over 0.75 ns, 1 over capacitance (open) | whole sign-off of run1 |
+| Port skew, clk_core | 0.5 ns | 0.639 ns (open) | whole sign-off of run1 |
 | Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.560 ns at ss, 0.353 at tt, 0.257 at ff | `make clock_slew` in `make signoff`, 8fe3fc3 |
 | Static IR drop | 2% per rail | 0.14% VDD, 0.13% VSS, 65.5 mW | whole sign-off, 9a29679 |
 | DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off, 9a29679 |
@@ -54,21 +54,25 @@ section 10). Later RTL changes need a reason from a report, a review or a
 failing test.
 
 Closed: specification, reference model, RTL at eight lanes, testbench
-(twelve runs, BENCH PASS on every run), coverage and mutants (both in CI),
-constraints for both modes, and the first full pass. A clean clone of commit
-90f64cb was taken from synthesis to GDS by `make grt` and `make signoff`;
-after the final netlist's names were fixed (commit 9a29679), `make signoff`
-in a clean clone of that commit, given a copy of that build, redid the
-finishing steps and the GDS and ran the whole sign-off at full size
-(runs/first_pass.rst). Detailed routing ends with no marker, and DRC,
-LVS, the netlist checks and IR drop pass. Open, each in signoff/pending with
-its figure: 36 antenna nets into the north SRAMs' pins, slew over 0.75 ns on
-1,376 pins after routing, setup at ss short by 0.251 ns on 7 endpoints, and
-clk_core's port skew of 0.671 ns. `make signoff` in a clean clone of commit
-8fe3fc3 (the same layout) ended SIGNOFF OPEN with only those four open, and
-every project check passed, the clock-path slew check among them
-(runs/first_pass.rst, section 10). The design is not signed off. The
-testbench's surviving mutants are listed in tb/README.rst.
+(twelve runs, BENCH PASS on every run; mutants 10 and 107 now caught, 18, 99
+and 100 shown unobservable by proof), coverage and mutants (both in CI),
+constraints for both modes, the first full pass, the lag-2 revision's
+testbench with its own records (every run passes), and the hand-off views
+(`make handoff`). The first pass's setup miss is closed: the SNR estimator's
+bin compare now reads the registered total one edge later (gate latency
+8M + 15), and the closure run's whole sign-off passed every slack item.
+
+The closure run (run1, runs/closure.rst) took a clean clone from an empty
+build folder to a whole sign-off, restarted at the stage that each fix
+changed. It routed clean in 1 h 8 min, and the slew misses fell from 1,376
+to 15. Open, each in signoff/pending with its figure and cause: 63 antenna
+nets (the post-route repair round stops on DRT-1231), 15 slew pins and one
+SRAM read pin over capacitance, clk_core's port skew of 0.639 ns (the
+tree's balance aimed at the mean of the port registers, while the sign-off
+holds them to the mean of every register, design review DR-34), and the
+lag-2 revision's global route, which overflows at the south banks' pins
+after repair. The design is not signed off, and neither revision has a
+SIGNOFF PASS.
 
 ## Tools
 
