@@ -44,4 +44,5 @@ grt-run1-5ee85a6  global route    +0.154     0.0       +0.101   0         -     
 grt-lag2-met4     global route    +0.166     0.0       +0.100   0, then   -     n/r             closure.rst 4.3 (GRT-0232)
 drt-run1-5ee85a6  route           -          -         -        0         0     n/r             closure.rst 5
 ant-run1-a84ecec  antenna stage   -          -         -        -         -     n/r             closure.rst 6 (DRT-1231)
+signoff-run1      sign-off        +0.138     0.0       +0.078   0         0     666,479         closure.rst 7 (FAIL)
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

@@ -371,8 +371,28 @@ antenna        36 nets after three diode rounds            63 nets, no post-rout
 clocks         port skew 0.671 ns                          port skew 0.639 ns, 343 of 501 port registers over
 =============  ==========================================  ===========================================
 
-The slack class is closed: setup and hold pass at every corner and mode.
-The lines of the three classes still open:
+The verdict line was ``SIGNOFF FAIL wmp (not signed off): 26 passed;
+failed: clocks, electrical, record; open: antenna; not applicable: frozen,
+rebuilt, levels, faults``. electrical and clocks failed rather than stayed
+open because the clone's pending list no longer had their rows (they are
+back in signoff/pending). record failed because runs/signoff.csv holds the
+first pass's figures and this run was not a ``--record`` run. DRC (3 of 3,
+29 min) and LVS (10 of 10) passed, and so did every other check.
+
+==============================================  ==============================
+Figure (report.json of run1's sign-off)         Value
+==============================================  ==============================
+setup slack, worst corner and mode              +0.138 ns
+hold slack, worst corner and mode               +0.078 ns (ff)
+cell area, wire length                          666,479 um2, 2,744,708 um
+power                                           65.9 mW
+static IR drop                                  0.137%
+port skew, clk_core                             0.639 ns
+==============================================  ==============================
+
+The slack class is closed, with 0.138 ns of setup margin at ss against the
+0.1 ns aimed at; the worst setup and hold paths are in runs/closure/. The
+lines of the three classes still open:
 
 .. code-block:: text
 

@@ -31,14 +31,14 @@ SRAMs' typical-only timing view are estimates.
 | Clock root | centre of the cross | 1.4 um from it | runs/first_pass.rst |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | runs/first_pass.rst, 90f64cb |
 | Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, runs/closure.rst |
-| Setup slack, routed, every corner | 0 | slack check PASS, 45 of 45 items | whole sign-off of run1 (routed at 5ee85a6) |
-| Hold slack, routed | 0 | slack check PASS | whole sign-off of run1 |
+| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.138 ns, slack check PASS | whole sign-off of run1 (routed at 5ee85a6) |
+| Hold slack, routed | 0 | +0.078 ns (ff) | whole sign-off of run1 |
 | Antenna | no violation | 63 nets, no post-route repair round (open) | whole sign-off of run1 |
 | Slew and capacitance | SDC and Liberty limits | 15 pins over 0.75 ns, 1 over capacitance (open) | whole sign-off of run1 |
 | Port skew, clk_core | 0.5 ns | 0.639 ns (open) | whole sign-off of run1 |
 | Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.560 ns at ss, 0.353 at tt, 0.257 at ff | `make clock_slew` in `make signoff`, 8fe3fc3 |
-| Static IR drop | 2% per rail | 0.14% VDD, 0.13% VSS, 65.5 mW | whole sign-off, 9a29679 |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off, 9a29679 |
+| Static IR drop | 2% per rail | 0.137%, 65.9 mW | whole sign-off of run1 |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off of run1 |
 | Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, final netlist, 9a29679 |
 | Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, final netlist, 9a29679 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20, 6 survivors; lag-2 28 of 30 and 17 of 20 | `make function`, f7abb02; `make lag2_function`, 6566acc |
