@@ -27,7 +27,7 @@ SRAMs' typical-only timing view are estimates.
 | Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | runs/synthesis.rst |
 | Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | runs/placement.rst |
 | Outline, fixed at RTL freeze | 1.2:1, 48% with the lag-2 drop | 1,747.08 x 1,455.20 um die, lag-2 at 48.05% | `make outline`, runs/lag2_area.rst |
-| Utilization, base revision | about 44.5% | 43.92% | floorplan check, final database, 5c9e2f7 |
+| Utilization, base revision | about 44.5% | 43.56% | floorplan check, run1's final database |
 | Clock root | centre of the cross | 1.4 um from it | runs/first_pass.rst |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | runs/first_pass.rst, 90f64cb |
 | Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, runs/closure.rst |
@@ -36,7 +36,7 @@ SRAMs' typical-only timing view are estimates.
 | Antenna | no violation | 63 nets, no post-route repair round (open) | whole sign-off of run1 |
 | Slew and capacitance | SDC and Liberty limits | 15 pins over 0.75 ns, 1 over capacitance (open) | whole sign-off of run1 |
 | Port skew, clk_core | 0.5 ns | 0.639 ns (open) | whole sign-off of run1 |
-| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.560 ns at ss, 0.353 at tt, 0.257 at ff | `make clock_slew` in `make signoff`, 8fe3fc3 |
+| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.609 ns at ss, 0.367 at tt, 0.257 at ff (clkbuf_0_clk_ring/A) | `make clock_slew` in run1's `make signoff_wmp` |
 | Static IR drop | 2% per rail | 0.137%, 65.9 mW | whole sign-off of run1 |
 | DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off of run1 |
 | Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, final netlist, 9a29679 |
