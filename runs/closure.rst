@@ -459,3 +459,15 @@ DRT-1231), electrical (15 slew pins, one capacitance pin), clocks (port skew
 (GRT-0232 after repair and after antenna repair). Each has a row in
 signoff/pending. run1's database is not the head of the repository: the
 balance, the antenna stage and the port-skew script changed after it.
+
+9 Other Runs and What Was Not Run
+=================================
+
+``.ci/run`` ran in a clean clone of 553c287 with an empty HOME, under
+``nice``, beside run1's global route: it passed in 11 min 42 s with the
+function checks beside placement (the last landing's CI took 832 s). The
+change stage (flow/eco.tcl) was not run; ``final`` still reads the antenna
+stage's database. The lag-2 revision was not routed, and no whole sign-off
+of it was made. The hand-off views were built only from the first pass's
+final database, not from run1's. No run has used the port balance of commit
+ed2f1a7.
