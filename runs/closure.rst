@@ -377,7 +377,12 @@ rebuilt, levels, faults``. electrical and clocks failed rather than stayed
 open because the clone's pending list no longer had their rows (they are
 back in signoff/pending). record failed because runs/signoff.csv holds the
 first pass's figures and this run was not a ``--record`` run. DRC (3 of 3,
-29 min) and LVS (10 of 10) passed, and so did every other check.
+29 min) and LVS (10 of 10) passed, and so did every other check. The
+project's checks that followed in the same target all passed: the floorplan
+check on the final database (every item, utilization 43.56%), the clock-path
+slew check (worst clkbuf_0_clk_ring/A, 0.609 ns at ss), SCAN SHIFT PASS
+(426 s of simulation) and FOUR STATE PASS (6 s). The target exited 2, on the
+sign-off's verdict.
 
 ==============================================  ==============================
 Figure (report.json of run1's sign-off)         Value

@@ -39,8 +39,8 @@ SRAMs' typical-only timing view are estimates.
 | Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.609 ns at ss, 0.367 at tt, 0.257 at ff (clkbuf_0_clk_ring/A) | `make clock_slew` in run1's `make signoff_wmp` |
 | Static IR drop | 2% per rail | 0.137%, 65.9 mW | whole sign-off of run1 |
 | DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off of run1 |
-| Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, final netlist, 9a29679 |
-| Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, final netlist, 9a29679 |
+| Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, run1's final netlist |
+| Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, run1's final netlist |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20, 6 survivors; lag-2 28 of 30 and 17 of 20 | `make function`, f7abb02; `make lag2_function`, 6566acc |
 | Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
