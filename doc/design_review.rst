@@ -131,7 +131,7 @@ The changed plan was reviewed again from the requirements alone, after the
 estimator change of DR-27 and three changes to the physical design: a buffer
 beside every driven SRAM input pin and the read pins' capture cells placed at
 the pins, a balance of the gated port registers at the clock-tree stage, and
-repair margins at placement and global route. The reviewer timed the tree
+repair margins at placement and global route. The review timed the tree
 and global-placement databases of the first trial of these changes and of
 the routed build of 9a29679, and walked the estimator and pass timing cycle
 by cycle. Its findings are listed below.
@@ -162,7 +162,7 @@ DR-32  minor     Nothing checked that the pin buffers survived the repairs,     
 DR-33  minor     The README still gave a gate latency of 8M + 14.               The figure is 15, from the function run of f7abb02.             README
 =====  ========  =============================================================  ==============================================================  ===============================
 
-The reviewer found the estimator change sound in every case walked: the
+The review found the estimator change sound in every case walked: the
 compare at edge 3 reads the total before the next window's clear, passes
 abut at 8M + 3, the pending fields cannot be overwritten, and the pulse-0
 read issued on word 7 of the last pulse but one lands on the edge of the
