@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# run_proofs.sh  Proofs for three surviving mutants
+# run_proofs.sh  Proofs for four surviving mutants
 # ==============================================================================
 
 set -uo pipefail
@@ -38,9 +38,13 @@ open(target, "w").write(text.replace(old, new))
 PY
 }
 
-fault fault_18 rtl/wmp_ring_node.sv "if (reload_count_q == 7'd127) begin" "if (reload_count_q == 7'd0) begin"
+fault fault_19 rtl/wmp_ring_node.sv "if (reload_count_q == 7'd127) begin" "if (reload_count_q == 7'd0) begin"
 fault fault_99 rtl/wmp_whitening_array.sv "assign written    = pending_valid ||" "assign written    = 1'b1 ||"
 fault fault_100 rtl/wmp_coef_tables.sv "coefficients <= capture[captured_table];" "coefficients <= capture[!captured_table];"
+fault fault_100_row rtl/wmp_whitening_array.sv "row_done.valid = product_tag.valid && product_tag.half;" \
+  "row_done.valid = product_tag.valid;"
+fault fault_105 rtl/wmp_lag_array.sv "assign power_load = product_tag.pulse_zero && product_tag.row_zero;" \
+  "assign power_load = product_tag.pulse_one && product_tag.row_zero;"
 
 # ------------------------------------------------------------------------------
 # Proofs
@@ -88,18 +92,23 @@ prove() {
 }
 
 failed=0
-prove mutant_18  ring_node_shadow    PASS "${node[@]}" "${models[@]}" tb/formal/ring_node_shadow.sv || failed=1
+prove mutant_19  ring_node_shadow    PASS "${node[@]}" "${models[@]}" tb/formal/ring_node_shadow.sv || failed=1
 prove mutant_99  bank_read_shadow    PASS "${rtl[@]}" "${models[@]}" tb/formal/bank_read_shadow.sv || failed=1
 prove mutant_100 coefficient_shadow  PASS "${rtl[@]}" "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
+prove mutant_105 multiply_tag_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/multiply_tag_shadow.sv || failed=1
 
-prove fault_18  ring_node_shadow    FAIL $(printf "$work/rtl_fault_18/%s " $(basename -a "${node[@]}")) "${models[@]}" \
+prove fault_19  ring_node_shadow    FAIL $(printf "$work/rtl_fault_19/%s " $(basename -a "${node[@]}")) "${models[@]}" \
   tb/formal/ring_node_shadow.sv || failed=1
 prove fault_99  bank_read_shadow    FAIL $(printf "$work/rtl_fault_99/%s " $(basename -a "${rtl[@]}")) "${models[@]}" \
   tb/formal/bank_read_shadow.sv || failed=1
-# A pass needs a whole window, far beyond the base case, so on this fault the
-# proof ends with the induction failing rather than with a trace.
+# A pass needs a whole window, far beyond the base case, so on these faults
+# the proofs end with the induction failing rather than with a trace.
 prove fault_100 coefficient_shadow  UNKNOWN $(printf "$work/rtl_fault_100/%s " $(basename -a "${rtl[@]}")) "${models[@]}" \
   tb/formal/coefficient_shadow.sv || failed=1
+prove fault_100_row coefficient_shadow UNKNOWN $(printf "$work/rtl_fault_100_row/%s " $(basename -a "${rtl[@]}")) \
+  "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
+prove fault_105 multiply_tag_shadow UNKNOWN $(printf "$work/rtl_fault_105/%s " $(basename -a "${rtl[@]}")) "${models[@]}" \
+  tb/formal/multiply_tag_shadow.sv || failed=1
 
 if [ $failed -eq 0 ]; then echo "PROOFS PASS"; else echo "PROOFS FAIL"; fi
 exit $failed

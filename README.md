@@ -54,8 +54,8 @@ section 10). Later RTL changes need a reason from a report, a review or a
 failing test.
 
 Closed: specification, reference model, RTL at eight lanes, testbench
-(twelve runs, BENCH PASS on every run; mutants 10 and 107 now caught, 18, 99
-and 100 shown unobservable by proof), coverage and mutants (both in CI),
+(twelve runs, BENCH PASS on every run; mutants 10 and 107 now caught, 19, 99,
+100 and 105 shown unobservable by proof), coverage and mutants (both in CI),
 constraints for both modes, the first full pass, the lag-2 revision's
 testbench with its own records (every run passes), and the hand-off views
 (`make handoff`). The first pass's setup miss is closed: the SNR estimator's
