@@ -152,16 +152,32 @@ export WMP_GRT_CAP_MARGIN            = 15
 export WMP_GRT_SETUP_MARGIN          = 0.15
 
 # ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# The stock post-route repair is off. detail_route.tcl runs the diode rounds
+# in the routing session instead. Before each reroute the wires that end on a
+# router worker's edge inside a pin are taken out, since such a pin was left
+# with no access point (DRT-1231), and a route that still stops on one is
+# run again without the wires of that pin's net (antenna_rounds.tcl).
+export POST_DETAIL_ROUTE_TCL    = $(WMP_ROOT)/flow/detail_route.tcl
+export WMP_ROUTE_ANTENNA_ROUNDS = 3
+export WMP_ACCESS_RETRIES       = 4
+
+# ------------------------------------------------------------------------------
 # Engineering change
 # ------------------------------------------------------------------------------
 
 # The change stage (flow/eco.tcl) repairs the routed database against the
-# parasitics extracted from it. Slew and capacitance are repaired with 15% and
-# 10% of headroom, since the reroute after the change moves wires again, and
-# setup with 0.05 ns.
-export WMP_ECO_SLEW_MARGIN  = 15
-export WMP_ECO_CAP_MARGIN   = 10
-export WMP_ECO_SETUP_MARGIN = 0.05
+# parasitics extracted from it. Every resized or new cell reroutes its nets,
+# so the margins are small. On run1's database repair found the capacitance
+# pin of u_bank_v0 dout0[29] at 5% but inserted nothing, and buffered it at 10%.
+# Setup is repaired only if the stage's timer, which carries no derate, reads
+# less than 0.10 ns, about the 0.083 ns by which the sign-off read run1 worse.
+export WMP_ECO_SLEW_MARGIN     = 10
+export WMP_ECO_CAP_MARGIN      = 10
+export WMP_ECO_SETUP_MARGIN    = 0.10
+export WMP_ECO_ANTENNA_ROUNDS  = 3
 
 # ------------------------------------------------------------------------------
 # Antenna repair

@@ -1,246 +1,226 @@
 # ==============================================================================
-# eco.tcl  Timing, slew and antenna repair on the routed database
+# eco.tcl  Slew and capacitance residue repair on the routed block
 # ==============================================================================
-#
-# One round of engineering change on the antenna-repaired routed database,
-# with the parasitics extracted from that database at the slow and fast
-# corners (maximum and minimum rules of the kit):
-#
-#   1. A net that breaks an antenna rule at a macro pin gets a buffer beside
-#      that pin, so that its long wire ends on a cell input that a diode can
-#      protect and the macro pin sees a short wire.
-#   2. Slew and capacitance repair, then setup and hold repair at both corners.
-#   3. Only new and resized cells are legalised. The wires of every net whose
-#      pins changed or moved are removed, and global and detailed routing run
-#      incrementally.
-#   4. Antenna repair on the new routes, as in the antenna stage.
-#
-# Environment: WMP_ECO_IN, WMP_ECO_OUT (databases in RESULTS_DIR),
-# WMP_ECO_SPEF_SLOW, WMP_ECO_SPEF_FAST.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(WMP_ECO_IN) 5_route.sdc
-# Layer headroom and routing layers of the global-route stage, padding too.
 source $::env(WMP_ROOT)/flow/global_route.tcl
+source $::env(WMP_ROOT)/flow/antenna_rounds.tcl
 
-# The stock stages set the cells that repair may not use (the probe cells,
-# whose output lies on met5, among them); a script of its own must too.
+# The stock stages set the flow's dont-use list, and a script of its own must
+# too: without it repair used probe_p_8, whose output lies on met5 (GRT-0029).
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The mode's SDC with the tree's latencies, as after the clock tree.
+# ------------------------------------------------------------------------------
+# Constraints and extracted parasitics
+# ------------------------------------------------------------------------------
+
 set ::clock_tree_built 1
 read_sdc $::env(WMP_SDC)
 read_spef -corner slow $::env(WMP_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(WMP_ECO_SPEF_FAST)
 
-set ::wmp_eco_step 0
-proc wmp_eco_report {label} {
-    puts "eco: $label"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    set file $::env(REPORTS_DIR)/5_5_eco_limits_[incr ::wmp_eco_step].rpt
-    report_check_types -max_slew -max_capacitance -violators > $file
-    puts "eco: [exec grep -c VIOLATED $file] slew and capacitance violations (see $file)"
+proc file_text {name} {
+    set stream [open $name]
+    set text [read $stream]
+    close $stream
+    return $text
 }
-wmp_eco_report "extracted, before the change"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+proc worst_slack_ns {min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+proc eco_limits {label} {
+    set file $::env(REPORTS_DIR)/5_5_eco_limits_$label.rpt
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
+    set count [llength [regexp -all -inline {\(VIOLATED\)} [file_text $file]]]
+    puts "eco: $label, $count slew and capacitance pins over the limit (5_5_eco_limits_$label.rpt)"
+    puts "eco: $label, setup [format %.3f [worst_slack_ns max]] ns, hold [format %.3f [worst_slack_ns min]] ns"
+}
+
+eco_limits before
 
 # ------------------------------------------------------------------------------
-# Snapshot, for finding what the change touched
+# Repair
 # ------------------------------------------------------------------------------
 
-proc wmp_snapshot {} {
-    set insts [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $insts $nets]
-}
-
-# Nets whose pins changed, or whose instances are new, moved or resized.
-proc wmp_touched_nets {before} {
-    lassign $before insts nets
-    set touched [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        set name [$inst getName]
-        if {[dict exists $insts $name] && [dict get $insts $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-        }
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {[dict exists $touched $name]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-        if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
-            dict set touched $name 1
-        }
-    }
-    return [dict keys $touched]
-}
-
-# Legalises new and resized cells only: every cell that is unchanged is
-# locked for the placer and given back its status afterwards.
-proc wmp_legalise {before} {
-    lassign $before insts nets
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $insts $name]} continue
-        if {[lindex [dict get $insts $name] 0] ne [[$inst getMaster] getName]} continue
-        set status [$inst getPlacementStatus]
-        if {$status in {FIRM LOCKED COVER}} continue
-        lappend held [list $inst $status]
-        $inst setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach entry $held {
-        lassign $entry inst status
-        [lindex $entry 0] setPlacementStatus $status
-    }
-    check_placement -verbose
-}
-
-proc wmp_reroute {before} {
-    global route_args
-    set touched [wmp_touched_nets $before]
-    set cleared 0
-    foreach name $touched {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    puts "eco: [llength $touched] nets touched, $cleared wires removed"
-    global_route -end_incremental -verbose
-    detailed_route {*}$route_args
-}
-
-# ------------------------------------------------------------------------------
-# New cells
-# ------------------------------------------------------------------------------
-
-# New cells take their module's path in front of the name given. A kept cell
-# would stop repair_design on its input net (RSZ-3006), so they are counted
-# and the first one's place is printed.
-proc wmp_count {prefix} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match *${prefix}* [$inst getName]]} continue
-        if {$count == 0} {
-            puts "eco: [$inst getName] placed at [lmap v [$inst getLocation] { expr {$v / double($::dbu)} }] um"
-        }
-        incr count
-    }
-    puts "eco: $count cells named *${prefix}*"
-}
-
-# Fillers leave no site for new cells; they go back at the end.
 remove_fillers
-set before [wmp_snapshot]
 
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Incremental global routing follows the netlist from here on.
 global_route -start_incremental
 
-# ------------------------------------------------------------------------------
-# 1. Buffers at macro pins that break an antenna rule
-# ------------------------------------------------------------------------------
-
-# check_antennas reports each net, then each pin with its layers; a pin is
-# taken when one of its layers is marked VIOLATED.
-proc wmp_antenna_pins {report} {
-    check_antennas -report_file $report
-    set pins {}
-    set pin {}
-    set f [open $report]
-    while {[gets $f line] >= 0} {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} { set pin $name }
-        if {[string match *VIOLATED* $line] && $pin ne ""} { lappend pins $pin }
-    }
-    close $f
-    return [lsort -unique $pins]
-}
-
-set antenna_buffers 0
-foreach pin_name [wmp_antenna_pins $::env(REPORTS_DIR)/5_5_eco_antenna_before.rpt] {
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} continue
-    # Beside the pin, outside the macro and its halo.
-    lassign [$iterm getAvgXY] found px py
-    set box [$inst getBBox]
-    set gap [expr {int(($::env(WMP_MACRO_HALO) + 2.0) * $dbu)}]
-    set sides [list [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}] \
-                    [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}]]
-    set side [lsearch $sides [tcl::mathfunc::min {*}$sides]]
-    switch $side {
-        0 { set py [expr {[$box yMin] - $gap}] }
-        1 { set py [expr {[$box yMax] + $gap}] }
-        2 { set px [expr {[$box xMin] - $gap}] }
-        3 { set px [expr {[$box xMax] + $gap}] }
-    }
-    set net [$iterm getNet]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
-        -load_pins [get_pins $pin_name] -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
-        -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
-    incr antenna_buffers
-}
-puts "eco: $antenna_buffers buffers at macro pins for antenna rules"
-wmp_count eco_antenna_buffer_
-
-# ------------------------------------------------------------------------------
-# 2. Slew, capacitance and timing repair
-# ------------------------------------------------------------------------------
-
+# The margins are small on purpose: every resized or new cell reroutes its
+# nets, and a 15% slew margin once touched 1,053 cells.
 repair_design -slew_margin $::env(WMP_ECO_SLEW_MARGIN) -cap_margin $::env(WMP_ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(WMP_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-wmp_eco_report "after repair, new nets estimated"
+
+# Setup is repaired only below its margin and hold only when negative, so a
+# database that meets both comes through with no timing change.
+if {[worst_slack_ns max] < $::env(WMP_ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(WMP_ECO_SETUP_MARGIN) -verbose
+}
+if {[worst_slack_ns min] < 0} {
+    repair_timing -hold -hold_margin 0 -verbose
+}
+
+set resized {}
+set added {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        lappend added $inst
+        puts "eco: new     $name $master"
+    } elseif {[dict get $masters $name] ne $master} {
+        lappend resized $inst
+        puts "eco: resized $name [dict get $masters $name] -> $master"
+    }
+}
+puts "eco: [llength $resized] cells resized, [llength $added] cells inserted"
+
+eco_limits repaired
 
 # ------------------------------------------------------------------------------
-# 3. Legalisation and incremental routing
+# Legalisation
 # ------------------------------------------------------------------------------
 
-wmp_legalise $before
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
-wmp_reroute $before
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
+# Only new and resized cells may move. Every other placed cell is locked and
+# given back its status afterwards.
+set locations [dict create]
+set held {}
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+    if {$inst in $resized || $inst in $added} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved {}
+foreach inst [concat $resized $added] {
+    lassign [$inst getLocation] x y
+    if {[dict get $locations [$inst getName]] ne [list $x $y]} {
+        lappend moved $inst
+    }
+    puts "eco: placed  [$inst getName] at [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]] um"
+}
+puts "eco: [llength $moved] of the changed cells moved by legalisation"
 
 # ------------------------------------------------------------------------------
-# 4. Antenna repair on the new routes
+# Incremental routing
 # ------------------------------------------------------------------------------
 
-set round 0
-while {[check_antennas] && $round < 3} {
-    incr round
-    puts "eco: antenna round $round"
-    repair_antennas -iterations 1
+# Nets on a new, resized or moved cell lose their wires. The nets of a new
+# cell include the ones that repair split.
+set nets [dict create]
+foreach inst [concat $resized $added] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+    }
+}
+
+# Nets with a wire end on a worker edge inside a pin (antenna_rounds.tcl)
+set edges [wmp_worker_edge_nets $nets]
+puts "eco: [dict size $edges] nets with a wire end on a worker edge inside a pin"
+set nets [dict merge $nets $edges]
+
+foreach name [dict keys $nets] {
+    puts "eco: reroute $name"
+}
+puts "eco: [dict size $nets] nets to reroute, [wmp_destroy_wires $nets] wires removed"
+
+global_route -end_incremental -verbose
+
+# ------------------------------------------------------------------------------
+# Access points
+# ------------------------------------------------------------------------------
+
+# The router keeps the access points of the main route, which the database
+# holds, and skips its own pin access (21 minutes at 3 threads on run1). A
+# changed cell takes the access-point class of an unchanged cell of the same
+# master and orientation on the same track offsets (met4 pitch across, met5
+# pitch up).
+proc access_key {inst} {
+    lassign [$inst getLocation] x y
+    return [list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % 920}] [expr {$y % 3400}]]
+}
+
+proc take_access_classes {changed} {
+    set classes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst in $changed} continue
+        set key [access_key $inst]
+        if {![dict exists $classes $key]} {
+            dict set classes $key [$inst getPinAccessIdx]
+        }
+    }
+    foreach inst $changed {
+        set key [access_key $inst]
+        if {![dict exists $classes $key]} {
+            error "eco: no unchanged cell shares the access points of [$inst getName] ($key)"
+        }
+        $inst setPinAccessIdx [dict get $classes $key]
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        puts "eco: [$inst getName] takes access-point class [dict get $classes $key]"
+    }
+}
+
+take_access_classes [concat $resized $added]
+
+# The main route's arguments, with its access points
+set route_args [wmp_route_args $::env(REPORTS_DIR)/5_5_eco_drc.rpt -no_pin_access]
+puts "eco: detailed_route $route_args"
+if {[dict size $nets] > 0} {
     detailed_route {*}$route_args
 }
+
+# ------------------------------------------------------------------------------
+# Antenna check and finishing
+# ------------------------------------------------------------------------------
+
+# Only the rerouted nets are judged here. The antenna stage owns the rest of
+# the block, and repair_antennas works on every net that breaks a rule.
+proc rerouted_antennas {nets} {
+    set found 0
+    dict for {name net} $nets {
+        if {[check_antennas -net $name] > 0} { incr found }
+    }
+    return $found
+}
+
+set round 0
+while {[rerouted_antennas $nets] > 0 && $round < $::env(WMP_ECO_ANTENNA_ROUNDS)} {
+    incr round
+    puts "eco: antenna round $round"
+    set names [dict create]
+    foreach inst [$block getInsts] {
+        dict set names [$inst getName] 1
+    }
+    repair_antennas -iterations 1
+    take_access_classes [lmap inst [$block getInsts] {
+        if {[dict exists $names [$inst getName]]} continue
+        set inst
+    }]
+    detailed_route {*}$route_args
+}
+puts "eco: [rerouted_antennas $nets] rerouted nets break an antenna rule after $round rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

@@ -194,19 +194,30 @@ cts: $(WMP_BUILD)/4_cts.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl macro_pins_check.tcl)
+WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl macro_pins_check.tcl port_registers.tcl) \
+    $(WMP_ROOT)/scripts/port_skew.tcl
 
 $(WMP_STAMPS)/grt: wmp_always $(WMP_BUILD)/4_cts.odb
 	$(call wmp_stamp,$(WMP_GRT_INPUTS),Sources Routing)
 
 # Global routing with its repairs is judged before detailed routing starts.
+# Every port register must lie within WMP_GRT_PORT_SKEW of its clock's mean
+# arrival on the global route (scripts/port_skew.tcl, the sign-off's measure
+# with the global route's parasitics), or the stage fails and its database is
+# kept only as 5_1_grt-failed.odb.
+WMP_GRT_PORT_SKEW ?= 0.4
+
 $(WMP_BUILD)/5_1_grt.odb: $(WMP_STAMPS)/grt
-	rm -f $(WMP_RESULTS)/5_* $(WMP_RESULTS)/route.guide
+	rm -f $(WMP_RESULTS)/5_* $(WMP_RESULTS)/route.guide $(WMP_BUILD)/5_1_grt-failed.odb
 	$(WMP_ORFS) do-5_1_grt
-	cp $(WMP_RESULTS)/5_1_grt.odb $(WMP_RESULTS)/5_1_grt.sdc $(WMP_BUILD)/
+	cp $(WMP_RESULTS)/5_1_grt.odb $(WMP_BUILD)/5_1_grt-failed.odb
+	$(MAKE) --no-print-directory -C $(WMP_ROOT) port_skew WMP_BUILD=$(WMP_BUILD) \
+	    WMP_PS_STAGE=5_1_grt-failed WMP_PS_LIMIT=$(WMP_GRT_PORT_SKEW) WMP_PS_OUT=$(WMP_BUILD)/checks/port_skew_grt
+	mv $(WMP_BUILD)/5_1_grt-failed.odb $(WMP_BUILD)/5_1_grt.odb
+	cp $(WMP_RESULTS)/5_1_grt.sdc $(WMP_BUILD)/
 
 $(WMP_STAMPS)/route: wmp_always $(WMP_BUILD)/5_1_grt.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_1_grt.odb,Sources Routing Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_1_grt.odb $(WMP_FLOW)/detail_route.tcl $(WMP_FLOW)/antenna_rounds.tcl,Sources Routing Detailed_routing Finishing)
 
 $(WMP_BUILD)/5_route.odb: $(WMP_STAMPS)/route
 	rm -f $(WMP_RESULTS)/5_2_* $(WMP_RESULTS)/5_3_* $(WMP_RESULTS)/5_route.*
@@ -224,7 +235,7 @@ route: $(WMP_BUILD)/5_route.odb
 # The repair works on a copy of the routed database. The finishing stage reads
 # 5_route.odb, so the repaired database takes that name in the flow's folder.
 $(WMP_STAMPS)/antenna: wmp_always $(WMP_BUILD)/5_route.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb $(WMP_FLOW)/antenna.tcl $(WMP_FLOW)/padding.tcl,Sources Antenna_repair Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb $(addprefix $(WMP_FLOW)/,antenna.tcl antenna_rounds.tcl padding.tcl),Sources Antenna_repair Finishing)
 
 $(WMP_BUILD)/5_4_antenna.odb: $(WMP_STAMPS)/antenna
 	cp $(WMP_BUILD)/5_route.odb $(WMP_BUILD)/5_route.sdc $(WMP_RESULTS)/
@@ -239,18 +250,16 @@ antenna: $(WMP_BUILD)/5_4_antenna.odb
 # Engineering change on the routed database
 # ------------------------------------------------------------------------------
 
-# The change stage gives its input the net names of the final stage
-# (flow/names.tcl: a net named like an instance cannot be read back from
-# SPEF either), extracts parasitics at the slow and fast corners (the kit's
-# maximum and minimum OpenRCX rules), repairs the database by flow/eco.tcl
-# and routes the change incrementally. The final stage still reads the
-# antenna stage's database: the change stage joins the chain once a run of it
-# has been judged by the sign-off (runs/eco.rst).
+# The change stage gives its input the final stage's net names (flow/names.tcl),
+# since a net named like an instance cannot be read back from SPEF either. It
+# extracts parasitics at the slow and fast corners with the kit's maximum and
+# minimum OpenRCX rules, and flow/eco.tcl repairs the database against them
+# and routes the change incrementally.
 WMP_ECO       = $(WMP_BUILD)/eco
 WMP_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 $(WMP_STAMPS)/eco: wmp_always $(WMP_BUILD)/5_4_antenna.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/eco.tcl $(WMP_FLOW)/names.tcl $(WMP_FLOW)/padding.tcl $(WMP_FLOW)/global_route.tcl $(WMP_ROOT)/scripts/extract.tcl $(WMP_ROOT)/constraints/wmp_func.sdc,Engineering_change Routing Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/eco.tcl $(WMP_FLOW)/antenna_rounds.tcl $(WMP_FLOW)/names.tcl $(WMP_FLOW)/padding.tcl $(WMP_FLOW)/global_route.tcl $(WMP_ROOT)/scripts/extract.tcl $(WMP_ROOT)/constraints/wmp_func.sdc,Sources Synthesis Engineering_change Routing Finishing)
 
 $(WMP_BUILD)/5_5_eco.odb: $(WMP_STAMPS)/eco
 	rm -rf $(WMP_ECO) && mkdir -p $(WMP_ECO)
@@ -277,13 +286,14 @@ eco: $(WMP_BUILD)/5_5_eco.odb
 # ------------------------------------------------------------------------------
 
 # flow/names.tcl renames each net that shares an instance's name, which a
-# Verilog netlist cannot hold, ahead of the finishing steps.
-$(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_4_antenna.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/names.tcl,Sources Finishing)
+# Verilog netlist cannot hold, ahead of the finishing steps. The change stage's
+# database has the new names already, so the step finds nothing to rename.
+$(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_5_eco.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_5_eco.odb $(WMP_FLOW)/names.tcl,Sources Finishing)
 
 $(WMP_BUILD)/6_final.gds: $(WMP_STAMPS)/final
 	rm -f $(WMP_RESULTS)/6_*
-	cp $(WMP_BUILD)/5_4_antenna.odb $(WMP_RESULTS)/5_route.odb
+	cp $(WMP_BUILD)/5_5_eco.odb $(WMP_RESULTS)/5_route.odb
 	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_names
 	$(WMP_ORFS) do-finish
 	$(WMP_ORFS) do-gds

@@ -45,4 +45,5 @@ grt-lag2-met4     global route    +0.166     0.0       +0.100   0, then   -     
 drt-run1-5ee85a6  route           -          -         -        0         0     n/r             closure.rst 5
 ant-run1-a84ecec  antenna stage   -          -         -        -         -     n/r             closure.rst 6 (DRT-1231)
 signoff-run1      sign-off        +0.138     0.0       +0.078   0         0     666,479         closure.rst 7 (FAIL)
+eco-run1          change, route   +0.221     0.0       +0.078   -         0     n/r             eco.rst 5, no OCV
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

@@ -1,0 +1,12 @@
+# ==============================================================================
+# detail_route.tcl  Diode rounds in the detailed-route session
+# ==============================================================================
+
+# The main route is saved first, so that a failed round loses no routing.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_main.odb
+
+# The rounds run here, on the router's own state. A later process that
+# reloads the routed database must redo pin access for every cell.
+source $::env(WMP_ROOT)/flow/antenna_rounds.tcl
+set rounds [wmp_antenna_rounds $::env(WMP_ROUTE_ANTENNA_ROUNDS) $::env(REPORTS_DIR)/5_2_route_antenna_drc.rpt]
+puts "antenna: $rounds diode rounds after the main route"
