@@ -186,3 +186,36 @@ DR-34  serious   The port balance brought the output stage's gated port         
                  (3.794 ns), with no derate. Port skew read 0.639 ns at         measure (0.639 ns on the same layout).
                  u_output_stage/head[173] (3.155 ns), 343 of 501 over.
 =====  ========  =============================================================  ==============================================================  ===============================
+
+8 Findings of the Second Closure Round
+======================================
+
+The second closure round (runs/closure2.rst) changed the clock tree, the
+routing stages, the change stage and the floorplan's soft blockages, and
+gave the findings below. The macros, the power grid, the routing grid and
+the RTL are unchanged.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix                                                             Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-35  serious   A port-skew miss showed only in the sign-off, after detailed   The global-route stage runs the sign-off's measure on its       runs/closure2.rst section 1
+                 routing: run1's global-route database already read 0.614 ns.   database and fails above 0.4 ns. The balance of DR-34 read      (base trial, 0.175 ns)
+                                                                                0.175 ns there on the base revision.
+DR-36  serious   A routed database that is loaded again stopped the router      Before each incremental route, the wires of every net that      runs/closure2.rst section 2,
+                 in its first iteration (DRT-1231 at u_ring_node/ratio_q[219]   ends on a first-iteration worker edge inside one of its pins    Engineering Change on the
+                 RESET_B), with no change made: its net's wire ends exactly on  are taken out, and a route that still stops is run again        Routed Block section 5.4
+                 a 48.3 um worker edge that the pin crosses.                    without the failing pin's wires. The diode rounds run in the
+                                                                                routing session.
+DR-37  serious   The capacitance pin u_bank_v0 dout0[29] (31.61 fF) came from   The change stage buffers it (wire3854, 5 fF). A fix at          Engineering Change on the
+                 a detour of the first global route along the halo, on which    placement or global route has not been made.                    Routed Block section 5.6
+                 global-route repair then placed two buffers 120 um from the
+                 pin.
+DR-38  serious   The lag-2 revision's incremental global routes after repair    A soft blockage of 30 um beyond the halo along every SRAM's     runs/closure2.rst section 3.3
+                 overflow at u_bank_v1's pin edge (GRT-0232): one pin every     pin edge keeps the placer's logic out, and met4 keeps its       (lag-2 global route, overflow
+                 2.7 um, one to three vertical tracks counted in the GCells     whole capacity. A full reroute after each repair (overflow      0); base revision section 4
+                 that straddle the edge, and a full band above it.              31) and congestion allowed in the incremental routes (pins
+                                                                                crowded by diodes) were tried first and dropped.
+DR-39  minor     The router's ``-grid_origin`` option is logged but not         None; the option is not used.                                   runs/closure2.rst section 3.1
+                 applied: the GCell grid starts at the die's edge whatever it
+                 is given.
+=====  ========  =============================================================  ==============================================================  ===============================

@@ -20,10 +20,13 @@ puts "global_route: non-default rule taken off $released nets"
 # a little more headroom on met1 and met2, which carry the cells' pins. At
 # 0.45 and 0.35 the first route needed 15 extra iterations to clear its
 # overflow, and the incremental route after repair did not finish in 20 minutes.
+# met4 keeps its whole capacity for the SRAM pins' exits: the GCells on a
+# pin edge lie partly inside the macro, and the router counts only one to
+# three vertical tracks in them.
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met4 0.0
 set_routing_layers -signal met1-met4
 set_routing_layers -clock met3-met4
 

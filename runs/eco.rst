@@ -294,8 +294,9 @@ edge: 227 nets on run1 (18 pins at most, and one clock net,
 clknet_3_1_0_u_whitening_array/pipeline_clk). The test looks only at wire
 points on an edge. A wire that crosses an edge over such a pin without a
 point on it could stop the router in the same way, and no run has shown
-whether that case occurs. The antenna stage (flow/antenna.tcl) reroutes
-from the same kind of reloaded database and has the same exposure.
+whether that case occurs. The step is now in flow/antenna_rounds.tcl, which
+the diode rounds of the routing session and of the antenna stage use as
+well, with a retry behind it for the case that it does not catch.
 
 5.5 Result
 ----------
