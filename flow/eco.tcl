@@ -195,18 +195,11 @@ if {[dict size $nets] > 0} {
 # Antenna check and finishing
 # ------------------------------------------------------------------------------
 
-# Only the rerouted nets are judged here. The antenna stage owns the rest of
-# the block, and repair_antennas works on every net that breaks a rule.
-proc rerouted_antennas {nets} {
-    set found 0
-    dict for {name net} $nets {
-        if {[check_antennas -net $name] > 0} { incr found }
-    }
-    return $found
-}
-
+# The whole block is judged, not only the rerouted nets: the router also
+# moves the wires of neighbouring nets, and on the trial build one of them
+# (u_window_banks/net2778, 413 against 400) broke the rule after the change.
 set round 0
-while {[rerouted_antennas $nets] > 0 && $round < $::env(WMP_ECO_ANTENNA_ROUNDS)} {
+while {[check_antennas] > 0 && $round < $::env(WMP_ECO_ANTENNA_ROUNDS)} {
     incr round
     puts "eco: antenna round $round"
     set names [dict create]
@@ -220,7 +213,7 @@ while {[rerouted_antennas $nets] > 0 && $round < $::env(WMP_ECO_ANTENNA_ROUNDS)}
     }]
     detailed_route {*}$route_args
 }
-puts "eco: [rerouted_antennas $nets] rerouted nets break an antenna rule after $round rounds"
+puts "eco: [check_antennas] nets break an antenna rule after $round rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

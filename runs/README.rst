@@ -46,4 +46,15 @@ drt-run1-5ee85a6  route           -          -         -        0         0     
 ant-run1-a84ecec  antenna stage   -          -         -        -         -     n/r             closure.rst 6 (DRT-1231)
 signoff-run1      sign-off        +0.138     0.0       +0.078   0         0     666,479         closure.rst 7 (FAIL)
 eco-run1          change, route   +0.221     0.0       +0.078   -         0     n/r             eco.rst 5, no OCV
+cts-r2-base       clock tree      +0.020     0.0       +0.100   -         -     n/r             closure2.rst 1
+cts-r2-lag2       clock tree      +0.184     0.0       +0.099   -         -     n/r             closure2.rst 1
+grt-r2-base       global route    +0.151     0.0       +0.102   0         -     n/r             closure2.rst 1
+grt-r2-lag2-A     global route    -          -         -        31        -     n/r             closure2.rst 3.2 (GRT-0116)
+grt-r2-lag2-B     global route    -          -         -        n/r       -     n/r             closure2.rst 3.2 (pin check)
+grt-r2-base-A     global route    +0.146     0.0       +0.099   0         -     n/r             closure2.rst 3.2
+grt-r2-lag2-pins  global route    +0.134     0.0       +0.100   0         -     n/r             closure2.rst 3.3
+drt-r2-base       route, rounds   -          -         -        0         0     n/r             closure2.rst 4
+eco-r2-base       change, route   +0.263     0.0       +0.081   -         0     n/r             closure2.rst 5, no OCV
+signoff-r2-base   sign-off        +0.306     0.0       +0.081   0         0     666,779         closure2.rst 6 (FAIL: antenna 1 net, pending rows, record)
+grt-r2-base-pins  global route    -0.081     -0.1      +0.102   0         -     n/r             closure2.rst 4.1
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

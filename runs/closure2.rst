@@ -230,3 +230,135 @@ Diodes                                      -                    -              
 
 The base revision was started from its floorplan with the same scripts
 (section 4). The lag-2 revision has not been routed in detail.
+
+4 Base Revision: Detailed Route and Diode Rounds
+================================================
+
+The base trial build (run1's placement, the tree of section 1, the global
+route of run1's scripts with the port-skew check) was routed at 7 threads
+with the diode rounds of flow/detail_route.tcl, on a machine that other runs
+kept over its 15 cores. The main route ended clean after 17 iterations,
+as run1's did:
+
+=========  ==========  ==========
+Iteration  run1        Trial
+=========  ==========  ==========
+0          60,344      60,938
+3          11,271      11,061
+5          971         1,020
+10         29          52
+last       0 (16)      0 (16)
+=========  ==========  ==========
+
+Its own check then found 55 nets over the antenna ratio (run1: 63). The
+rounds in the same session went as follows, each starting with the
+worker-edge step of section 2:
+
+=====  =====================  =======================  ======================  =========================
+Round  Nets over the ratio    Worker-edge nets         Diodes put in           Route, iterations to clean
+=====  =====================  =======================  ======================  =========================
+1      55                     233                      75                      3,750 to 0 in 7
+2      5                      200                      6                       622 to 0 in 6
+=====  =====================  =======================  ======================  =========================
+
+After round 2 the check found no net over the ratio, and the router never
+stopped on DRT-1231. The stage took 2 h 51 min (run1's main route alone
+took 1 h 8 min at 12 threads on an idle machine); each round repeats the
+router's pin access, about 17 minutes of it here. The antenna stage that
+follows reloaded the routed database, found no net over the ratio and ran
+no round.
+
+4.1 Base Revision on the Pin Strips
+-----------------------------------
+
+The base revision was run from its floorplan with the scripts of section
+3.3 (``make grt NUM_CORES=7``). Its global route and every check of the
+stage passed, but setup repair did not reach its margin:
+
+.. code-block:: text
+
+   Total          1021538        378139           37.02%             0 /  0 /  0
+   [INFO RSZ-0094] Found 37 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |  2 | 102 | 8 | 0 | 4 | +0.0% | -0.081 | -10.1 | -0.1 | 1 | u_snr_estimator/square\[3\]\[30\]$_DFF_P_/D
+   macro_pins_check: 234 SRAM inputs, driver at most 34.4 um beyond the nearest row; 176 capture flops, at most 47.9 um
+   port_skew clk_core: 492 port registers, arrival 3.561 to 4.001 ns, mean of 5359 sinks 3.763; worst 0.238
+             (u_output_stage/head[304]$_SDFF_PN0_/CLK), 0 over 0.400 (global route parasitics)
+
+Before the strips the same stage ended at +0.151 ns (section 1). The
+strips take 30 um by the macro's width from the rows at every SRAM, about
+6% of the area left for cells, and global placement spreads the logic
+differently. A separate timer run on this database with the SDC's derates
+read -0.116 ns on u_whitening_array/partial_high[3][28] to product[3][54],
+through an inv_1 (_46520_) driving 0.138 pF at 1.68 ns slew, which the
+repair should not have left. Narrower strips, strips at the south row
+only, or setup repair in the change stage (which runs below 0.10 ns) are
+the candidates; none has been run, and the base revision on the strips
+has not been routed.
+
+5 Base Revision: Change Stage
+=============================
+
+The change stage (Engineering Change on the Routed Block, section 5) ran on
+the trial build's antenna-stage database at 7 threads. Its own extraction
+read 15 slew pins over 0.75 ns (worst u_whitening_array/_46732_/X at
+1.153 ns) and no capacitance pin. repair_design resized 16 cells and
+inserted none; setup (+0.263 ns on the stage's timer, which carries no
+derate) and hold (+0.081 ns) called for no timing repair. 238 nets were
+rerouted, 193 of them for the worker-edge step, and detailed routing went
+411, 130, 55, 53, 5, 3, 3, 0. The stage judged only the rerouted nets for
+antennas and found none.
+
+6 Base Revision: Sign-off of the Trial Build
+============================================
+
+``make signoff_wmp -o .../5_route.odb NUM_CORES=7 THREADS=8`` took the
+trial build through the finishing steps and the whole ``signoff run``,
+with signoff/pending as committed (rows for antenna, electrical and
+clocks). The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wmp (not signed off): 26 passed; failed: clocks, electrical, record; open: antenna;
+   not applicable: frozen, rebuilt, levels, faults
+
+electrical and clocks failed only on their pending rows:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row wmp:electrical: remove the row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row wmp:clocks: remove the row
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: u_window_banks/net2778 on met1 at
+         u_window_banks/u_bank_h1/macro_pin_buffer_124506/A (ratio 413.07, at most 400.00)
+   FAIL  record       14 of 19 items passed
+         fail cell_area_um2: 6.6678e+05, recorded as 6.5211e+05 (within 1.3e+04)
+
+The table below compares the classes with run1's sign-off.
+
+=============  ==============================================  ============================================
+Class          run1                                            Trial build (this round)
+=============  ==============================================  ============================================
+slack          setup +0.138 ns, hold +0.078 ns                 setup +0.306 ns (ss), hold +0.081 ns (ff)
+electrical     15 slew pins, 1 capacitance pin                 passed, every item
+antenna        63 nets                                         1 net (413 against 400)
+clocks         port skew 0.639 ns                              passed, port skew 0.416 ns
+DRC, LVS       clean                                           clean (DRC 1,786 s)
+IR drop        0.137%                                          0.138%
+power          65.9 mW                                         66.1 mW
+cell area      666,479 um2                                     666,779 um2
+=============  ==============================================  ============================================
+
+The antenna net was clean in the antenna stage's database and broke the
+rule in the change stage's: the router moved a neighbour's wires, and the
+change stage judged only its own rerouted nets. It now judges the whole
+block (flow/eco.tcl). The floorplan check on the final database, the
+clock-path slew check (worst clk_core_root/A, 0.607 ns at ss), SCAN SHIFT
+and FOUR STATE ran in the same target.
+
+Port skew moved from 0.175 ns at global route to 0.416 ns at sign-off,
+where run1 moved by 0.025 ns. The 0.4 ns gate at global route therefore
+left 0.084 ns where run1's move suggested 0.1 ns or more; why the delay
+cells read later with extracted parasitics has not been looked into.

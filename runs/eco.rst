@@ -175,8 +175,10 @@ The stage runs these steps:
    and detailed routing runs with the main route's arguments
    (``-droute_end_iter 64 -verbose 1``) and the main route's access points
    (``-no_pin_access``).
-5. The rerouted nets are checked for antennas, with up to three diode
-   rounds if one breaks a rule, then fillers and supply connections.
+5. The rerouted nets were checked for antennas, with up to three diode
+   rounds if one broke a rule, then fillers and supply connections. The
+   stage now checks the whole block instead, because its router also moves
+   neighbouring wires (Closure of Both Revisions, Round 2, section 6).
 
 The port-register delay buffers of section 1 are gone, since the clock
 tree stage balances the port registers now. So are the buffers at macro

@@ -31,17 +31,17 @@ SRAMs' typical-only timing view are estimates.
 | Clock root | centre of the cross | 1.4 um from it | runs/first_pass.rst |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | runs/first_pass.rst, 90f64cb |
 | Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, runs/closure.rst |
-| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.138 ns, slack check PASS | whole sign-off of run1 (routed at 5ee85a6) |
-| Hold slack, routed | 0 | +0.078 ns (ff) | whole sign-off of run1 |
-| Antenna | no violation | 63 nets, no post-route repair round (open) | whole sign-off of run1 |
-| Slew and capacitance | SDC and Liberty limits | 15 pins over 0.75 ns, 1 over capacitance (open) | whole sign-off of run1 |
-| Port skew, clk_core | 0.5 ns | 0.639 ns (open) | whole sign-off of run1 |
-| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.609 ns at ss, 0.367 at tt, 0.257 at ff (clkbuf_0_clk_ring/A) | `make clock_slew` in run1's `make signoff_wmp` |
-| Static IR drop | 2% per rail | 0.137%, 65.9 mW | whole sign-off of run1 |
+| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.306 ns, slack check PASS | whole sign-off of the round-2 base trial build (runs/closure2.rst section 6) |
+| Hold slack, routed | 0 | +0.081 ns (ff) | whole sign-off of the round-2 base trial build |
+| Antenna | no violation | 1 net, 413 against 400, left by the change stage (open) | whole sign-off of the round-2 base trial build |
+| Slew and capacitance | SDC and Liberty limits | every item passed | whole sign-off of the round-2 base trial build |
+| Port skew, clk_core | 0.5 ns | 0.416 ns | whole sign-off of the round-2 base trial build |
+| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.607 ns at ss, 0.360 at tt, 0.250 at ff (clk_core_root/A) | `make clock_slew` in the round-2 base trial build's `make signoff_wmp` |
+| Static IR drop | 2% per rail | 0.138%, 66.1 mW | whole sign-off of the round-2 base trial build |
 | DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off of run1 |
 | Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, run1's final netlist |
 | Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, run1's final netlist |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20, 6 survivors; lag-2 28 of 30 and 17 of 20 | `make function`, f7abb02; `make lag2_function`, 6566acc |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 19, 99, 100 and 105 proved equivalent (tb/formal); lag-2 28 of 30 and 17 of 20 | `make function` on the tree of b4b7f2c; `make lag2_function`, 6566acc |
 | Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
 | Gate-level simulation | every run from every start | pass on the synthesized and final netlists | whole sign-off, 9a29679 |
@@ -63,16 +63,35 @@ bin compare now reads the registered total one edge later (gate latency
 8M + 15), and the closure run's whole sign-off passed every slack item.
 
 The closure run (run1, runs/closure.rst) took a clean clone from an empty
-build folder to a whole sign-off, restarted at the stage that each fix
-changed. It routed clean in 1 h 8 min, and the slew misses fell from 1,376
-to 15. Open, each in signoff/pending with its figure and cause: 63 antenna
-nets (the post-route repair round stops on DRT-1231), 15 slew pins and one
-SRAM read pin over capacitance, clk_core's port skew of 0.639 ns (the
-tree's balance aimed at the mean of the port registers, while the sign-off
-holds them to the mean of every register, design review DR-34), and the
-lag-2 revision's global route, which overflows at the south banks' pins
-after repair. The design is not signed off, and neither revision has a
-SIGNOFF PASS.
+build folder to a whole sign-off. The second round (runs/closure2.rst) took
+each class that run1 left open to its cause, in trial builds started from
+run1's placement:
+
+- Port skew: the tree's balance now delays the early ungated leaves toward
+  the mean of all clk_core sinks, and the global-route stage fails above
+  0.4 ns by the sign-off's measure. The base trial read 0.175 ns there and
+  0.416 ns at sign-off (limit 0.5), the lag-2 revision 0.276 ns at global
+  route.
+- Antenna: the router's stop (DRT-1231) came from the reloaded database
+  alone, with a wire ending on a worker edge inside the pin. The diode
+  rounds now run in the routing session, after the worker-edge nets are
+  taken out, and took the base trial from 55 nets to none.
+- Electrical: the change stage repairs the residue on the routed database
+  (16 cells resized on the base trial, 0 violators left) and `final` reads
+  it.
+- Lag-2 global route: a 30 um soft blockage beyond every SRAM's pin edge
+  (flow/macros.tcl) with met4 at full capacity let the lag-2 revision pass
+  global route (overflow 0, every check of the stage).
+
+The base trial's whole sign-off passed slack, electrical, clocks, DRC, LVS
+and IR drop, and left one antenna net (413 against 400) that the change
+stage's router moved after the antenna check; the change stage now judges
+the whole block. It failed record because it was not a `--record` run.
+Open: that antenna net, in signoff/pending; the base revision on the pin
+strips, whose global route ended 0.081 ns short of setup repair and has not
+been routed; the lag-2 revision's detailed route and sign-off; and one
+`make signoff` of a single commit from an empty build folder. Neither
+revision has a SIGNOFF PASS, and the design is not signed off.
 
 ## Tools
 
