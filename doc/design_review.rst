@@ -218,9 +218,9 @@ DR-38  serious   The lag-2 revision's incremental global routes after repair    
 DR-39  minor     The router's ``-grid_origin`` option is logged but not         None; the option is not used.                                   runs/closure2.rst section 3.1
                  applied: the GCell grid starts at the die's edge whatever it
                  is given.
-DR-40  serious   The change stage judged only its own rerouted nets for         The change stage judges the whole block and repairs every net   runs/closure2.rst section 6;
-                 antennas, while its router also moved a neighbour's wires:     that breaks a rule.                                             not yet rerun
-                 u_window_banks/net2778 broke the rule at sign-off (413
+DR-40  serious   The change stage judged only its own rerouted nets for         The change stage judges the whole block, and its diode rounds   runs/closure2.rst section 6
+                 antennas, while its router also moved a neighbour's wires:     route with the router's own pin access (with the stored access
+                 u_window_banks/net2778 broke the rule at sign-off (413         points the router crashed after the diodes went in).
                  against 400).
 DR-41  serious   The pin strips of DR-38 take about 6% of the rows, and the     Not fixed. Narrower strips, strips at the south row only, or    runs/closure2.rst section 4.1
                  base revision's global route then ended 0.081 ns short of      setup repair in the change stage are the candidates.

@@ -198,22 +198,11 @@ if {[dict size $nets] > 0} {
 # The whole block is judged, not only the rerouted nets: the router also
 # moves the wires of neighbouring nets, and on the trial build one of them
 # (u_window_banks/net2778, 413 against 400) broke the rule after the change.
-set round 0
-while {[check_antennas] > 0 && $round < $::env(WMP_ECO_ANTENNA_ROUNDS)} {
-    incr round
-    puts "eco: antenna round $round"
-    set names [dict create]
-    foreach inst [$block getInsts] {
-        dict set names [$inst getName] 1
-    }
-    repair_antennas -iterations 1
-    take_access_classes [lmap inst [$block getInsts] {
-        if {[dict exists $names [$inst getName]]} continue
-        set inst
-    }]
-    detailed_route {*}$route_args
-}
-puts "eco: [check_antennas] nets break an antenna rule after $round rounds"
+# A diode round routes with the router's own pin access: with the main
+# route's access points the router crashed in its guide processing after
+# repair_antennas had placed diodes and moved cells beside them.
+set rounds [wmp_antenna_rounds $::env(WMP_ECO_ANTENNA_ROUNDS) $::env(REPORTS_DIR)/5_5_eco_antenna_drc.rpt]
+puts "eco: [check_antennas] nets break an antenna rule after $rounds rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

@@ -354,7 +354,21 @@ cell area      666,479 um2                                     666,779 um2
 The antenna net was clean in the antenna stage's database and broke the
 rule in the change stage's: the router moved a neighbour's wires, and the
 change stage judged only its own rerouted nets. It now judges the whole
-block (flow/eco.tcl). The floorplan check on the final database, the
+block (flow/eco.tcl). The first rerun of the stage with that check found
+the net and ran a diode round, whose detailed route, with the main route's
+access points (``-no_pin_access``) as in the change itself, crashed in the
+router's guide processing:
+
+.. code-block:: text
+
+   stl_vector.h:1149: ... operator[] ... [with _Tp = std::unique_ptr<drt::frPinAccess> ...
+   Signal 6 received
+    8# drt::io::GuideProcessor::coverPins(drt::frNet*, ...)
+
+repair_antennas places diodes and may move the cells beside them, whose
+stored access points then no longer fit. The diode rounds of the change
+stage now use the rounds of flow/antenna_rounds.tcl, with the router's own
+pin access. The floorplan check on the final database, the
 clock-path slew check (worst clk_core_root/A, 0.607 ns at ss), SCAN SHIFT
 and FOUR STATE ran in the same target.
 

@@ -178,7 +178,8 @@ The stage runs these steps:
 5. The rerouted nets were checked for antennas, with up to three diode
    rounds if one broke a rule, then fillers and supply connections. The
    stage now checks the whole block instead, because its router also moves
-   neighbouring wires (Closure of Both Revisions, Round 2, section 6).
+   neighbouring wires, and routes its diode rounds with the router's own pin
+   access (Closure of Both Revisions, Round 2, section 6).
 
 The port-register delay buffers of section 1 are gone, since the clock
 tree stage balances the port registers now. So are the buffers at macro
