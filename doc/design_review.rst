@@ -210,7 +210,7 @@ DR-37  serious   The capacitance pin u_bank_v0 dout0[29] (31.61 fF) came from   
                  a detour of the first global route along the halo, on which    placement or global route has not been made.                    Routed Block section 5.6
                  global-route repair then placed two buffers 120 um from the
                  pin.
-DR-38  serious   The lag-2 revision's incremental global routes after repair    A soft blockage of 30 um beyond the halo along every SRAM's     runs/closure2.rst section 3.3
+DR-38  serious   The lag-2 revision's incremental global routes after repair    A soft blockage of 30 um beyond the halo along each south       runs/closure2.rst section 3.3
                  overflow at u_bank_v1's pin edge (GRT-0232): one pin every     pin edge keeps the placer's logic out, and met4 keeps its       (lag-2 global route, overflow
                  2.7 um, one to three vertical tracks counted in the GCells     whole capacity. A full reroute after each repair (overflow      0); base revision section 4
                  that straddle the edge, and a full band above it.              31) and congestion allowed in the incremental routes (pins
@@ -222,9 +222,9 @@ DR-40  serious   The change stage judged only its own rerouted nets for         
                  antennas, while its router also moved a neighbour's wires:     route with the router's own pin access (with the stored access
                  u_window_banks/net2778 broke the rule at sign-off (413         points the router crashed after the diodes went in).
                  against 400).
-DR-41  serious   The pin strips of DR-38 take about 6% of the rows, and the     Not fixed. Narrower strips, strips at the south row only, or    runs/closure2.rst section 4.1
-                 base revision's global route then ended 0.081 ns short of      setup repair in the change stage are the candidates.
-                 setup repair (u_snr_estimator/square[3][30]).
+DR-41  serious   Pin strips at every SRAM took about 6% of the rows, and the    The strips are kept at the south row, whose pins overflowed.    runs/closure2.rst section 4.2
+                 base revision's global route then ended 0.081 ns short of      The base revision then ended global route at +0.159 ns and     (both revisions at global route)
+                 setup repair (u_snr_estimator/square[3][30]).                  the lag-2 revision at +0.010 ns.
 DR-42  minor     Port skew moved from 0.175 ns at global route to 0.416 ns at   Not fixed; the 0.4 ns gate at global route may be too loose.    runs/closure2.rst section 6
                  sign-off on the base trial, where run1 moved by 0.025 ns.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -52,19 +52,16 @@ foreach span {gap_x channel_x} {
 # nets leave it through GCells that the router sees mostly inside the macro.
 # In the lag-2 revision the logic placed just beyond the halo filled the band
 # above u_bank_v1 until the pin nets no longer fitted (GRT-0232). A soft
-# blockage of WMP_PIN_STRIP um beyond each halo keeps the global placer's
-# logic away and leaves the strip to the pin buffers and capture cells that
-# macro_pins.tcl puts there.
+# blockage of WMP_PIN_STRIP um beyond the halo of each south SRAM keeps the
+# global placer's logic away and leaves the strip to the pin buffers and
+# capture cells that macro_pins.tcl puts there. The north row needs none, and
+# strips there too cost the base revision its setup margin.
 set halo  $::env(WMP_MACRO_HALO)
 set strip $::env(WMP_PIN_STRIP)
 dict for {wrapper slot} [dict get $plan slot] {
+    if {[dict get $slot row] ne "south"} continue
     lassign [dict get $plan macro] width height
     set x0 [dict get $slot x]
-    set y0 [dict get $slot y]
-    if {[dict get $slot row] eq "south"} {
-        set y0 [expr {$y0 + $height + $halo}]
-    } else {
-        set y0 [expr {$y0 - $halo - $strip}]
-    }
+    set y0 [expr {[dict get $slot y] + $height + $halo}]
     wmp_soft_blockage $block $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $strip}]
 }

@@ -57,4 +57,6 @@ drt-r2-base       route, rounds   -          -         -        0         0     
 eco-r2-base       change, route   +0.263     0.0       +0.081   -         0     n/r             closure2.rst 5, no OCV
 signoff-r2-base   sign-off        +0.306     0.0       +0.081   0         0     666,779         closure2.rst 6 (FAIL: antenna 1 net, pending rows, record)
 grt-r2-base-pins  global route    -0.081     -0.1      +0.102   0         -     n/r             closure2.rst 4.1
+grt-r2-base-south global route    +0.159     0.0       +0.100   0         -     n/r             closure2.rst 4.2
+grt-r2-lag2-south global route    +0.010     0.0       +0.101   0         -     n/r             closure2.rst 4.2
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

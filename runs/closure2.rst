@@ -194,7 +194,8 @@ The first route manages it by sending some pin nets along the halo.
 
 The fix lowers the demand at the pin edges at placement, in the scripts
 that both revisions share. flow/macros.tcl puts a soft blockage of 30 um
-(WMP_PIN_STRIP) beyond the halo along the pin edge of every SRAM, so the
+(WMP_PIN_STRIP) beyond the halo along the pin edge of every SRAM (section
+4.2 keeps it at the south row only), so the
 global placer keeps its logic out of the strip, and macro_pins.tcl still
 puts the pin buffers and capture cells there, as the detailed placer
 ignores soft blockages. The met4 adjustment stays at 0, and the stock
@@ -291,10 +292,32 @@ strips take 30 um by the macro's width from the rows at every SRAM, about
 differently. A separate timer run on this database with the SDC's derates
 read -0.116 ns on u_whitening_array/partial_high[3][28] to product[3][54],
 through an inv_1 (_46520_) driving 0.138 pF at 1.68 ns slew, which the
-repair should not have left. Narrower strips, strips at the south row
-only, or setup repair in the change stage (which runs below 0.10 ns) are
-the candidates; none has been run, and the base revision on the strips
-has not been routed.
+repair should not have left.
+
+4.2 Strips at the South Row Only
+--------------------------------
+
+Only the south row's pin edges had overflowed, so the strips were kept
+there alone (half the area) and both revisions were run from the
+floorplan side by side at 6 threads each. Both passed the global-route
+stage with every check:
+
+==========================================  ===================  ===================  ===================
+Figure                                      Base, every SRAM     Base, south row      Lag-2, south row
+==========================================  ===================  ===================  ===================
+Setup after the tree's repair, ss           +0.039 ns            +0.221 ns            +0.420 ns
+Overflow, usage                             0, 37.02%            0, 37.03%            0, 39.32%
+Setup after global-route repair, ss         -0.081 ns            +0.159 ns            +0.010 ns
+Hold after global-route repair, ff          +0.102 ns            +0.100 ns            +0.101 ns
+Antenna nets left at global route           2                    2                    2
+Port skew at global route, clk_core         0.238 ns             0.101 ns             0.248 ns
+macro_pins_check                            passed               passed               passed
+==========================================  ===================  ===================  ===================
+
+The lag-2 revision's setup repair stopped at +0.010 ns, short of its
+0.15 ns margin (RSZ-0062), with u_snr_estimator/square in the worst path
+as before. The change stage repairs setup below 0.10 ns. The flow keeps
+the strips at the south row. Neither revision has been routed on them.
 
 5 Base Revision: Change Stage
 =============================

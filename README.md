@@ -79,18 +79,19 @@ run1's placement:
 - Electrical: the change stage repairs the residue on the routed database
   (16 cells resized on the base trial, 0 violators left) and `final` reads
   it.
-- Lag-2 global route: a 30 um soft blockage beyond every SRAM's pin edge
-  (flow/macros.tcl) with met4 at full capacity let the lag-2 revision pass
-  global route (overflow 0, every check of the stage).
+- Lag-2 global route: a 30 um soft blockage beyond each south SRAM's pin
+  edge (flow/macros.tcl) with met4 at full capacity let both revisions pass
+  global route (overflow 0, every check of the stage; setup +0.159 ns for
+  the base revision and +0.010 ns for the lag-2 revision).
 
 The base trial's whole sign-off passed slack, electrical, clocks, DRC, LVS
 and IR drop, and left one antenna net (413 against 400) that the change
 stage's router moved after the antenna check; the change stage now judges
 the whole block. It failed record because it was not a `--record` run.
-Open: that antenna net, in signoff/pending; the base revision on the pin
-strips, whose global route ended 0.081 ns short of setup repair and has not
-been routed; the lag-2 revision's detailed route and sign-off; and one
-`make signoff` of a single commit from an empty build folder. Neither
+Open: that antenna net, in signoff/pending; the detailed route and
+sign-off of both revisions on the pin strips, which only the global-route
+stage has judged; and one `make signoff` of a single commit from an empty
+build folder. Neither
 revision has a SIGNOFF PASS, and the design is not signed off.
 
 ## Tools
