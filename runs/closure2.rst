@@ -399,3 +399,23 @@ Port skew moved from 0.175 ns at global route to 0.416 ns at sign-off,
 where run1 moved by 0.025 ns. The 0.4 ns gate at global route therefore
 left 0.084 ns where run1's move suggested 0.1 ns or more; why the delay
 cells read later with extracted parasitics has not been looked into.
+
+7 State and What Was Not Run
+============================
+
+At the end of this round the flow carries the port-skew gate at global
+route, the diode rounds in the routing session with the worker-edge step
+and the retry, the change stage in the chain (judging every net for
+antennas), and the pin strips at the south row with met4 at full capacity.
+Each was judged in a trial build, not in one run of a single commit: the
+base trial's sign-off (section 6) predates the pin strips and the change
+stage's last two fixes, and the pin strips have been judged only at
+global route (section 4.2).
+
+Not run: a detailed route of either revision on the pin strips, any
+sign-off of the lag-2 revision, a ``--record`` run, and one ``make signoff``
+of both revisions from an empty build folder. The in-session diode rounds
+each repeat the router's pin access (about 17 minutes a round on the base
+trial); routing the rounds with the main route's access points was not
+tried there, because the change stage's router crashed that way (section
+6).
