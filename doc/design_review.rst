@@ -218,8 +218,8 @@ DR-38  serious   The lag-2 revision's incremental global routes after repair    
 DR-39  minor     The router's ``-grid_origin`` option is logged but not         None; the option is not used.                                   runs/closure2.rst section 3.1
                  applied: the GCell grid starts at the die's edge whatever it
                  is given.
-DR-40  serious   The change stage judged only its own rerouted nets for         The change stage judges the whole block, and its diode rounds   runs/closure2.rst section 6
-                 antennas, while its router also moved a neighbour's wires:     route with the router's own pin access (with the stored access
+DR-40  serious   The change stage judged only its own rerouted nets for         The change stage judges the whole block, and its diode rounds   runs/closure2.rst section 6 (0
+                 antennas, while its router also moved a neighbour's wires:     route with the router's own pin access (with the stored access  nets after the rerun)
                  u_window_banks/net2778 broke the rule at sign-off (413         points the router crashed after the diodes went in).
                  against 400).
 DR-41  serious   Pin strips at every SRAM took about 6% of the rows, and the    The strips are kept at the south row, whose pins overflowed.    runs/closure2.rst section 4.2

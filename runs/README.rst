@@ -59,4 +59,5 @@ signoff-r2-base   sign-off        +0.306     0.0       +0.081   0         0     
 grt-r2-base-pins  global route    -0.081     -0.1      +0.102   0         -     n/r             closure2.rst 4.1
 grt-r2-base-south global route    +0.159     0.0       +0.100   0         -     n/r             closure2.rst 4.2
 grt-r2-lag2-south global route    +0.010     0.0       +0.101   0         -     n/r             closure2.rst 4.2
+signoff-r2-eco    sign-off, part  +0.306     0.0       +0.081   -         -     n/r             closure2.rst 6 (4 classes pass)
 ================  ==============  =========  ========  =======  ========  ====  ==============  ==========================

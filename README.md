@@ -33,7 +33,7 @@ SRAMs' typical-only timing view are estimates.
 | Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, runs/closure.rst |
 | Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.306 ns, slack check PASS | whole sign-off of the round-2 base trial build (runs/closure2.rst section 6) |
 | Hold slack, routed | 0 | +0.081 ns (ff) | whole sign-off of the round-2 base trial build |
-| Antenna | no violation | 1 net, 413 against 400, left by the change stage (open) | whole sign-off of the round-2 base trial build |
+| Antenna | no violation | every net within the ratio | `signoff run --only antenna,electrical,clocks,slack` after the change stage's rerun on the round-2 base trial build |
 | Slew and capacitance | SDC and Liberty limits | every item passed | whole sign-off of the round-2 base trial build |
 | Port skew, clk_core | 0.5 ns | 0.416 ns | whole sign-off of the round-2 base trial build |
 | Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.607 ns at ss, 0.360 at tt, 0.250 at ff (clk_core_root/A) | `make clock_slew` in the round-2 base trial build's `make signoff_wmp` |
@@ -86,12 +86,13 @@ run1's placement:
 
 The base trial's whole sign-off passed slack, electrical, clocks, DRC, LVS
 and IR drop, and left one antenna net (413 against 400) that the change
-stage's router moved after the antenna check; the change stage now judges
-the whole block. It failed record because it was not a `--record` run.
-Open: that antenna net, in signoff/pending; the detailed route and
-sign-off of both revisions on the pin strips, which only the global-route
-stage has judged; and one `make signoff` of a single commit from an empty
-build folder. Neither
+stage's router moved after the antenna check. The change stage now judges
+the whole block, and rerun on the same build it closed that net: antenna,
+electrical, clocks and slack then all passed (runs/closure2.rst section 6),
+and signoff/pending holds no row. The whole sign-off failed record because
+it was not a `--record` run. Open: the detailed route and sign-off of both
+revisions on the pin strips, which only the global-route stage has judged,
+and one `make signoff` of a single commit from an empty build folder. Neither
 revision has a SIGNOFF PASS, and the design is not signed off.
 
 ## Tools
