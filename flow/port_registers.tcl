@@ -4,17 +4,20 @@
 
 # Clock pins of the registers that a data input reaches or that start a path to
 # an output, for one clock. Clocks, scan_en and scan_mode are static in the
-# functional mode, and the scan ports are tied off there.
+# functional mode and reach every register, so they are left out. The scan
+# chains' first and last registers count: the sign-off's port-skew item holds
+# them to the limit in every mode (its worst register on the base trial build
+# was the last of chain 5, which this list had left out).
 proc wmp_port_register_clocks {clock} {
     set inputs {}
     foreach port [get_ports -filter "direction==input"] {
         set name [get_name $port]
-        if {$name in {clk_core clk_ring scan_en scan_mode} || [string match scan_in* $name]} continue
+        if {$name in {clk_core clk_ring scan_en scan_mode}} continue
         lappend inputs $port
     }
     set outputs {}
     foreach port [get_ports -filter "direction==output"] {
-        if {![string match scan_out* [get_name $port]]} { lappend outputs $port }
+        lappend outputs $port
     }
     set cells {}
     foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
