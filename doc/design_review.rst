@@ -28,7 +28,7 @@ DR-1   serious   Pulse 0 of a gate met the previous gate's last pulse in the    
                  delay line, so a strong gate of one beam swamped the lag-1     products skip pulses 0 and 1.
                  sum of a weak gate of another.
 DR-2   serious   Two single squarers and a separate add and compare made the    One I^2+Q^2 unit per polarization, and the power total merged   test=workload (latency figure) and placed timing
-                 bin three to four edges late (8M + 17 to 8M + 19).              with the fifteen compares, so the bin register loads at edge
+                 bin three to four edges late (8M + 17 to 8M + 19).             with the fifteen compares, so the bin register loads at edge
                                                                                 2.
 DR-3   serious   Reading pulse 0 only after the window ended put its last       Pulse 0 is read in the free port cycles of the window's last    assertion in the whitening array, every run
                  sample in place at 8M + 20.                                    eight cycles into the idle next-pulse registers.
@@ -37,7 +37,7 @@ DR-4   serious   With the record stream stalled at M = 8, a window admitted     
 DR-5   serious   The first window after a core reset ran on reset settings,     A settings-loaded flag holds s_axis_tready low, and the ring    test=core_reset
                  because the reload arrived about 16 cycles after tready rose.  node reloads whenever it sees the flag low.
 DR-6   serious   After a table swap the old standby still read as free, so      STANDBY_WRITABLE falls in the APPLY's ring cycle and rises      test=apply
-                 coefficient writes landed in a table about to be used.        only when the core reports the old table unused.
+                 coefficient writes landed in a table about to be used.         only when the core reports the old table unused.
 DR-7   serious   A ring reset during a transfer could leave the core with a     The transfer register is never reset, the node waits for ack    test=ring_reset
                  mix of reset and new bits (M = 72 overwrote the bank).         low before a new req, and PULSES outside 8 to 64 is refused.
 DR-8   serious   Coefficient writes during a core reset were acknowledged and   While the core is not loaded, COEF_DATA and APPLY are not       test=core_reset, test=ring_reset
@@ -72,8 +72,9 @@ DR-17  serious   An APPLY during a transfer was acknowledged with no defined    
 DR-18  serious   A ring reset during a swap made the standby table look         The core drives a standby-use level, high after core reset      test=ring_reset, test=core_reset
                  writable while a gate still read it, and a core reset after    and updated before ack, from which STANDBY_WRITABLE is formed.
                  a swap blocked coefficient loading for good.
-DR-19  serious   Coefficient words acknowledged just before a core reset were   LOAD_LOST is set when the node sees LOADED fall, an unconfirmed test=core_reset
-                 lost, and the incomplete table could then be applied.          swap is cancelled, and swaps are refused until a full reload.
+DR-19  serious   Coefficient words acknowledged just before a core reset were   LOAD_LOST is set when the node sees LOADED fall, an             test=core_reset
+                 lost, and the incomplete table could then be applied.          unconfirmed swap is cancelled, and swaps are refused until a
+                                                                                full reload.
 =====  ========  =============================================================  ==============================================================  ===============================
 
 4 Review of the Changed Configuration Rules
@@ -139,19 +140,19 @@ by cycle. Its findings are listed below.
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix                                                             Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
-DR-28  serious   The first balance delayed the 33 ungated leaves that clock     The gated branch is made earlier instead: the output stage's    runs/closure.rst, clock tree
-                 early port registers (clkdlybuf4s50_2 on each), which moved    clock gate takes its clock from a tree net higher up, through   and port_skew
+DR-28  serious   The first balance delayed the 33 ungated leaves that clock     The gated branch is made earlier instead: the output stage's    Closure of the Base Revision,
+                 early port registers (clkdlybuf4s50_2 on each), which moved    clock gate takes its clock from a tree net higher up, through   section 3, and port_skew
                  the mean arrival from 3.781 to 4.063 ns. The SDC's port        a sized buffer, so the mean falls. The SDC is read again after
                  budgets count from that mean, and the tree's repair had read   the balance, ahead of timing repair.
                  it before the balance, so s_axis_tvalid to the applied-set
                  clock gate failed setup by 0.094 ns when the SDC was read
                  again.
 DR-29  serious   The read pins' capture cells were not put at the pins: the     Every cell from the pin along nets with one load, down to the   macro_pins_check at the end of
-                 capture enable is built as nand3 or nand2 into nand2 into the  flop, is placed beside the pin, and the global-route stage     global route
+                 capture enable is built as nand3 or nand2 into nand2 into the  flop, is placed beside the pin, and the global-route stage      global route
                  flop, and only the first gate moved. Capture flops lay 17.7    fails if a capture flop is more than 60 um from its pin.
                  to 808.5 um from their pins (median 212.8 um).
-DR-30  serious   Delaying whole leaves delayed 93 registers that are not port   Superseded by the fix of DR-28, which delays no register.       runs/closure.rst, clock tree
-                 registers (estimator, whitening and lag arrays, a
+DR-30  serious   Delaying whole leaves delayed 93 registers that are not port   Superseded by the fix of DR-28, which delays no register.       Closure of the Base Revision,
+                 registers (estimator, whitening and lag arrays, a                                                                              section 3
                  synchronizer), and placed setup fell from +0.010 to -0.330 ns
                  before repair, with 827 hold buffers after it.
 DR-31  minor     Cells placed 12 um beside a north macro's pins reached 0.72    Cells are placed 15 um from the macro edge.                     placement log (macro_pins)
@@ -174,8 +175,8 @@ review.
 7 Sign-off Findings of the Closure Run
 ======================================
 
-The whole sign-off of the closure run (runs/closure.rst, section 7) gave
-the finding below.
+The whole sign-off of the closure run (Closure of the Base Revision,
+section 7) gave the finding below.
 
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix                                                             Covered by
@@ -190,41 +191,47 @@ DR-34  serious   The port balance brought the output stage's gated port         
 8 Findings of the Second Closure Round
 ======================================
 
-The second closure round (runs/closure2.rst) changed the clock tree, the
-routing stages, the change stage and the floorplan's soft blockages, and
-gave the findings below. The macros, the power grid, the routing grid and
-the RTL are unchanged.
+The second closure round (Closure of Both Revisions, Round 2) changed the
+clock tree, the routing stages, the change stage and the floorplan's soft
+blockages, and gave the findings below. The macros, the power grid, the
+routing grid and the RTL are unchanged.
 
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix                                                             Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
-DR-35  serious   A port-skew miss showed only in the sign-off, after detailed   The global-route stage runs the sign-off's measure on its       runs/closure2.rst section 1
-                 routing: run1's global-route database already read 0.614 ns.   database and fails above 0.4 ns. The balance of DR-34 read      (base trial, 0.175 ns)
-                                                                                0.175 ns there on the base revision.
-DR-36  serious   A routed database that is loaded again stopped the router      Before each incremental route, the wires of every net that      runs/closure2.rst section 2,
-                 in its first iteration (DRT-1231 at u_ring_node/ratio_q[219]   ends on a first-iteration worker edge inside one of its pins    Engineering Change on the
-                 RESET_B), with no change made: its net's wire ends exactly on  are taken out, and a route that still stops is run again        Routed Block section 5.4
-                 a 48.3 um worker edge that the pin crosses.                    without the failing pin's wires. The diode rounds run in the
+DR-35  serious   A port-skew miss showed only in the sign-off, after detailed   The global-route stage runs the sign-off's measure on its       Closure of Both Revisions,
+                 routing: run1's global-route database already read 0.614 ns.   database and fails above 0.4 ns. The balance of DR-34 read      Round 2, section 1 (base
+                                                                                0.175 ns there on the base revision.                            trial, 0.175 ns)
+DR-36  serious   A routed database that is loaded again stopped the router      Before each incremental route, the wires of every net that      Closure of Both Revisions,
+                 in its first iteration (DRT-1231 at u_ring_node/ratio_q[219]   ends on a first-iteration worker edge inside one of its pins    Round 2, section 2, and
+                 RESET_B), with no change made: its net's wire ends exactly on  are taken out, and a route that still stops is run again        Engineering Change on the
+                 a 48.3 um worker edge that the pin crosses.                    without the failing pin's wires. The diode rounds run in the    Routed Block, section 5.4
                                                                                 routing session.
 DR-37  serious   The capacitance pin u_bank_v0 dout0[29] (31.61 fF) came from   The change stage buffers it (wire3854, 5 fF). A fix at          Engineering Change on the
-                 a detour of the first global route along the halo, on which    placement or global route has not been made.                    Routed Block section 5.6
+                 a detour of the first global route along the halo, on which    placement or global route has not been made.                    Routed Block, section 5.6
                  global-route repair then placed two buffers 120 um from the
                  pin.
-DR-38  serious   The lag-2 revision's incremental global routes after repair    A soft blockage of 30 um beyond the halo along each south       runs/closure2.rst section 3.3
-                 overflow at u_bank_v1's pin edge (GRT-0232): one pin every     pin edge keeps the placer's logic out, and met4 keeps its       (lag-2 global route, overflow
-                 2.7 um, one to three vertical tracks counted in the GCells     whole capacity. A full reroute after each repair (overflow      0); base revision section 4
-                 that straddle the edge, and a full band above it.              31) and congestion allowed in the incremental routes (pins
-                                                                                crowded by diodes) were tried first and dropped.
-DR-39  minor     The router's ``-grid_origin`` option is logged but not         None; the option is not used.                                   runs/closure2.rst section 3.1
-                 applied: the GCell grid starts at the die's edge whatever it
+DR-38  serious   The lag-2 revision's incremental global routes after repair    A soft blockage of 30 um beyond the halo along each south       Closure of Both Revisions,
+                 overflow at u_bank_v1's pin edge (GRT-0232): one pin every     pin edge keeps the placer's logic out, and met4 keeps its       Round 2, section 3.3 (lag-2
+                 2.7 um, one to three vertical tracks counted in the GCells     whole capacity. A full reroute after each repair (overflow      global route, overflow 0), and
+                 that straddle the edge, and a full band above it.              31) and congestion allowed in the incremental routes (pins      section 4 for the base
+                                                                                crowded by diodes) were tried first and dropped.                revision
+DR-39  minor     The router's ``-grid_origin`` option is logged but not         None; the option is not used.                                   Closure of Both Revisions,
+                 applied: the GCell grid starts at the die's edge whatever it                                                                   Round 2, section 3.1
                  is given.
-DR-40  serious   The change stage judged only its own rerouted nets for         The change stage judges the whole block, and its diode rounds   runs/closure2.rst section 6 (0
-                 antennas, while its router also moved a neighbour's wires:     route with the router's own pin access (with the stored access  nets after the rerun)
-                 u_window_banks/net2778 broke the rule at sign-off (413         points the router crashed after the diodes went in).
+DR-40  serious   The change stage judged only its own rerouted nets for         The change stage judges the whole block, and its diode rounds   Closure of Both Revisions,
+                 antennas, while its router also moved a neighbour's wires:     route with the router's own pin access (with the stored access  Round 2, section 6 (0 nets
+                 u_window_banks/net2778 broke the rule at sign-off (413         points the router crashed after the diodes went in).            after the rerun)
                  against 400).
-DR-41  serious   Pin strips at every SRAM took about 6% of the rows, and the    The strips are kept at the south row, whose pins overflowed.    runs/closure2.rst section 4.2
-                 base revision's global route then ended 0.081 ns short of      The base revision then ended global route at +0.159 ns and     (both revisions at global route)
-                 setup repair (u_snr_estimator/square[3][30]).                  the lag-2 revision at +0.010 ns.
-DR-42  minor     Port skew moved from 0.175 ns at global route to 0.416 ns at   Not fixed; the 0.4 ns gate at global route may be too loose.    runs/closure2.rst section 6
-                 sign-off on the base trial, where run1 moved by 0.025 ns.
+DR-41  serious   Pin strips at every SRAM took about 6% of the rows, and the    The strips are kept at the south row, whose pins overflowed.    Closure of Both Revisions,
+                 base revision's global route then ended 0.081 ns short of      The base revision then ended global route at +0.159 ns and      Round 2, section 4.2 (both
+                 setup repair (u_snr_estimator/square[3][30]).                  the lag-2 revision at +0.010 ns.                                revisions at global route)
+DR-42  serious   Port skew moved from 0.175 ns at global route to 0.416 ns at   The flow's list of port registers now takes in the chains'      Closure of Both Revisions,
+                 sign-off on the base trial, where run1 moved by 0.025 ns.      first and last registers (d5e5de7), so the tree balance and     Round 3, section 1 (clean run
+                 Cause: the sign-off's worst register, the last of scan chain   the global-route gate see them.                                 of both revisions)
+                 5 (u_whitening_array/g_next[0].sample_held[0]), is not in
+                 the flow's list, which left out the registers of scan_in
+                 and scan_out. On the lag-2 revision's global-route trial
+                 two first registers of chains read 0.575 and 0.672 ns
+                 early, over the 0.5 ns limit.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -112,8 +112,9 @@ export PRE_DETAIL_PLACE_TCL    = $(WMP_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL   = $(WMP_ROOT)/flow/supply.tcl
 export HOLD_SLACK_MARGIN       = 0.10
 export TNS_END_PERCENT         = 100
-# Routed slew came out 16% over the estimate on the median pin (runs/closure.rst),
-# so repair after placement already keeps the headroom that global route uses.
+# Routed slew came out 16% over the estimate on the median pin (Closure of the
+# Base Revision, section 1.2), so repair after placement already keeps the
+# headroom that global route uses.
 export SLEW_MARGIN             = 25
 export CAP_MARGIN              = 15
 

@@ -32,9 +32,10 @@ set_routing_layers -clock met3-met4
 
 # Repair margins of this stage
 # Slew read after routing was 1.16 times the global-route estimate on the
-# median pin over the limit, and 1.23 at the 90th percentile (runs/closure.rst),
-# so slew and capacitance are repaired with 25% and 15% of headroom. Setup is
-# repaired with 0.15 ns in hand for the routed clock tree.
+# median pin over the limit, and 1.23 at the 90th percentile (Closure of the
+# Base Revision, section 1.2), so slew and capacitance are repaired with 25%
+# and 15% of headroom. Setup is repaired with 0.15 ns in hand for the routed
+# clock tree.
 set ::env(SLEW_MARGIN)        $::env(WMP_GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN)         $::env(WMP_GRT_CAP_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(WMP_GRT_SETUP_MARGIN)

@@ -14,50 +14,51 @@ sign-off row the deck's as well), and a dash marks a figure that the stage
 does not give. signoff.csv is written by ``make signoff
 SIGNOFF_ARGS=--record`` and read by the sign-off's record check.
 
-================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
-Run               Stage reached   WNS        TNS       Hold     Overflow  DRC   Area (um2)      Record
-================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
-synth-stock       synthesis       -          -         -        -         -     414,080         synthesis.rst
-synth-flow        synthesis       -          -         -        -         -     529,125         synthesis.rst
-place-d4e610b     placement       -1.03      -140.8     +0.08    -         -     n/r             placement.rst
-place-8913d51     placement       -0.55      -2.71      +0.08    0         -     623,586         placement.rst, floorplan.rst
-place-ce2f1e3     placement       -0.04      -0.11      +0.11    -         -     634,698         placement.rst
-lag2-synth        synthesis       -          -         -        -         -     588,009         lag2_area.rst
-outline-f427f3e   floorplan       -          -         -        -         -     631,889 (lag2)  lag2_area.rst
-cts-3bcbc34       clock tree      -0.131     -0.158    +0.099   -         -     n/r             first_pass.rst
-grt-be4950d       global route    +0.003     0.0       +0.100   0         -     n/r             first_pass.rst
-drt-be4950d       route, iter 8   -          -         -        0         1909  n/r             first_pass.rst
-grt-2929b67       global route    -          -         -        1717      -     n/r             first_pass.rst
-cts-90f64cb       clock tree      +0.010     0.0       +0.100   -         -     n/r             first_pass.rst
-grt-90f64cb       global route    +0.001     0.0       +0.101   0         -     n/r             first_pass.rst
-grt-trial-b       global route    +0.003     0.0       +0.106   0         -     n/r             first_pass.rst
-drt-90f64cb       route           -          -         -        0         0     n/r             first_pass.rst
-signoff-90f64cb   sign-off        -0.251     -0.830    +0.085   0         0     652,107         first_pass.rst
-signoff-9a29679   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst, signoff.csv
-signoff-8fe3fc3   sign-off        -0.251     -0.846    +0.082   0         0     652,107         first_pass.rst section 10
-eco-trial         change, est.    +0.052     0.0       +0.100   0         -     n/r             eco.rst, no OCV, estimated
-eco-trial-drt     route, iter 10  -          -         -        -         1257  n/r             eco.rst (stopped)
-grt-run1-2565f05  global route    -          -         -        0         -     n/r             closure.rst 4.1 (pin check)
-grt-lag2-2f23fa3  global route    -          -         -        0, then   -     n/r             closure.rst 4.3 (GRT-0232)
-cts-run1-196fd83  clock tree      +0.039     0.0       +0.100   -         -     n/r             closure.rst 3
-grt-run1-5ee85a6  global route    +0.154     0.0       +0.101   0         -     n/r             closure.rst 4.2
-grt-lag2-met4     global route    +0.166     0.0       +0.100   0, then   -     n/r             closure.rst 4.3 (GRT-0232)
-drt-run1-5ee85a6  route           -          -         -        0         0     n/r             closure.rst 5
-ant-run1-a84ecec  antenna stage   -          -         -        -         -     n/r             closure.rst 6 (DRT-1231)
-signoff-run1      sign-off        +0.138     0.0       +0.078   0         0     666,479         closure.rst 7 (FAIL)
-eco-run1          change, route   +0.221     0.0       +0.078   -         0     n/r             eco.rst 5, no OCV
-cts-r2-base       clock tree      +0.020     0.0       +0.100   -         -     n/r             closure2.rst 1
-cts-r2-lag2       clock tree      +0.184     0.0       +0.099   -         -     n/r             closure2.rst 1
-grt-r2-base       global route    +0.151     0.0       +0.102   0         -     n/r             closure2.rst 1
-grt-r2-lag2-A     global route    -          -         -        31        -     n/r             closure2.rst 3.2 (GRT-0116)
-grt-r2-lag2-B     global route    -          -         -        n/r       -     n/r             closure2.rst 3.2 (pin check)
-grt-r2-base-A     global route    +0.146     0.0       +0.099   0         -     n/r             closure2.rst 3.2
-grt-r2-lag2-pins  global route    +0.134     0.0       +0.100   0         -     n/r             closure2.rst 3.3
-drt-r2-base       route, rounds   -          -         -        0         0     n/r             closure2.rst 4
-eco-r2-base       change, route   +0.263     0.0       +0.081   -         0     n/r             closure2.rst 5, no OCV
-signoff-r2-base   sign-off        +0.306     0.0       +0.081   0         0     666,779         closure2.rst 6 (FAIL: antenna 1 net, pending rows, record)
-grt-r2-base-pins  global route    -0.081     -0.1      +0.102   0         -     n/r             closure2.rst 4.1
-grt-r2-base-south global route    +0.159     0.0       +0.100   0         -     n/r             closure2.rst 4.2
-grt-r2-lag2-south global route    +0.010     0.0       +0.101   0         -     n/r             closure2.rst 4.2
-signoff-r2-eco    sign-off, part  +0.306     0.0       +0.081   -         -     n/r             closure2.rst 6 (4 classes pass)
-================  ==============  =========  ========  =======  ========  ====  ==============  ==========================
+=================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================
+Run                Stage reached   WNS        TNS       Hold     Overflow  DRC   Area (um2)      Record
+=================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================
+synth-stock        synthesis       -          -         -        -         -     414,080         First Synthesis at LANES 8
+synth-flow         synthesis       -          -         -        -         -     529,125         First Synthesis at LANES 8
+place-d4e610b      placement       -1.03      -140.8    +0.08    -         -     n/r             Placed Timing
+place-8913d51      placement       -0.55      -2.71     +0.08    0         -     623,586         Placed Timing, and Trial Floorplan and Global Route
+place-ce2f1e3      placement       -0.04      -0.11     +0.11    -         -     634,698         Placed Timing
+lag2-synth         synthesis       -          -         -        -         -     588,009         Lag-2 Revision Area
+outline-f427f3e    floorplan       -          -         -        -         -     631,889 (lag2)  Lag-2 Revision Area
+cts-3bcbc34        clock tree      -0.131     -0.158    +0.099   -         -     n/r             First Full Pass
+grt-be4950d        global route    +0.003     0.0       +0.100   0         -     n/r             First Full Pass
+drt-be4950d        route, iter 8   -          -         -        0         1909  n/r             First Full Pass
+grt-2929b67        global route    -          -         -        1717      -     n/r             First Full Pass
+cts-90f64cb        clock tree      +0.010     0.0       +0.100   -         -     n/r             First Full Pass
+grt-90f64cb        global route    +0.001     0.0       +0.101   0         -     n/r             First Full Pass
+grt-trial-b        global route    +0.003     0.0       +0.106   0         -     n/r             First Full Pass
+drt-90f64cb        route           -          -         -        0         0     n/r             First Full Pass
+signoff-90f64cb    sign-off        -0.251     -0.830    +0.085   0         0     652,107         First Full Pass
+signoff-9a29679    sign-off        -0.251     -0.846    +0.082   0         0     652,107         First Full Pass, signoff.csv
+signoff-8fe3fc3    sign-off        -0.251     -0.846    +0.082   0         0     652,107         First Full Pass, section 10
+eco-trial          change, est.    +0.052     0.0       +0.100   0         -     n/r             Engineering Change on the Routed Block, no OCV, estimated
+eco-trial-drt      route, iter 10  -          -         -        -         1257  n/r             Engineering Change on the Routed Block (stopped)
+grt-run1-2565f05   global route    -          -         -        0         -     n/r             Closure of the Base Revision, section 4.1 (pin check)
+grt-lag2-2f23fa3   global route    -          -         -        0, then   -     n/r             Closure of the Base Revision, section 4.3 (GRT-0232)
+cts-run1-196fd83   clock tree      +0.039     0.0       +0.100   -         -     n/r             Closure of the Base Revision, section 3
+grt-run1-5ee85a6   global route    +0.154     0.0       +0.101   0         -     n/r             Closure of the Base Revision, section 4.2
+grt-lag2-met4      global route    +0.166     0.0       +0.100   0, then   -     n/r             Closure of the Base Revision, section 4.3 (GRT-0232)
+drt-run1-5ee85a6   route           -          -         -        0         0     n/r             Closure of the Base Revision, section 5
+ant-run1-a84ecec   antenna stage   -          -         -        -         -     n/r             Closure of the Base Revision, section 6 (DRT-1231)
+signoff-run1       sign-off        +0.138     0.0       +0.078   0         0     666,479         Closure of the Base Revision, section 7 (FAIL)
+eco-run1           change, route   +0.221     0.0       +0.078   -         0     n/r             Engineering Change on the Routed Block, section 5, no OCV
+cts-r2-base        clock tree      +0.020     0.0       +0.100   -         -     n/r             Closure of Both Revisions, Round 2, section 1
+cts-r2-lag2        clock tree      +0.184     0.0       +0.099   -         -     n/r             Closure of Both Revisions, Round 2, section 1
+grt-r2-base        global route    +0.151     0.0       +0.102   0         -     n/r             Closure of Both Revisions, Round 2, section 1
+grt-r2-lag2-A      global route    -          -         -        31        -     n/r             Closure of Both Revisions, Round 2, section 3.2 (GRT-0116)
+grt-r2-lag2-B      global route    -          -         -        n/r       -     n/r             Closure of Both Revisions, Round 2, section 3.2 (pin check)
+grt-r2-base-A      global route    +0.146     0.0       +0.099   0         -     n/r             Closure of Both Revisions, Round 2, section 3.2
+grt-r2-lag2-pins   global route    +0.134     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 2, section 3.3
+drt-r2-base        route, rounds   -          -         -        0         0     n/r             Closure of Both Revisions, Round 2, section 4
+eco-r2-base        change, route   +0.263     0.0       +0.081   -         0     n/r             Closure of Both Revisions, Round 2, section 5, no OCV
+signoff-r2-base    sign-off        +0.306     0.0       +0.081   0         0     666,779         Closure of Both Revisions, Round 2, section 6
+                                                                                                 (FAIL: antenna 1 net, pending rows, record)
+grt-r2-base-pins   global route    -0.081     -0.1      +0.102   0         -     n/r             Closure of Both Revisions, Round 2, section 4.1
+grt-r2-base-south  global route    +0.159     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 2, section 4.2
+grt-r2-lag2-south  global route    +0.010     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 2, section 4.2
+signoff-r2-eco     sign-off, part  +0.306     0.0       +0.081   -         -     n/r             Closure of Both Revisions, Round 2, section 6 (4 classes pass)
+=================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

@@ -6,7 +6,7 @@
 Closure of the Base Revision
 ============================
 
-The whole sign-off of commit 8fe3fc3 (runs/first_pass.rst, section 10) left
+The whole sign-off of commit 8fe3fc3 (First Full Pass, section 10) left
 four classes open: antenna, electrical, slack and clocks. Each is traced
 below to the stage that makes it, and fixed there, so that one detailed route
 comes out near clean. Figures before the change are from that sign-off and
@@ -19,7 +19,7 @@ its build (the routed build of 9a29679) unless a line says otherwise.
 -----------
 
 Of the 36 nets left after three rounds of diode repair, 34 end on input pins
-of the north SRAMs (runs/first_pass.rst, section 8). The SRAM's port-0 pins
+of the north SRAMs (First Full Pass, section 8). The SRAM's port-0 pins
 lie on its long edge on met4 (din0, wmask0, addr0[0]) and on its short edge
 on met3 (addr0[7:1], csb0, web0). Their drivers sat in the centre band or
 beyond it, so the router brought a long met4 segment into the pin, and a
@@ -29,8 +29,8 @@ these nets, but it stops on a net that already holds diodes (GRT-0243). The
 same repair on the global route, with a 30% ratio margin, stopped the stage
 on two diodes that could not be legalised (DPL-0036); without the margin it
 put 1,129 diodes, 77 nets of them on SRAM input pins, and all legalised
-(runs/first_pass.rst, section 3). Diodes for a macro pin are placed at the
-pin, just outside the macro, where the halo and the channel's rows leave the
+(First Full Pass, section 3). Diodes for a macro pin are placed at the pin,
+just outside the macro, where the halo and the channel's rows leave the
 fewest sites.
 
 1.2 Electrical
@@ -89,12 +89,12 @@ sign-off, so it reads about 0.05 ns worse.
 On the tree's own database (4_cts.odb, placement estimate) the 492 port
 registers of clk_core fall in two groups:
 
-====================================  =============  ===============
-Group                                 Registers      Late arrival
-====================================  =============  ===============
-ungated branch (input framer, others) 157            3.21 to 3.34 ns
-behind u_output_stage's clock gate    335            3.70 to 3.84 ns
-====================================  =============  ===============
+=====================================  =============  ===============
+Group                                  Registers      Late arrival
+=====================================  =============  ===============
+ungated branch (input framer, others)  157            3.21 to 3.34 ns
+behind u_output_stage's clock gate     335            3.70 to 3.84 ns
+=====================================  =============  ===============
 
 The tree is built from the root buffer's net and each gate's output as
 separate nets (flow/cts_root.tcl), and the builder does not balance a gated
@@ -139,11 +139,11 @@ that clock early port registers. On the tree of that trial it put
 clkdlybuf4s50_2 on all 33 such leaves and moved the mean arrival from 3.781
 to 4.063 ns; the derates then take about 0.1 of the latency off every early
 arrival, and the design review found the port budgets moved with the mean
-(doc/design_review.rst, DR-28 and DR-30). The balance now brings the gated
-branch earlier instead, and judges each choice by the sign-off's own
-measure (late arrivals above their mean, early ones below it). The trial
-run was stopped at global route, and the tree was rebuilt at commit 196fd83
-(``make signoff_wmp NUM_CORES=12`` in a clean clone, run1):
+(WMP Design Review Record, section 6, DR-28 and DR-30). The balance now
+brings the gated branch earlier instead, and judges each choice by the
+sign-off's own measure (late arrivals above their mean, early ones below
+it). The trial run was stopped at global route, and the tree was rebuilt at
+commit 196fd83 (``make signoff_wmp NUM_CORES=12`` in a clean clone, run1):
 
 .. code-block:: text
 

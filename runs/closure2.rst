@@ -2,9 +2,9 @@
 .. closure2.rst  Second round of closure, both revisions
 .. ============================================================================
 
-================================
+==================================
 Closure of Both Revisions, Round 2
-================================
+==================================
 
 run1 (Closure of the Base Revision, sections 5 to 8) left the base revision
 with three classes open (antenna, electrical, clocks), and the lag-2

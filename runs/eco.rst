@@ -54,7 +54,7 @@ records the present version on the routed database of run1.
 ===================
 
 Read in the stage itself, from its own extraction of 5_4_antenna.odb (build
-of commit 9a29679, the layout judged in first_pass.rst section 10):
+of commit 9a29679, the layout judged in First Full Pass, section 10):
 
 =====================================  ==================  ====================
 Figure                                 Stage's timer       Sign-off (8fe3fc3)
@@ -103,9 +103,10 @@ are optimistic until the reroute is extracted.
 The stage was started three times in a trial build; the first two attempts
 stopped before routing (section 1, steps 1 and 5), and the figures here are
 the third's. The trial build was a copy of the first pass's build
-(commit 9a29679, whose layout the whole sign-off of first_pass.rst section
-10 judged) with the scripts of this commit; ``make eco`` ran at 8 threads.
-Pin access took about 10 minutes. Detailed routing then went as below.
+(commit 9a29679, whose layout the whole sign-off of First Full Pass,
+section 10, judged) with the scripts of this commit; ``make eco`` ran at 8
+threads. Pin access took about 10 minutes. Detailed routing then went as
+below.
 
 =========  ==========  ============
 Iteration  Violations  Elapsed
@@ -124,7 +125,7 @@ Iteration  Violations  Elapsed
 =========  ==========  ============
 
 The routing of the change costs about as much as the first pass's whole
-detailed route (first_pass.rst section 7), whose ninth iteration ended at
+detailed route (First Full Pass, section 4), whose ninth iteration ended at
 1,909 violations. In the later iterations the router used about two of its
 eight threads (iteration 8: 38 minutes of processor time in 28 of elapsed
 time), so a few regions hold the remaining violations; where they lie was
@@ -143,7 +144,7 @@ The run was stopped in iteration 11, about four hours after it started,
 so this trial has no routed result and the sign-off has not judged
 the change. The final stage still reads the antenna stage's database, so
 ``make signoff`` is unchanged by this stage, and the four checks stay open
-with the figures of first_pass.rst section 9.
+with the figures of First Full Pass, section 9.
 
 5 Residue Repair of run1
 ========================

@@ -151,15 +151,15 @@ Cell density in 100 um bins of the placed database, before and after the
 blockage was taken off (the clean run's placement, and a trial clone of
 commit 2929b67 run through global route on 6 threads):
 
-=====================  ===============  ==============
-Bin (x, y in um)       Blocked channel  Open channel
-=====================  ===============  ==============
-900 to 1000, 400       76.4%            34.4%
-1000 to 1100, 400      73.5%            48.9%
-900 to 1000, 500       92.1%            42.3%
-1000 to 1100, 500      91.3%            44.7%
-1100 to 1200, 0 to 400 n/r              73.2 to 78.4%
-=====================  ===============  ==============
+======================  ===============  ==============
+Bin (x, y in um)        Blocked channel  Open channel
+======================  ===============  ==============
+900 to 1000, 400        76.4%            34.4%
+1000 to 1100, 400       73.5%            48.9%
+900 to 1000, 500        92.1%            42.3%
+1000 to 1100, 500       91.3%            44.7%
+1100 to 1200, 0 to 400  n/r              73.2 to 78.4%
+======================  ===============  ==============
 
 With the channel open, 99.9% of the ring node's cell area lay in the south
 channel, and the clock tree's setup WNS improved from -0.131 to -0.012 ns.
@@ -216,19 +216,19 @@ clock tree             1.04                0.97         0.90
 global route           1.03                0.96         0.90
 =====================  ==================  ===========  ===========
 
-=====================================  ===========  ===========  ===========
-Global route                           First pass   Trial A      Trial B
-=====================================  ===========  ===========  ===========
-target density of the placer           0.66 to 0.94 0.66         0.62
-setup WNS after the clock tree (ns)    -0.131       +0.010       +0.002
-hold buffers of the clock tree stage   606          615          613
-overflow                               0            0            0
-usage                                  40.06%       38.02%       39.52%
-wirelength (um)                        4,033,346    3,850,296    3,969,680
-setup WNS after repair (ns)            +0.003       +0.001       +0.003
-hold WNS after repair (ns)             +0.100       +0.101       +0.106
-router markers after iteration 0       65,829       60,777       55,526
-=====================================  ===========  ===========  ===========
+=====================================  ============  ===========  ===========
+Global route                           First pass    Trial A      Trial B
+=====================================  ============  ===========  ===========
+target density of the placer           0.66 to 0.94  0.66         0.62
+setup WNS after the clock tree (ns)    -0.131        +0.010       +0.002
+hold buffers of the clock tree stage   606           615          613
+overflow                               0             0            0
+usage                                  40.06%        38.02%       39.52%
+wirelength (um)                        4,033,346     3,850,296    3,969,680
+setup WNS after repair (ns)            +0.003        +0.001       +0.003
+hold WNS after repair (ns)             +0.100        +0.101       +0.106
+router markers after iteration 0       65,829        60,777       55,526
+=====================================  ============  ===========  ===========
 
 After the clock tree the densest windows are no longer at the south mouth
 but in the west of the band (x = 350 to 500 um, y = 650 to 800 um), where the

@@ -46,5 +46,5 @@ The estimate of the earlier trial (633,300 um2) was 0.2% high. The core is
 stands. The base revision's floorplan on this outline measured 43.92%
 (floorplan check on the clean run's placement, commit f427f3e), below the
 expected 44.5% because the drop adds 9.4% of cell area rather than 8%. The
-same outline was routed globally with overflow 0 (runs/first_pass.rst,
+same outline was routed globally with overflow 0 (First Full Pass,
 section 3).

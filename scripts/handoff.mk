@@ -22,7 +22,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/wmp.gds $(HANDOFF_DIR)/lef/wmp.lef $(HANDOFF_
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/wmp_$(corner).lib $(HANDOFF_DIR)/spef/wmp_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/wmp_$(mode).sdc)
 
-.PHONY: handoff handoff_views handoff_fault pin_table
+.PHONY: handoff handoff_lag2 handoff_views handoff_fault handoff_lag2_fault pin_table
 
 # Some stamps are named only in pattern rules, and make would delete them
 # after each build as intermediates.
@@ -143,6 +143,16 @@ handoff:
 	done > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
 	@echo "handoff PASS: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_IN) in $(HANDOFF_DIR)"
+
+# The lag-2 revision keeps the base revision's top name, constraints and
+# SRAM views, so only its database and output folder differ.
+HANDOFF_LAG2 = HANDOFF_BUILD=$(LAG2_BUILD)/flow HANDOFF_OUT=$(WMP_ROOT)/build/handoff/wmp_lag2
+
+handoff_lag2:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_LAG2)
+
+handoff_lag2_fault:
+	@$(MAKE) --no-print-directory handoff_fault $(HANDOFF_LAG2)
 
 # The target must stop on a revision whose final database is missing, and the
 # read-back must refuse a Liberty view of the wrong corner (the ff model under

@@ -9,10 +9,11 @@ block in sky130hd at 84 MHz with six 256x32 SRAM macros.
 
 ![Routed layout](runs/routed_layout.png)
 
-The specification is doc/spec.rst, the ports and registers are in
-doc/interface.rst, what chip integration needs is in doc/integration.rst,
-and the review findings with their coverage are in doc/design_review.rst.
-Runs and their records are under runs/.
+The design documents are under doc/. The WMP Design Specification describes
+the block, the WMP Interface Specification gives its ports and registers, the
+WMP Integration Datasheet holds what chip integration needs, and the WMP
+Design Review Record lists the review findings with their coverage. Runs and
+their records are under runs/, and WMP Runs lists them.
 
 ## Targets and measured results
 
@@ -23,15 +24,15 @@ SRAMs' typical-only timing view are estimates.
 |---|---|---|---|
 | Sample pair interval (workload) | 2.0 cycles | 2.0, lag-2 2.0 | `make function`, commit f7abb02; `make lag2_function`, 6566acc |
 | Gate latency beyond 8M | 16 cycles | 15, lag-2 15 | `make function`, commit f7abb02; `make lag2_function`, 6566acc |
-| Lanes | 4 to 8 | 8 | first synthesis, runs/synthesis.rst |
-| Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | runs/synthesis.rst |
-| Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | runs/placement.rst |
-| Outline, fixed at RTL freeze | 1.2:1, 48% with the lag-2 drop | 1,747.08 x 1,455.20 um die, lag-2 at 48.05% | `make outline`, runs/lag2_area.rst |
+| Lanes | 4 to 8 | 8 | First Synthesis at LANES 8, section 3 |
+| Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | First Synthesis at LANES 8, section 2 |
+| Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | Placed Timing, section 1 |
+| Outline, fixed at RTL freeze | 1.2:1, 48% with the lag-2 drop | 1,747.08 x 1,455.20 um die, lag-2 at 48.05% | `make outline`, Lag-2 Revision Area, section 2 |
 | Utilization, base revision | about 44.5% | 43.56% | floorplan check, run1's final database |
-| Clock root | centre of the cross | 1.4 um from it | runs/first_pass.rst |
-| Global-route overflow, fixed outline | 0 | 0, 38.0% usage | runs/first_pass.rst, 90f64cb |
-| Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, runs/closure.rst |
-| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.306 ns, slack check PASS | whole sign-off of the round-2 base trial build (runs/closure2.rst section 6) |
+| Clock root | centre of the cross | 1.4 um from it | First Full Pass, section 2 |
+| Global-route overflow, fixed outline | 0 | 0, 38.0% usage | First Full Pass, section 6, 90f64cb |
+| Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, Closure of the Base Revision, section 5 |
+| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.306 ns, slack check PASS | whole sign-off of the round-2 base trial build (Closure of Both Revisions, Round 2, section 6) |
 | Hold slack, routed | 0 | +0.081 ns (ff) | whole sign-off of the round-2 base trial build |
 | Antenna | no violation | every net within the ratio | `signoff run --only antenna,electrical,clocks,slack` after the change stage's rerun on the round-2 base trial build |
 | Slew and capacitance | SDC and Liberty limits | every item passed | whole sign-off of the round-2 base trial build |
@@ -49,9 +50,9 @@ SRAMs' typical-only timing view are estimates.
 ## Status
 
 RTL freeze was declared at commit ce2f1e3, the last change to rtl/, and the
-outline was fixed from the lag-2 revision's area at 48% (doc/spec.rst,
-section 10). Later RTL changes need a reason from a report, a review or a
-failing test.
+outline was fixed from the lag-2 revision's area at 48% (WMP Design
+Specification, section 10). Later RTL changes need a reason from a report,
+a review or a failing test.
 
 Closed: specification, reference model, RTL at eight lanes, testbench
 (twelve runs, BENCH PASS on every run; mutants 10 and 107 now caught, 19, 99,
@@ -62,10 +63,10 @@ testbench with its own records (every run passes), and the hand-off views
 bin compare now reads the registered total one edge later (gate latency
 8M + 15), and the closure run's whole sign-off passed every slack item.
 
-The closure run (run1, runs/closure.rst) took a clean clone from an empty
-build folder to a whole sign-off. The second round (runs/closure2.rst) took
-each class that run1 left open to its cause, in trial builds started from
-run1's placement:
+The closure run (run1, Closure of the Base Revision) took a clean clone from
+an empty build folder to a whole sign-off. The second round (Closure of Both
+Revisions, Round 2) took each class that run1 left open to its cause, in
+trial builds started from run1's placement:
 
 - Port skew: the tree's balance now delays the early ungated leaves toward
   the mean of all clk_core sinks, and the global-route stage fails above
@@ -88,12 +89,13 @@ The base trial's whole sign-off passed slack, electrical, clocks, DRC, LVS
 and IR drop, and left one antenna net (413 against 400) that the change
 stage's router moved after the antenna check. The change stage now judges
 the whole block, and rerun on the same build it closed that net: antenna,
-electrical, clocks and slack then all passed (runs/closure2.rst section 6),
-and signoff/pending holds no row. The whole sign-off failed record because
-it was not a `--record` run. Open: the detailed route and sign-off of both
-revisions on the pin strips, which only the global-route stage has judged,
-and one `make signoff` of a single commit from an empty build folder. Neither
-revision has a SIGNOFF PASS, and the design is not signed off.
+electrical, clocks and slack then all passed (Closure of Both Revisions,
+Round 2, section 6), and signoff/pending holds no row. The whole sign-off
+failed record because it was not a `--record` run. Open: the detailed route
+and sign-off of both revisions on the pin strips, which only the global-route
+stage has judged, and one `make signoff` of a single commit from an empty
+build folder. Neither revision has a SIGNOFF PASS, and the design is not
+signed off.
 
 ## Tools
 
@@ -109,7 +111,7 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `antenna`, `final` | flow stages, each saved under build/flow; `final` writes 6_final.* and the GDS |
-| `make eco` | the engineering change on the routed database (flow/eco.tcl, runs/eco.rst), which `final` reads |
+| `make eco` | the engineering change on the routed database (flow/eco.tcl, described in Engineering Change on the Routed Block), which `final` reads |
 | `make signoff` | both revisions: `final` and `lag2_final` side by side, then the checks of `signoff_wmp` and `signoff_wmp_lag2`, the base's when its flow ends and the lag-2 revision's when both have ended, with logs in build/signoff/logs; fails if any flow or check fails |
 | `make signoff_wmp` | the base revision: everything to GDS, then the whole `signoff run` (build/signoff/wmp), the floorplan check on the final database, `clock_slew`, `scan_shift` and `four_state`; fails if any fails |
 | `make signoff_wmp_lag2` | the lag-2 revision: both final databases, then the same checks with `signoff/wmp_lag2.toml` and `lag2_floorplan_check`, in build/signoff/wmp_lag2, build/lag2/checks and build/lag2/sim |
@@ -120,7 +122,7 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make outline` | the fixed outline (flow/outline.mk) from the lag-2 synthesis; run once, at RTL freeze |
 | `make power_sources` | the IR-drop feed points (signoff/wmp.power.toml) from the grid |
 | `make handoff` | the integration views (GDS, abstract LEF, netlist, Liberty and SPEF at three corners, SDC of each mode) of a final database into the build folder, read back; `HANDOFF_BUILD` and `HANDOFF_OUT` name the revision's flow folder and the output; `handoff_fault` shows it failing |
-| `make pin_table` | the pin table of the integration datasheet (doc/integration.rst) from the final database |
+| `make pin_table` | the pin table of the WMP Integration Datasheet, section 3, from the final database |
 | `make cases` | regenerates tests/cases from the reference model |
 
 `build/` may be a link to a cache folder. A stage is redone when the content
