@@ -135,6 +135,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 # behind the output stage's clock gate (port_balance.tcl).
 export WMP_PORT_WINDOW_NS     = 0.2
 
+# Port registers later than this after the mean get a tap of their own
+# higher up their branch (port_balance.tcl).
+export WMP_PORT_LATE_NS       = 0.3
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

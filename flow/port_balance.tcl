@@ -102,4 +102,87 @@ for {set size 0} {$size < [llength $::wmp_delay_cells]} {incr size} {
 wmp_set_cells $delays [dict map {leaf entry} $best { lindex $entry 0 }]
 global_connect
 dict for {leaf cell} $delays { $cell setDoNotTouch 1 }
+
+# ------------------------------------------------------------------------------
+# Taps for late port registers
+# ------------------------------------------------------------------------------
+
+# A gated branch can run late as a whole (the lag array's multiply clock is
+# about 0.4 ns after the mean), and the scan chains may end in it. A port
+# register later than the limit below leaves its leaf for a buffer of its
+# own on a net nearer the root of the same branch, so it keeps its clock
+# gate. Each net up the branch, to the gate's output, is timed with each
+# size, and the pair closest to the mean is kept.
+set ::wmp_tap_cells {
+    sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_4
+}
+
+# Nets above a leaf, leaf's parent first, as far as the last net that a
+# tree buffer or a clock gate drives.
+proc wmp_branch_nets {leaf} {
+    set nets {}
+    set net $leaf
+    while 1 {
+        set driver [wmp_driver_iterm $net]
+        if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[wmp_driver_iterm $net] eq "NULL"} break
+        lappend nets $net
+    }
+    return $nets
+}
+
+lassign [wmp_port_state clk_core "after the delay cells"] mean
+set late_limit $::env(WMP_PORT_LATE_NS)
+set late {}
+foreach entry [wmp_arrivals [wmp_port_register_clocks clk_core]] {
+    lassign $entry pin arrival
+    if {$arrival > $mean + $late_limit} { lappend late $pin }
+}
+puts "port_balance: [llength $late] port registers later than [format %.3f $late_limit] ns after the mean get a tap"
+
+# The tap is made and wired in the database, and each trial estimates the
+# parasitics again, because the estimator refuses incremental edits made
+# outside the resizer (EST-0104).
+set taps 0
+foreach pin $late {
+    set iterm  [sta::sta_to_db_pin $pin]
+    set branch [wmp_branch_nets [$iterm getNet]]
+    if {[llength $branch] == 0} {
+        puts "port_balance: [get_full_name $pin] has no tree net above its leaf, left as it is"
+        continue
+    }
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::wmp_tap_cells 0]] port_tap_$taps]
+    set net [odb::dbNet_create $block port_tap_net_$taps]
+    incr taps
+    $net setSigType CLOCK
+    lassign [[$iterm getInst] getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    [$tap findITerm X] connect $net
+    $iterm disconnect
+    $iterm connect $net
+
+    set choice {}
+    foreach parent $branch {
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $parent
+        foreach cell $::wmp_tap_cells {
+            $tap swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set miss [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+            if {$choice eq {} || $miss < [lindex $choice 2]} { set choice [list $parent $cell $miss] }
+        }
+    }
+    lassign $choice parent cell miss
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $parent
+    $tap swapMaster [[ord::get_db] findMaster $cell]
+    $tap setDoNotTouch 1
+    puts [format "port_balance: %s on %s from %s, %.3f ns from the mean" \
+        [get_full_name $pin] $cell [$parent getName] $miss]
+}
+global_connect
 wmp_port_state clk_core "balanced"
