@@ -367,7 +367,11 @@ along the north and south core edges, flush with them, with their port-0 pin
 edges facing the centre band. The banks of each pair face each other's port-0
 short edges across a gap of at least 40 um, and a channel separates them from
 the coefficient table. The two channels and the centre band form a cross, with
-the clock entry and the ring node at the foot of the south channel.
+the clock entry and the ring node at the foot of the south channel. The gaps
+and the south channel, which carries the south pins, are kept clear of logic
+by soft blockages. The north channel carries no pins and is open to the
+placer, so that the band is not packed beyond what detailed routing can
+take.
 
 Utilization is the floorplan netlist's standard-cell area (after scan
 replacement, before taps, buffers and the tree) over the core area less the

@@ -31,9 +31,12 @@ puts [format "macros: core %.2f um wide (at least %.2f), gap %.2f um, channel %.
 # Soft blockages
 # ------------------------------------------------------------------------------
 
-# The placer would fill the gaps and channels with logic, and their mouths would
-# then overflow in global routing. Soft blockages keep the global placer out and
-# still let repair buffers in.
+# The placer would fill the gaps and the south channel with logic, and their
+# mouths would then overflow in global routing. Soft blockages keep the global
+# placer out and still let repair buffers in. The north channel carries no
+# pins and is left to the placer: with it blocked as well, global placement
+# ran at a uniform density of 0.74 on the lag-2 revision, and detailed routing
+# stalled in the band below the north banks.
 proc wmp_soft_blockage {block x0 y0 x1 y1} {
     set dbu [$block getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -41,11 +44,11 @@ proc wmp_soft_blockage {block x0 y0 x1 y1} {
     $blockage setSoft
 }
 
-foreach span {gap_x channel_x} {
-    lassign [dict get $plan $span] x0 x1
-    wmp_soft_blockage $block $x0 $band_y1 $x1 $core_y1
-    wmp_soft_blockage $block $x0 $core_y0 $x1 $band_y0
-}
+lassign [dict get $plan gap_x] x0 x1
+wmp_soft_blockage $block $x0 $band_y1 $x1 $core_y1
+wmp_soft_blockage $block $x0 $core_y0 $x1 $band_y0
+lassign [dict get $plan channel_x] x0 x1
+wmp_soft_blockage $block $x0 $core_y0 $x1 $band_y0
 
 # Pin edges
 # The port-0 pins lie one every 2.7 um along each macro's long edge, and their

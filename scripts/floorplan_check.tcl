@@ -171,11 +171,12 @@ if {$::env(WMP_CHECK_STAGE) eq "3_place"} {
 wmp_check halo [expr {[llength $rows] == 0 && [llength $in_halo] == 0}] \
     "[llength $rows] rows and [llength $in_halo] legalized cells within $halo um of an SRAM [lrange [concat $rows $in_halo] 0 2]"
 
-set regions {}
-foreach span {gap_x channel_x} {
-    lassign [dict get $plan $span] x0 x1
-    lappend regions [list $span north $x0 $band_y1 $x1 $core_y1] [list $span south $x0 $core_y0 $x1 $band_y0]
-}
+# The gaps and the south channel are kept clear of logic. The north channel
+# is open to the placer (flow/macros.tcl).
+lassign [dict get $plan gap_x] gap_x0 gap_x1
+lassign [dict get $plan channel_x] channel_x0 channel_x1
+set regions [list [list gap_x north $gap_x0 $band_y1 $gap_x1 $core_y1] [list gap_x south $gap_x0 $core_y0 $gap_x1 $band_y0] \
+    [list channel_x south $channel_x0 $core_y0 $channel_x1 $band_y0]]
 foreach region $regions {
     lassign $region span row x0 y0 x1 y1
     set soft 0
