@@ -226,6 +226,18 @@ DR-40  serious   The change stage judged only its own rerouted nets for         
 DR-41  serious   Pin strips at every SRAM took about 6% of the rows, and the    The strips are kept at the south row, whose pins overflowed.    Closure of Both Revisions,
                  base revision's global route then ended 0.081 ns short of      The base revision then ended global route at +0.159 ns and      Round 2, section 4.2 (both
                  setup repair (u_snr_estimator/square[3][30]).                  the lag-2 revision at +0.010 ns.                                revisions at global route)
+=====  ========  =============================================================  ==============================================================  ===============================
+
+9 Findings of the Third Closure Round
+=====================================
+
+The third closure round (Closure of Both Revisions, Round 3) changed the
+list of port registers and the tree's port balance, and gave the findings
+below. The floorplan, the routing grid and the RTL are unchanged.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix                                                             Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
 DR-42  serious   Port skew moved from 0.175 ns at global route to 0.416 ns at   The flow's list of port registers now takes in the chains'      Closure of Both Revisions,
                  sign-off on the base trial, where run1 moved by 0.025 ns.      first and last registers (d5e5de7), so the tree balance and     Round 3, section 1 (clean run
                  Cause: the sign-off's worst register, the last of scan chain   the global-route gate see them.                                 of both revisions)
@@ -234,4 +246,48 @@ DR-42  serious   Port skew moved from 0.175 ns at global route to 0.416 ns at   
                  and scan_out. On the lag-2 revision's global-route trial
                  two first registers of chains read 0.575 and 0.672 ns
                  early, over the 0.5 ns limit.
+DR-43  serious   With the chain ends in the list, the tree stage of both        A port register more than 0.3 ns after the mean gets a clock    Closure of Both Revisions,
+                 revisions left port registers 0.505 ns (base) and 0.433 ns     buffer of its own on a net higher up the same gated branch,     Round 3, section 2
+                 (lag-2) late: chain ends in the lag array, whose whole         of the size and height closest to the mean (4026604). The
+                 multiply clock branch runs 0.35 to 0.5 ns after the mean.      tree databases then read 0.165 ns and 0.254 ns.
+                 The balance delayed only early leaves.
+DR-44  serious   Detailed routing of both revisions stalled in the band below   The north channel, which carries no pins, is open to the        Closure of Both Revisions,
+                 the north banks (base 1,413 markers after iteration 9, lag-2   placer (41799a5). The lag-2 global placement then ran at 0.68   Round 3, sections 4 and 5
+                 5,320 after iteration 6, mostly met1 shorts). The soft         and its trial global route passed with overflow 0 and setup     (trial to global route; not
+                 blockages of both channels, gaps and south pin strips left     +0.143 ns. Setup repair at global route keeps every buffer,     yet routed)
+                 the placer a uniform density of 0.68 (base) and 0.74           since its buffer removal took an SRAM pin buffer out on that
+                 (lag-2), and repair raised 50 um squares to 88 to 99%.         trial.
 =====  ========  =============================================================  ==============================================================  ===============================
+
+10 Review of the Changed Floorplan
+==================================
+
+The floorplan change of DR-44 was reviewed from the requirements and the
+changed floorplan alone, with arithmetic on the plan's own figures and no
+tool run. The findings are listed below. None is settled yet.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-45  serious   Uniform density 0.68 with the 1.19 to 1.34 local factor seen   A lag-2 detailed route with no marker, and the worst 50 um      open
+                 in run3 still gives 0.81 to 0.91 in 50 um squares, above the   square after repair reported at placement. Less growth in
+                 0.88 at which routing stalled. The pin buffers and capture     place (repair at placement, timing-driven placement) if it
+                 cells do not spread with the placer's density.                 does not route.
+DR-46  serious   The stalled squares lie in the band below the north banks,     Congestion and fill reported for the band below the north       open
+                 which carry no pin strip, and the north channel's new cells    banks and for the mouth of the north channel at global route.
+                 reach the band through the mouth in that same row.
+DR-47  minor     The mouth of the north channel (243 um wide) is not checked    Global-route usage and overflow in x 1,012 to 1,255 um, y       open
+                 for capacity. About 450 nets may cross it by a Rent estimate,  1,000 to 1,090 um.
+                 against 528 met2 and about 250 met4 tracks shared with the
+                 band.
+DR-48  minor     The floorplan check holds the gaps and the south channel, but  The strips checked as keep-outs that only pin buffers and       open
+                 not the south pin strips, and nothing limits fill in the       capture cells may enter, and a fill limit on 50 um squares.
+                 band.
+DR-49  minor     The ring node is said to sit at the foot of the south          The ring node is placed in the band at the channel's foot,      open
+                 channel, which is blocked to the placer and held to 10% fill.  as the WMP Design Specification (section 10) has it, and its
+                                                                                place reported.
+DR-50  minor     The densities quoted (0.68, 0.74) do not follow from 48.05%    The placer's figures count the cells' pin-density adjustment    open
+                 utilization and the blockages (0.62 by the plan's numbers).    (100,241 um2) and the halos; the record states what each
+                                                                                figure counts.
+=====  ========  =============================================================  ==============================================================  ===============================
+

@@ -61,4 +61,14 @@ grt-r2-base-pins   global route    -0.081     -0.1      +0.102   0         -    
 grt-r2-base-south  global route    +0.159     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 2, section 4.2
 grt-r2-lag2-south  global route    +0.010     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 2, section 4.2
 signoff-r2-eco     sign-off, part  +0.306     0.0       +0.081   -         -     n/r             Closure of Both Revisions, Round 2, section 6 (4 classes pass)
+cts-r3a-base       clock tree      -          -         -        -         -     n/r             Closure of Both Revisions, Round 3, section 2 (0.505 ns port skew)
+cts-r3a-lag2       clock tree      -          -         -        -         -     n/r             Closure of Both Revisions, Round 3, section 2 (0.434 ns port skew)
+cts-run3-base      clock tree      +0.221     0.0       +0.099   -         -     n/r             Closure of Both Revisions, Round 3, section 3
+cts-run3-lag2      clock tree      +0.420     0.0       +0.097   -         -     n/r             Closure of Both Revisions, Round 3, section 3
+grt-run3-base      global route    +0.152     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 3, section 3
+grt-run3-lag2      global route    +0.020     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 3, section 3
+drt-run3-base      route, iter 10  -          -         -        0         905   n/r             Closure of Both Revisions, Round 3, section 4 (slow)
+drt-run3-lag2      route, iter 6   -          -         -        0         5320  n/r             Closure of Both Revisions, Round 3, section 4 (stopped)
+cts-xe-lag2        clock tree      +0.243     0.0       +0.098   -         -     n/r             Closure of Both Revisions, Round 3, section 5
+grt-xe-lag2        global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 3, section 5 (pin check)
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

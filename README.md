@@ -86,16 +86,36 @@ trial builds started from run1's placement:
   the base revision and +0.010 ns for the lag-2 revision).
 
 The base trial's whole sign-off passed slack, electrical, clocks, DRC, LVS
-and IR drop, and left one antenna net (413 against 400) that the change
-stage's router moved after the antenna check. The change stage now judges
-the whole block, and rerun on the same build it closed that net: antenna,
-electrical, clocks and slack then all passed (Closure of Both Revisions,
-Round 2, section 6), and signoff/pending holds no row. The whole sign-off
-failed record because it was not a `--record` run. Open: the detailed route
-and sign-off of both revisions on the pin strips, which only the global-route
-stage has judged, and one `make signoff` of a single commit from an empty
-build folder. Neither revision has a SIGNOFF PASS, and the design is not
-signed off.
+and IR drop, and the change stage's rerun closed its one antenna net
+(Closure of Both Revisions, Round 2, section 6).
+
+The third round (Closure of Both Revisions, Round 3) started one `make
+signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
+(run3, commit 4026604) and found three more causes:
+
+- Port skew: the sign-off counts the scan chains' first and last registers
+  as port registers, and the flow's list left them out (DR-42). With them
+  in, the lag array's gated multiply branch held chain ends 0.5 ns late,
+  and the tree's balance now gives such registers a clock buffer of their
+  own higher up the branch (DR-43). run3 then read 0.174 ns (base) and
+  0.256 ns (lag-2) at global route.
+- Detailed routing: both revisions' routes stalled in the band below the
+  north banks (base 905 markers after iteration 10, lag-2 5,320 after
+  iteration 6), where cells were packed to 88 to 99% in 50 um squares. The
+  soft blockages of both channels, the gaps and the south pin strips left
+  the placer a uniform density of 0.68 and 0.74 (DR-44). The lag-2 flow
+  was stopped. The north channel, which carries no pins, is now open to the
+  placer: a lag-2 trial ran at 0.68, with 3 squares over 90% against 22,
+  and passed global route with overflow 0 and setup +0.143 ns.
+- Global-route repair removed an SRAM pin buffer on that trial, so setup
+  repair there now keeps every buffer.
+
+Open: a detailed route and sign-off with the north channel open, the review
+findings DR-45 to DR-50 on that change, and one `make signoff` of a single
+commit from an empty build folder that passes for both revisions. Neither
+revision has a SIGNOFF PASS, and the design is not signed off. The hand-off
+views were last built from the first pass's database, and release 1.0 has
+not been declared.
 
 ## Tools
 
@@ -121,7 +141,7 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make lag2_function` | `signoff run signoff/wmp_lag2.toml --only lock,design,bench,coverage,mutants` on the lag-2 revision, after `make lag2_src` has patched its copy of rtl/ and tb/ |
 | `make outline` | the fixed outline (flow/outline.mk) from the lag-2 synthesis; run once, at RTL freeze |
 | `make power_sources` | the IR-drop feed points (signoff/wmp.power.toml) from the grid |
-| `make handoff` | the integration views (GDS, abstract LEF, netlist, Liberty and SPEF at three corners, SDC of each mode) of a final database into the build folder, read back; `HANDOFF_BUILD` and `HANDOFF_OUT` name the revision's flow folder and the output; `handoff_fault` shows it failing |
+| `make handoff` | the integration views (GDS, abstract LEF, netlist, Liberty and SPEF at three corners, SDC of each mode) of a final database into the build folder, read back; `HANDOFF_BUILD` and `HANDOFF_OUT` name the revision's flow folder and the output; `handoff_fault` shows it failing; `make handoff_lag2` and `handoff_lag2_fault` do the same for the lag-2 revision's flow folder |
 | `make pin_table` | the pin table of the WMP Integration Datasheet, section 3, from the final database |
 | `make cases` | regenerates tests/cases from the reference model |
 
