@@ -252,11 +252,11 @@ DR-43  serious   With the chain ends in the list, the tree stage of both        
                  multiply clock branch runs 0.35 to 0.5 ns after the mean.      tree databases then read 0.165 ns and 0.254 ns.
                  The balance delayed only early leaves.
 DR-44  serious   Detailed routing of both revisions stalled in the band below   The north channel, which carries no pins, is open to the        Closure of Both Revisions,
-                 the north banks (base 1,413 markers after iteration 9, lag-2   placer (41799a5). The lag-2 global placement then ran at 0.68   Round 3, sections 4 and 5
-                 5,320 after iteration 6, mostly met1 shorts). The soft         and its trial global route passed with overflow 0 and setup     (trial to global route; not
-                 blockages of both channels, gaps and south pin strips left     +0.143 ns. Setup repair at global route keeps every buffer,     yet routed)
-                 the placer a uniform density of 0.68 (base) and 0.74           since its buffer removal took an SRAM pin buffer out on that
-                 (lag-2), and repair raised 50 um squares to 88 to 99%.         trial.
+                 the north banks (base 694 markers after iteration 11, lag-2    placer (41799a5). The lag-2 global placement then ran at 0.68   Round 3, sections 4 and 5
+                 5,320 after iteration 6, mostly met1 shorts). The soft         and its trial global route had overflow 0 and setup +0.143      (trial to global route; not
+                 blockages of both channels, gaps and south pin strips left     ns, but failed the SRAM pin check: design repair put a buffer   yet routed)
+                 the placer a uniform density of 0.68 (base) and 0.74           on the detoured net of u_bank_v0 din0[5], 59 um from the pin.
+                 (lag-2), and repair raised 50 um squares to 88 to 99%.         That failure is open.
 =====  ========  =============================================================  ==============================================================  ===============================
 
 10 Review of the Changed Floorplan

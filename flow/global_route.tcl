@@ -39,8 +39,3 @@ set_routing_layers -clock met3-met4
 set ::env(SLEW_MARGIN)        $::env(WMP_GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN)         $::env(WMP_GRT_CAP_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(WMP_GRT_SETUP_MARGIN)
-
-# Setup repair keeps every buffer. Its buffer removal took out the pin
-# buffer of u_bank_v0 din0[5] on a lag-2 trial, which macro_pins_check then
-# found driven from 75.2 um beyond the rows.
-set ::env(SKIP_BUFFER_REMOVAL) 1

@@ -67,8 +67,8 @@ cts-run3-base      clock tree      +0.221     0.0       +0.099   -         -    
 cts-run3-lag2      clock tree      +0.420     0.0       +0.097   -         -     n/r             Closure of Both Revisions, Round 3, section 3
 grt-run3-base      global route    +0.152     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 3, section 3
 grt-run3-lag2      global route    +0.020     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 3, section 3
-drt-run3-base      route, iter 10  -          -         -        0         905   n/r             Closure of Both Revisions, Round 3, section 4 (slow)
+drt-run3-base      route, iter 11  -          -         -        0         694   n/r             Closure of Both Revisions, Round 3, section 4 (stopped)
 drt-run3-lag2      route, iter 6   -          -         -        0         5320  n/r             Closure of Both Revisions, Round 3, section 4 (stopped)
 cts-xe-lag2        clock tree      +0.243     0.0       +0.098   -         -     n/r             Closure of Both Revisions, Round 3, section 5
-grt-xe-lag2        global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 3, section 5 (pin check)
+grt-xe-lag2        global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 3, section 5 (pin check FAIL)
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

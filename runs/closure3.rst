@@ -175,13 +175,15 @@ Iteration  base (run3)            lag-2 (run3)           base, run1 placement
 6          1,906 (7 min)          5,320 (16 min)         n/r
 9          1,413 (16 min)         stopped                n/r
 10         905 (35 min)           stopped                29
+11         694 (34 min)           stopped                n/r
 =========  =====================  =====================  ======================
 
 The base revision's count fell by only 4% between iterations 8 and 9, and
 iteration 10 took 35 minutes. The lag-2 revision was four iterations behind
 it after 2 h 40 min. At that rate neither revision would finish with
 its sign-off in one session, so the lag-2 flow was stopped at 14:20 to free
-its cores for a placement trial (section 5). The base flow was left running.
+its cores for a placement trial (section 5). The base flow was stopped at
+15:42, after iteration 11 (694 markers), for a trial of its own.
 
 The router's marker report after iteration 5 places the markers in the band
 below the north banks' pin edge, over the whitening array. Counted in
@@ -267,12 +269,32 @@ The stage still failed, on its own SRAM pin check:
    Error: global_route.tcl, 121 macro_pins_check: 1 SRAM pins over the limit, such as
    {u_window_banks/u_bank_v0/u_macro/din0[5] driven from 75.2 um beyond the rows}
 
-The setup repair of the stage had removed four buffers (RSZ-0059), and the
-pin buffer of din0[5] was one of them, so the pin was driven again from the
-far side of a long wire. run3's base revision had removed one buffer that
-was not a pin buffer. Setup repair at global route now keeps every buffer
-(SKIP_BUFFER_REMOVAL in flow/global_route.tcl). The port-skew gate was not
-reached in the trial, because the pin check stops the stage first, and
-neither a detailed route nor a base trial has been run with the channel
-open. Commit 41799a5 carries both changes and the floorplan check that now
-holds only the gaps and the south channel.
+The stage's setup repair had removed four buffers (RSZ-0059), and the first
+reading was that the pin buffer of din0[5] was one of them. Setup repair
+was set to keep every buffer (SKIP_BUFFER_REMOVAL, commit 41799a5), and the
+stage was run again on the same tree database. It failed the same way. A
+third run wrote the database before the pin check, which showed the pin
+buffer in place and a new buffer between it and the pin:
+
+.. code-block:: text
+
+   net u_window_banks/u_bank_v0/net4273, pin din0[5] at (356.01, 410.57)
+     u_window_banks/u_bank_v0/wire4274          sky130_fd_sc_hd__buf_4  at (414.92, 437.92)
+   input net u_window_banks/u_bank_v0/macro_pin_net_155536
+     u_window_banks/u_bank_v0/macro_pin_buffer_155537  sky130_fd_sc_hd__buf_2  at (365.24, 435.2)
+
+The stage's design repair had found one capacitance violation (RSZ-0036)
+and put wire4274 on the pin's net, 59 um east of the pin, as on u_bank_v0
+dout0[29] in run1 (WMP Design Review Record, DR-37): the global route takes
+the short pin net on a detour. The buffer-removal setting did not cause the
+failure and was taken out again. The fix is still open. The pin nets could
+be kept from the stage's design repair, or the detour found at its GCells.
+
+The base revision was also placed with the north channel open (trial xf,
+from run3's synthesis): its global placement ran at a uniform density of
+0.63, against 0.68 in run3. Its global route had not ended when this record
+was written. Neither a detailed route nor a sign-off has been run with the
+channel open. Commit 41799a5 carries the open channel and the floorplan
+check, which now holds only the gaps and the south channel, and passed that
+check, its fault case and the early sign-off on the base placement in a
+clean clone.

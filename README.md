@@ -100,17 +100,19 @@ signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
   own higher up the branch (DR-43). run3 then read 0.174 ns (base) and
   0.256 ns (lag-2) at global route.
 - Detailed routing: both revisions' routes stalled in the band below the
-  north banks (base 905 markers after iteration 10, lag-2 5,320 after
+  north banks (base 694 markers after iteration 11, lag-2 5,320 after
   iteration 6), where cells were packed to 88 to 99% in 50 um squares. The
   soft blockages of both channels, the gaps and the south pin strips left
-  the placer a uniform density of 0.68 and 0.74 (DR-44). The lag-2 flow
-  was stopped. The north channel, which carries no pins, is now open to the
+  the placer a uniform density of 0.68 and 0.74 (DR-44). Both flows were
+  stopped. The north channel, which carries no pins, is now open to the
   placer: a lag-2 trial ran at 0.68, with 3 squares over 90% against 22,
   and passed global route with overflow 0 and setup +0.143 ns.
-- Global-route repair removed an SRAM pin buffer on that trial, so setup
-  repair there now keeps every buffer.
+- That trial's global-route stage still failed its SRAM pin check: design
+  repair put a buffer on the detoured net of u_bank_v0 din0[5], 59 um from
+  the pin. This is open.
 
-Open: a detailed route and sign-off with the north channel open, the review
+Open: the SRAM pin check at global route with the north channel open, a
+detailed route and sign-off with it, the review
 findings DR-45 to DR-50 on that change, and one `make signoff` of a single
 commit from an empty build folder that passes for both revisions. Neither
 revision has a SIGNOFF PASS, and the design is not signed off. The hand-off
