@@ -292,9 +292,23 @@ be kept from the stage's design repair, or the detour found at its GCells.
 
 The base revision was also placed with the north channel open (trial xf,
 from run3's synthesis): its global placement ran at a uniform density of
-0.63, against 0.68 in run3. Its global route had not ended when this record
-was written. Neither a detailed route nor a sign-off has been run with the
-channel open. Commit 41799a5 carries the open channel and the floorplan
+0.63, against 0.68 in run3. Its global-route stage passed every check:
+
+=====================================  =============  =============
+Figure                                 run3 base      trial base
+=====================================  =============  =============
+uniform density of global placement    0.68           0.63
+port skew after the tree's balance     0.166 ns       0.265 ns
+setup after global-route repair, ss    +0.152 ns      +0.111 ns
+hold after global-route repair, ff     +0.100 ns      +0.100 ns
+global-route overflow                  0              0
+met1 / met2 usage at global route      48.6% / 45.3%  50.9% / 47.6%
+port skew at global route              0.174 ns       0.261 ns
+SRAM pin drivers, farthest             n/r            35.3 um
+antenna nets after the diode repair    0              0
+=====================================  =============  =============
+
+Neither a detailed route nor a sign-off has been run with the channel open. Commit 41799a5 carries the open channel and the floorplan
 check, which now holds only the gaps and the south channel, and passed that
 check, its fault case and the early sign-off on the base placement in a
 clean clone.

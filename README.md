@@ -106,7 +106,9 @@ signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
   the placer a uniform density of 0.68 and 0.74 (DR-44). Both flows were
   stopped. The north channel, which carries no pins, is now open to the
   placer: a lag-2 trial ran at 0.68, with 3 squares over 90% against 22,
-  and passed global route with overflow 0 and setup +0.143 ns.
+  and passed global route with overflow 0 and setup +0.143 ns. A base
+  trial placed at 0.63 and passed every check of its global-route stage
+  (overflow 0, setup +0.111 ns, port skew 0.261 ns).
 - That trial's global-route stage still failed its SRAM pin check: design
   repair put a buffer on the detoured net of u_bank_v0 din0[5], 59 um from
   the pin. This is open.
