@@ -39,3 +39,55 @@ set_routing_layers -clock met3-met4
 set ::env(SLEW_MARGIN)        $::env(WMP_GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN)         $::env(WMP_GRT_CAP_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(WMP_GRT_SETUP_MARGIN)
+
+# SRAM input nets kept out of this stage's repairs
+# placement puts a buffer beside each driven SRAM input (macro_pins.tcl). In
+# the lag-2 trial with the north channel open, the global route took one such
+# net (u_bank_v0 din0[5]) from the pin along the edge GCell row to the bank's
+# east end and back, and design repair put a buffer for its capacitance 75 um
+# from the pin, which the stage's pin check (macro_pins_check.tcl) rejects.
+# The nets from those buffers to the pins are therefore marked do-not-touch
+# for the length of this stage's design and timing repair only, and released
+# before antenna repair; a residual slew or capacitance miss on them falls to
+# the change stage on the routed database (eco.tcl). The two helpers are the
+# flow's own, wrapped.
+proc wmp_sram_pin_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match *macro_pin_buffer_* [[$other getInst] getName]]} {
+                    lappend nets $net
+                    break
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc wmp_hold_sram_pin_nets {state} {
+    set nets [wmp_sram_pin_nets]
+    if {![llength $nets]} { error "global_route: found no SRAM input net driven by a pin buffer" }
+    foreach net $nets { $net setDoNotTouch $state }
+    puts "global_route: do-not-touch $state on [llength $nets] SRAM input nets"
+}
+
+if {![llength [info commands wmp_flow_repair_design_helper]]} {
+    rename repair_design_helper wmp_flow_repair_design_helper
+    rename repair_timing_helper wmp_flow_repair_timing_helper
+}
+proc repair_design_helper {} {
+    wmp_hold_sram_pin_nets 1
+    wmp_flow_repair_design_helper
+    wmp_hold_sram_pin_nets 0
+}
+proc repair_timing_helper {args} {
+    wmp_hold_sram_pin_nets 1
+    wmp_flow_repair_timing_helper {*}$args
+    wmp_hold_sram_pin_nets 0
+}
