@@ -256,7 +256,7 @@ DR-44  serious   Detailed routing of both revisions stalled in the band below   
                  5,320 after iteration 6, mostly met1 shorts). The soft         and its trial global route had overflow 0 and setup +0.143      (trial to global route; not
                  blockages of both channels, gaps and south pin strips left     ns, but failed the SRAM pin check: design repair put a buffer   yet routed)
                  the placer a uniform density of 0.68 (base) and 0.74           on the detoured net of u_bank_v0 din0[5], 59 um from the pin.
-                 (lag-2), and repair raised 50 um squares to 88 to 99%.         That failure is open.
+                 (lag-2), and repair raised 50 um squares to 88 to 99%.         That failure: DR-51.
 =====  ========  =============================================================  ==============================================================  ===============================
 
 10 Review of the Changed Floorplan
@@ -291,3 +291,20 @@ DR-50  minor     The densities quoted (0.68, 0.74) do not follow from 48.05%    
                                                                                 figure counts.
 =====  ========  =============================================================  ==============================================================  ===============================
 
+
+11 Findings of the Fourth Closure Round
+=======================================
+
+The fourth closure round (Closure of Both Revisions, Round 4) changed the
+global-route stage's repair. The floorplan, the tree, the routing grid and
+the RTL are unchanged.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-51  serious   The lag-2 global-route stage failed its SRAM pin check: the    The nets from the pin buffers to the SRAM inputs are            Closure of Both Revisions,
+                 global route took the pin net of u_bank_v0 din0[5] along the   do-not-touch during the stage's design and timing repair        Round 4, section 1 (trial xg:
+                 edge GCell row (4.0 um inside the bank) to the bank's east     (dd2a31f). The detour itself stays: the routed net's slew and   pin drivers within 29.8 um)
+                 end and back, and design repair buffered it 59 um east of      capacitance are read at sign-off, and moving the GCell
+                 the pin (DR-44's open failure).                                boundaries is not run.
+=====  ========  =============================================================  ==============================================================  ===============================

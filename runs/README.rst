@@ -72,4 +72,5 @@ drt-run3-lag2      route, iter 6   -          -         -        0         5320 
 cts-xe-lag2        clock tree      +0.243     0.0       +0.098   -         -     n/r             Closure of Both Revisions, Round 3, section 5
 grt-xe-lag2        global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 3, section 5 (pin check FAIL)
 grt-xf-base        global route    +0.111     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 3, section 5
+grt-xg-lag2        global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 4, section 1
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

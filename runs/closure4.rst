@@ -1,0 +1,78 @@
+.. ============================================================================
+.. closure4.rst  Fourth round of closure, one run of both revisions
+.. ============================================================================
+
+==================================
+Closure of Both Revisions, Round 4
+==================================
+
+The third round (Closure of Both Revisions, Round 3) found why detailed
+routing stalled, opened the north channel to the placer, and left the lag-2
+revision's global-route stage failing its own SRAM pin check. This round
+fixes that check's failure, judges the fix on the trial's tree database,
+and runs ``make signoff SIGNOFF_ARGS=--record`` once for both revisions from
+a clean clone.
+
+1 SRAM Input Nets at Global Route
+=================================
+
+The lag-2 trial of round 3 (section 5) failed its global-route stage
+because design repair put a buffer on the pin net of u_bank_v0 din0[5]
+(the check read its driver 75.2 um beyond the rows). The guides of that net in the failed stage's database
+show the detour that repair answered:
+
+.. code-block:: text
+
+   net u_window_banks/u_bank_v0/net4273, pin din0[5], pin box (355.82, 410.04) to (356.20, 411.10)
+     guide met3 (351.9, 407.1) to (358.8, 414.0)     the pin's GCell, with met4
+     guide met3 (351.9, 407.1) to (496.8, 414.0)     east along the edge row
+     guide met2 (489.9, 407.1) to (496.8, 441.6)     up at the bank's east end
+     guide met1 (414.0, 434.7) to (496.8, 441.6)     west to wire4274
+
+The edge row of GCells (y 407.1 to 414.0 um) lies 4.0 um inside the bank,
+whose top edge is at 411.1 um, so the router counts few vertical tracks
+into it above the bank; the net enters the row only beyond the bank's east
+end. This is the case of DR-37 (u_bank_v0 dout0[29] in run1).
+
+Fix (dd2a31f, flow/global_route.tcl): the nets from the pin buffers to the
+SRAM inputs (234 on each revision) are do-not-touch while the stage's
+design and timing repair run, and released before its antenna repair. The
+flow's two repair procedures are wrapped for that; nothing else in the stage
+changes. A slew or capacitance miss left on such a net falls to the change
+stage on the routed database.
+
+Trial xg: the same tree database as the round-3 lag-2 trial (xe, commit
+41799a5 plus this change), global-route stage only, seven threads.
+
+.. code-block:: text
+
+   global_route: do-not-touch 1 on 234 SRAM input nets
+   [INFO RSZ-0034] Found 1345 slew violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   global_route: do-not-touch 0 on 234 SRAM input nets
+   ...
+   [INFO GRT-0015] Inserted 4 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   macro_pins_check: 234 SRAM inputs, driver at most 29.8 um beyond the nearest row; 176 capture flops, at most 45.7 um
+   port_skew clk_core: 582 port registers, arrival 3.598 to 4.037 ns, mean of 5896 sinks 3.755; worst 0.281 (...), 0 over 0.400 (global route parasitics)
+   port_skew PASS: every port register within the limit of its clock's mean
+
+=====================================  =============  =============
+Figure                                 trial xe       trial xg
+=====================================  =============  =============
+setup after global-route repair, ss    +0.143 ns      +0.143 ns
+hold after global-route repair, ff     +0.101 ns      +0.101 ns
+global-route overflow                  0              0
+SRAM pin drivers, farthest             75.2 um        29.8 um
+antenna nets after the diode repair    0              0
+port skew at global route              n/r            0.281 ns
+global route stage                     20 min 57 s    19 min 21 s
+=====================================  =============  =============
+
+The capacitance miss is not repaired by this stage any more: the net of
+din0[5] keeps its detour in xg's guides (from macro_pin_buffer_155537 at
+(365.24, 435.20) east on met1 to x 496.8 um, down met2, and back west along
+the edge row), driven by the pin buffer (buf_2). Whether the routed net
+misses a limit is read in section 2. The routing grid is unchanged: moving
+the GCell boundaries (global_route -grid_origin) so that the bank edges lie
+just above one is the fix at the cause, and has not been run.
