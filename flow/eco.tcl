@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(WMP_ECO_IN) 5_route.sdc
 source $::env(WMP_ROOT)/flow/global_route.tcl
 source $::env(WMP_ROOT)/flow/antenna_rounds.tcl
+source $::env(WMP_ROOT)/flow/tie_padding.tcl
 
 # The stock stages set the flow's dont-use list, and a script of its own must
 # too: without it repair used probe_p_8, whose output lies on met5 (GRT-0029).
@@ -150,39 +151,9 @@ global_route -end_incremental -verbose
 # Access points
 # ------------------------------------------------------------------------------
 
-# The router keeps the access points of the main route, which the database
-# holds, and skips its own pin access (21 minutes at 3 threads on run1). A
-# changed cell takes the access-point class of an unchanged cell of the same
-# master and orientation on the same track offsets (met4 pitch across, met5
-# pitch up).
-proc access_key {inst} {
-    lassign [$inst getLocation] x y
-    return [list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % 920}] [expr {$y % 3400}]]
-}
-
-proc take_access_classes {changed} {
-    set classes [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {$inst in $changed} continue
-        set key [access_key $inst]
-        if {![dict exists $classes $key]} {
-            dict set classes $key [$inst getPinAccessIdx]
-        }
-    }
-    foreach inst $changed {
-        set key [access_key $inst]
-        if {![dict exists $classes $key]} {
-            error "eco: no unchanged cell shares the access points of [$inst getName] ($key)"
-        }
-        $inst setPinAccessIdx [dict get $classes $key]
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
-        }
-        puts "eco: [$inst getName] takes access-point class [dict get $classes $key]"
-    }
-}
-
-take_access_classes [concat $resized $added]
+# Changed cells take the access-point class of an unchanged twin
+# (tie_padding.tcl), so the router can skip its own pin access.
+wmp_take_access_classes [concat $resized $added]
 
 # The main route's arguments, with its access points
 set route_args [wmp_route_args $::env(REPORTS_DIR)/5_5_eco_drc.rpt -no_pin_access]

@@ -235,7 +235,7 @@ route: $(WMP_BUILD)/5_route.odb
 # The repair works on a copy of the routed database. The finishing stage reads
 # 5_route.odb, so the repaired database takes that name in the flow's folder.
 $(WMP_STAMPS)/antenna: wmp_always $(WMP_BUILD)/5_route.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb $(addprefix $(WMP_FLOW)/,antenna.tcl antenna_rounds.tcl padding.tcl),Sources Antenna_repair Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_route.odb $(addprefix $(WMP_FLOW)/,antenna.tcl antenna_rounds.tcl tie_padding.tcl padding.tcl global_route.tcl),Sources Antenna_repair Finishing)
 
 $(WMP_BUILD)/5_4_antenna.odb: $(WMP_STAMPS)/antenna
 	cp $(WMP_BUILD)/5_route.odb $(WMP_BUILD)/5_route.sdc $(WMP_RESULTS)/
@@ -259,7 +259,7 @@ WMP_ECO       = $(WMP_BUILD)/eco
 WMP_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 $(WMP_STAMPS)/eco: wmp_always $(WMP_BUILD)/5_4_antenna.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/eco.tcl $(WMP_FLOW)/antenna_rounds.tcl $(WMP_FLOW)/names.tcl $(WMP_FLOW)/padding.tcl $(WMP_FLOW)/global_route.tcl $(WMP_ROOT)/scripts/extract.tcl $(WMP_ROOT)/constraints/wmp_func.sdc,Sources Synthesis Engineering_change Routing Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/eco.tcl $(WMP_FLOW)/antenna_rounds.tcl $(WMP_FLOW)/tie_padding.tcl $(WMP_FLOW)/names.tcl $(WMP_FLOW)/padding.tcl $(WMP_FLOW)/global_route.tcl $(WMP_ROOT)/scripts/extract.tcl $(WMP_ROOT)/constraints/wmp_func.sdc,Sources Synthesis Engineering_change Routing Finishing)
 
 $(WMP_BUILD)/5_5_eco.odb: $(WMP_STAMPS)/eco
 	rm -rf $(WMP_ECO) && mkdir -p $(WMP_ECO)
