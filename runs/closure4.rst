@@ -76,3 +76,76 @@ the edge row), driven by the pin buffer (buf_2). Whether the routed net
 misses a limit is read in section 2. The routing grid is unchanged: moving
 the GCell boundaries (global_route -grid_origin) so that the bank edges lie
 just above one is the fix at the cause, and has not been run.
+
+2 Run4: Placement to Detailed Route
+===================================
+
+run4 is one ``make signoff SIGNOFF_ARGS=--record`` of commit dd2a31f in a
+clean clone from an empty build folder, both revisions side by side at
+seven threads each, started at 16:47. Synthesis to global route took 36
+minutes (base) and 38 minutes (lag-2). The placements and global routes
+repeat those of the trials (section 1 and Closure of Both Revisions,
+Round 3, section 5): uniform density 0.63 and 0.68; setup after the
+global-route repair +0.111 and +0.143 ns; port skew at global route 0.261
+and 0.281 ns; SRAM pin drivers within 35.3 and 29.8 um; overflow 0.
+
+Both detailed routes converged, each in one run, with the router's counts
+below (seven threads; times of the main route after pin access):
+
+=========  =====================  =====================  ======================
+Iteration  base (run4)            lag-2 (run4)           base (run3, stalled)
+=========  =====================  =====================  ======================
+0          59,506                 66,288                 62,355
+3          9,267                  12,796                 12,801
+5          715                    1,647                  2,629
+8          146                    261                    n/r
+11         7                      101                    694
+13         0                      45                     n/r
+18         -                      0                      n/r
+time       1 h 28 min             1 h 57 min             stopped at iter. 11
+=========  =====================  =====================  ======================
+
+The diode rounds in the same session (flow/detail_route.tcl) then took the
+antenna nets from 60 to 4 to 0 (base, 85 and 4 diodes) and from 62 to 4 to
+0 (lag-2, 85 and 5 diodes); each round reroutes in 9 to 10 iterations. The
+route stage took 2 h 32 min (base) and 2 h 51 min (lag-2) in all. The
+issue's aim of at most 10 antenna nets after the main route is not met
+(60 and 62): the rounds close them, at about 30 minutes each.
+
+The base revision's antenna stage then stopped on its placement check:
+
+.. code-block:: text
+
+   antenna: 0 diode rounds on the routed database
+   [INFO DPL-0001] Placed 111755 filler instances.
+   [WARNING DPL-0011] Padding check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+   Error: antenna.tcl, 19 DPL-0033
+
+A placement check of 5_route.odb with the flow's padding named the tie cell
+u_coef_tables/u_coef_0/u_macro_13 (conb_1, x 1,526.74 to 1,528.12 um, row
+y 1,030.88 um), and the cell abutting its right edge is ANTENNA_1156, a
+diode of the route stage's first round. The route stage does not read
+flow/padding.tcl, so its repair_antennas places diodes without the site
+that padding keeps free beside each conb_1 (npc.2). The lag-2 revision's
+diodes happened to miss every tie cell.
+
+Fix (b5d726d, flow/tie_padding.tcl, read by the antenna stage): after fill
+is removed, every cell within a site of a conb_1 in the same row is
+legalised alone, all other cells locked; the nets of the moved cells and
+the nets with a wire end on a worker edge are rerouted incrementally with
+the main route's access points, and the placement check follows as before.
+The procedure's own search found the same single cell as the placer's
+check before it was committed. Making the route stage read padding.tcl is
+the fix at the cause; it reruns the route stage of both revisions and is
+left for the next clean run (DR-52).
+
+run4's flows were stopped at 20:25 (base failed, lag-2 in its change
+stage), the clone was advanced to b5d726d, and ``make signoff
+SIGNOFF_ARGS=--record`` was started again in the same build folder. The
+flow's stamps are content hashes, so the stages whose inputs did not change
+(synthesis to detailed route of both revisions) were kept, and the antenna
+stage and everything after it ran again. The base revision's antenna stage
+then moved ANTENNA_1156 to (1,537.32, 1,028.16) um, rerouted 161 nets (1
+moved, 160 on worker edges; 351, 21, 5 and 0 markers) and passed its
+placement check, with 0 antenna nets.
