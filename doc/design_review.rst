@@ -296,7 +296,7 @@ DR-50  minor     The densities quoted (0.68, 0.74) do not follow from 48.05%    
 =======================================
 
 The fourth closure round (Closure of Both Revisions, Round 4) changed the
-global-route stage's repair. The floorplan, the tree, the routing grid and
+global-route stage's repair and the antenna stage. The floorplan, the tree, the routing grid and
 the RTL are unchanged.
 
 =====  ========  =============================================================  ==============================================================  ===============================
@@ -307,4 +307,8 @@ DR-51  serious   The lag-2 global-route stage failed its SRAM pin check: the    
                  edge GCell row (4.0 um inside the bank) to the bank's east     (dd2a31f). The detour itself stays: the routed net's slew and   pin drivers within 29.8 um)
                  end and back, and design repair buffered it 59 um east of      capacitance are read at sign-off, and moving the GCell
                  the pin (DR-44's open failure).                                boundaries is not run.
+DR-52  minor     The route stage's diode rounds place diodes without the tie    The antenna stage moves any cell within a site of a conb_1      Closure of Both Revisions,
+                 cells' padding: in run4's base revision ANTENNA_1156 abutted   and reroutes its nets before its placement check (b5d726d).     Round 4, section 2 (run4's
+                 the conb_1 u_coef_tables/u_coef_0/u_macro_13, and the          Open: the route stage itself does not read padding.tcl;         base antenna stage: 1 cell
+                 antenna stage's placement check stopped the flow (DPL-0011).   changing that reruns the route stage of both revisions.         moved, 161 nets rerouted)
 =====  ========  =============================================================  ==============================================================  ===============================
