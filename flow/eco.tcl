@@ -151,15 +151,10 @@ global_route -end_incremental -verbose
 # Access points
 # ------------------------------------------------------------------------------
 
-# Changed cells take the access-point class of an unchanged twin
-# (tie_padding.tcl), so the router can skip its own pin access.
-wmp_take_access_classes [concat $resized $added]
-
-# The main route's arguments, with its access points
-set route_args [wmp_route_args $::env(REPORTS_DIR)/5_5_eco_drc.rpt -no_pin_access]
-puts "eco: detailed_route $route_args"
+# Changed cells take the access-point class of an unchanged twin, so the
+# router can skip its own pin access (tie_padding.tcl).
 if {[dict size $nets] > 0} {
-    detailed_route {*}$route_args
+    wmp_route_change [concat $resized $added] $::env(REPORTS_DIR)/5_5_eco_drc.rpt
 }
 
 # ------------------------------------------------------------------------------

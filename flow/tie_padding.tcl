@@ -17,6 +17,9 @@ proc wmp_access_key {inst} {
     return [list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % 920}] [expr {$y % 3400}]]
 }
 
+# Returns the changed cells that have no such twin: the caller then lets the
+# router run its own pin access (in run4's lag-2 change stage, input249 took
+# dlymetal6s2s_1 at an offset that no unchanged cell of that master had).
 proc wmp_take_access_classes {changed} {
     set classes [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -26,16 +29,33 @@ proc wmp_take_access_classes {changed} {
             dict set classes $key [$inst getPinAccessIdx]
         }
     }
+    set orphans {}
     foreach inst $changed {
         set key [wmp_access_key $inst]
         if {![dict exists $classes $key]} {
-            error "no unchanged cell shares the access points of [$inst getName] ($key)"
+            puts "access: no unchanged cell shares the access points of [$inst getName] ($key)"
+            lappend orphans $inst
+            continue
         }
         $inst setPinAccessIdx [dict get $classes $key]
         foreach iterm [$inst getITerms] {
             $iterm clearPrefAccessPoints
         }
         puts "access: [$inst getName] takes access-point class [dict get $classes $key]"
+    }
+    return $orphans
+}
+
+# Incremental route of a change: with the main route's access points where
+# every changed cell has a twin, else with the router's own pin access and
+# its retries on DRT-1231 (antenna_rounds.tcl).
+proc wmp_route_change {changed drc_report} {
+    set orphans [wmp_take_access_classes $changed]
+    if {[llength $orphans]} {
+        puts "access: [llength $orphans] changed cells without a twin, the router runs its own pin access"
+        wmp_detailed_route $drc_report
+    } else {
+        detailed_route {*}[wmp_route_args $drc_report -no_pin_access]
     }
 }
 
@@ -116,7 +136,6 @@ proc wmp_repair_tie_padding {drc_report} {
     puts "padding: [dict size $nets] nets to reroute, [wmp_destroy_wires $nets] wires removed"
     global_route -end_incremental -verbose
 
-    wmp_take_access_classes $movers
-    detailed_route {*}[wmp_route_args $drc_report -no_pin_access]
+    wmp_route_change $movers $drc_report
     return [llength $movers]
 }
