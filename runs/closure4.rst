@@ -149,3 +149,40 @@ stage and everything after it ran again. The base revision's antenna stage
 then moved ANTENNA_1156 to (1,537.32, 1,028.16) um, rerouted 161 nets (1
 moved, 160 on worker edges; 351, 21, 5 and 0 markers) and passed its
 placement check, with 0 antenna nets.
+
+3 Run4: Change Stage
+====================
+
+The change stage (flow/eco.tcl) reads the sign-off's extraction of the
+routed database at the slow and fast corners. Its figures in run4:
+
+.. code-block:: text
+
+   base   eco: before, 2 slew and capacitance pins over the limit
+   base   eco: before, setup 0.470 ns, hold 0.055 ns
+   base   eco: 9 cells resized, 1 cells inserted
+   base   eco: repaired, 0 slew and capacitance pins over the limit
+   lag-2  eco: before, 6 slew and capacitance pins over the limit
+   lag-2  eco: before, setup -0.091 ns, hold 0.084 ns
+   lag-2  eco: 18 cells resized, 4 cells inserted
+   lag-2  eco: repaired, 0 slew and capacitance pins over the limit
+   lag-2  eco: repaired, setup 0.249 ns, hold 0.084 ns
+
+The lag-2 revision's setup, +0.143 ns after the global-route repair, read
+-0.091 ns on the extracted route; the stage's setup repair (below its 0.10
+ns margin) took it to +0.249 ns with 18 resized and 4 new cells. The
+stage then stopped before routing the change:
+
+.. code-block:: text
+
+   Error: eco.tcl, 156 no unchanged cell shares the access points of input249 (sky130_fd_sc_hd__dlymetal6s2s_1 MX 460 0)
+
+A changed cell takes the access points of an unchanged cell of the same
+master, orientation and track offsets, so that the router can skip its own
+pin access; no unchanged dlymetal6s2s_1 stood mirrored at that offset. Fix
+(781367a, flow/tie_padding.tcl): such a cell no longer stops the stage; the
+change is then routed with the router's own pin access and the retries on
+DRT-1231 that the diode rounds use. Where every changed cell has a twin,
+the route is as before. The flows were stopped at 20:33 and started again
+in the same build folder at 781367a; the antenna stages (whose script
+changed) and everything after them ran again for both revisions.
