@@ -289,12 +289,13 @@ eco: $(WMP_BUILD)/5_5_eco.odb
 # Verilog netlist cannot hold, ahead of the finishing steps. The change stage's
 # database has the new names already, so the step finds nothing to rename.
 $(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_5_eco.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_5_eco.odb $(WMP_FLOW)/names.tcl,Sources Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_5_eco.odb $(WMP_FLOW)/names.tcl $(WMP_FLOW)/supply_final.tcl $(WMP_FLOW)/supply.tcl,Sources Finishing)
 
 $(WMP_BUILD)/6_final.gds: $(WMP_STAMPS)/final
 	rm -f $(WMP_RESULTS)/6_*
 	cp $(WMP_BUILD)/5_5_eco.odb $(WMP_RESULTS)/5_route.odb
 	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_names
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/supply_final.tcl RUN_LOG_NAME_STEM=5_5_supply
 	$(WMP_ORFS) do-finish
 	$(WMP_ORFS) do-gds
 	cp $(addprefix $(WMP_RESULTS)/6_final.,odb sdc v def gds) $(WMP_BUILD)/
