@@ -311,4 +311,8 @@ DR-52  minor     The route stage's diode rounds place diodes without the tie    
                  cells' padding: in run4's base revision ANTENNA_1156 abutted   and reroutes its nets before its placement check (b5d726d).     Round 4, section 2 (run4's
                  the conb_1 u_coef_tables/u_coef_0/u_macro_13, and the          Open: the route stage itself does not read padding.tcl;         base antenna stage: 1 cell
                  antenna stage's placement check stopped the flow (DPL-0011).   changing that reruns the route stage of both revisions.         moved, 161 nets rerouted)
+DR-53  serious   The port balance's clock taps (port_tap_*) reach the final     The final stage connects the supply pins of do-not-touch        Closure of Both Revisions,
+                 database with their supply pins on no net: the tree stage      cells and fails on any open supply pin (5feacca). Open: the     Round 4, section 4
+                 marks them do-not-touch, and global_connect skips such cells   tree stage itself should connect the taps before marking
+                 (ODB-0383). The base sign-off's grid check failed on 12 pins.  them; that reruns every stage from the tree.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -186,3 +186,37 @@ DRT-1231 that the diode rounds use. Where every changed cell has a twin,
 the route is as before. The flows were stopped at 20:33 and started again
 in the same build folder at 781367a; the antenna stages (whose script
 changed) and everything after them ran again for both revisions.
+
+4 Run4: Open Supply Pins of the Port Taps
+=========================================
+
+The base revision's whole sign-off (at 781367a) failed one item of its grid
+check:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 132 s
+           fail pins: 12 supply pins are on no net of their kind (global_connect ties cells that were added late): port_tap_0/VGND, port_tap_0/VNB, port_tap_0/VPB, ...
+
+The three cells are the clock taps that the port balance gave the late port
+registers (flow/port_balance.tcl, DR-43). The tree stage marks each tap
+do-not-touch and calls global_connect afterwards, and global_connect passes
+over do-not-touch instances:
+
+.. code-block:: text
+
+   [WARNING ODB-0383] port_tap_2 is marked do not touch and will be skipped in global connections.
+   Error: supply: 12 supply pins are open, such as port_tap_0/VGND port_tap_0/VNB port_tap_0/VPB
+
+(flow/supply.tcl read on the base revision's change-stage database, which
+also shows that check failing on a bad input.) The tree database already
+had the pins open; no stage after placement checked them.
+
+Fix (5feacca, flow/supply_final.tcl, in the final stage after names.tcl):
+do-not-touch cells with an open supply pin are released for one
+global_connect and marked again, and supply.tcl then fails the stage if any
+supply pin is still open. On the base change-stage database it connected
+port_tap_0 to port_tap_2 and supply.tcl passed. The fix at the cause,
+global_connect in port_balance.tcl ahead of the do-not-touch mark, would
+rerun the tree stage and everything after it of both revisions; it is left
+for the next clean run (DR-53).
