@@ -217,7 +217,7 @@ $(WMP_BUILD)/5_1_grt.odb: $(WMP_STAMPS)/grt
 	cp $(WMP_RESULTS)/5_1_grt.sdc $(WMP_BUILD)/
 
 $(WMP_STAMPS)/route: wmp_always $(WMP_BUILD)/5_1_grt.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_1_grt.odb $(WMP_FLOW)/detail_route.tcl $(WMP_FLOW)/antenna_rounds.tcl,Sources Routing Detailed_routing Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_1_grt.odb $(WMP_FLOW)/detail_route.tcl $(WMP_FLOW)/antenna_rounds.tcl $(WMP_FLOW)/padding.tcl,Sources Routing Detailed_routing Finishing)
 
 $(WMP_BUILD)/5_route.odb: $(WMP_STAMPS)/route
 	rm -f $(WMP_RESULTS)/5_2_* $(WMP_RESULTS)/5_3_* $(WMP_RESULTS)/5_route.*
@@ -258,28 +258,49 @@ antenna: $(WMP_BUILD)/5_4_antenna.odb
 WMP_ECO       = $(WMP_BUILD)/eco
 WMP_ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
+WMP_ECO_SOURCES = $(WMP_FLOW)/eco.tcl $(WMP_FLOW)/antenna_rounds.tcl $(WMP_FLOW)/tie_padding.tcl $(WMP_FLOW)/names.tcl \
+    $(WMP_FLOW)/padding.tcl $(WMP_FLOW)/global_route.tcl $(WMP_ROOT)/scripts/extract.tcl $(WMP_ROOT)/constraints/wmp_func.sdc
+
+# One change round: $(1) input database, $(2) output stem, $(3) extraction folder.
+define wmp_eco_round
+	rm -rf $(3) && mkdir -p $(3)
+	rm -f $(WMP_RESULTS)/$(2).odb
+	cp $(1) $(WMP_RESULTS)/5_route.odb
+	cp $(WMP_BUILD)/5_route.sdc $(WMP_RESULTS)/
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/names.tcl RUN_LOG_NAME_STEM=$(2)_names
+	WMP_ODB=$(WMP_RESULTS)/5_route.odb WMP_RULES=$(WMP_ECO_RULES).max.calibre WMP_SPEF=$(3)/slow.spef \
+	    openroad -no_splash -no_init -threads 1 -exit $(WMP_ROOT)/scripts/extract.tcl > $(3)/slow.log 2>&1 & slow=$$!; \
+	WMP_ODB=$(WMP_RESULTS)/5_route.odb WMP_RULES=$(WMP_ECO_RULES).min.calibre WMP_SPEF=$(3)/fast.spef \
+	    openroad -no_splash -no_init -threads 1 -exit $(WMP_ROOT)/scripts/extract.tcl > $(3)/fast.log 2>&1 & fast=$$!; \
+	wait $$slow && wait $$fast
+	test -s $(3)/slow.spef && test -s $(3)/fast.spef
+	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=$(2) \
+	    WMP_ECO_IN=5_route.odb WMP_ECO_OUT=$(2).odb \
+	    WMP_ECO_SPEF_SLOW=$(3)/slow.spef WMP_ECO_SPEF_FAST=$(3)/fast.spef
+	cp $(WMP_RESULTS)/$(2).odb $(WMP_BUILD)/
+endef
+
 $(WMP_STAMPS)/eco: wmp_always $(WMP_BUILD)/5_4_antenna.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_FLOW)/eco.tcl $(WMP_FLOW)/antenna_rounds.tcl $(WMP_FLOW)/tie_padding.tcl $(WMP_FLOW)/names.tcl $(WMP_FLOW)/padding.tcl $(WMP_FLOW)/global_route.tcl $(WMP_ROOT)/scripts/extract.tcl $(WMP_ROOT)/constraints/wmp_func.sdc,Sources Synthesis Engineering_change Routing Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_4_antenna.odb $(WMP_ECO_SOURCES),Sources Synthesis Engineering_change Routing Finishing)
 
 $(WMP_BUILD)/5_5_eco.odb: $(WMP_STAMPS)/eco
-	rm -rf $(WMP_ECO) && mkdir -p $(WMP_ECO)
-	rm -f $(WMP_RESULTS)/5_5_eco.odb
-	cp $(WMP_BUILD)/5_4_antenna.odb $(WMP_RESULTS)/5_route.odb
-	cp $(WMP_BUILD)/5_route.sdc $(WMP_RESULTS)/
-	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_eco_names
-	WMP_ODB=$(WMP_RESULTS)/5_route.odb WMP_RULES=$(WMP_ECO_RULES).max.calibre WMP_SPEF=$(WMP_ECO)/slow.spef \
-	    openroad -no_splash -no_init -threads 1 -exit $(WMP_ROOT)/scripts/extract.tcl > $(WMP_ECO)/slow.log 2>&1 & slow=$$!; \
-	WMP_ODB=$(WMP_RESULTS)/5_route.odb WMP_RULES=$(WMP_ECO_RULES).min.calibre WMP_SPEF=$(WMP_ECO)/fast.spef \
-	    openroad -no_splash -no_init -threads 1 -exit $(WMP_ROOT)/scripts/extract.tcl > $(WMP_ECO)/fast.log 2>&1 & fast=$$!; \
-	wait $$slow && wait $$fast
-	test -s $(WMP_ECO)/slow.spef && test -s $(WMP_ECO)/fast.spef
-	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	    WMP_ECO_IN=5_route.odb WMP_ECO_OUT=5_5_eco.odb \
-	    WMP_ECO_SPEF_SLOW=$(WMP_ECO)/slow.spef WMP_ECO_SPEF_FAST=$(WMP_ECO)/fast.spef
-	cp $(WMP_RESULTS)/5_5_eco.odb $(WMP_BUILD)/
+	$(call wmp_eco_round,$(WMP_BUILD)/5_4_antenna.odb,5_5_eco,$(WMP_ECO))
+
+# Second round. The first round's reroute and diode rounds change wires that
+# its repair had judged on the old extraction: in run4 the base revision's
+# first round upsized u_ring_node/_3705_ and rerouted its input net, whose
+# driver (_3701_, o31ai_1) then read 0.936 ns of slew at sign-off against
+# 0.75 (Closure of Both Revisions, Round 4, section 5). The second round
+# extracts the changed database again and repairs what the first left; with
+# nothing to repair it routes nothing.
+$(WMP_STAMPS)/eco2: wmp_always $(WMP_BUILD)/5_5_eco.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_5_eco.odb $(WMP_ECO_SOURCES),Sources Synthesis Engineering_change Routing Finishing)
+
+$(WMP_BUILD)/5_6_eco2.odb: $(WMP_STAMPS)/eco2
+	$(call wmp_eco_round,$(WMP_BUILD)/5_5_eco.odb,5_6_eco2,$(WMP_ECO)2)
 
 .PHONY: eco
-eco: $(WMP_BUILD)/5_5_eco.odb
+eco: $(WMP_BUILD)/5_6_eco2.odb
 
 # ------------------------------------------------------------------------------
 # Final database, netlist and GDS
@@ -288,12 +309,12 @@ eco: $(WMP_BUILD)/5_5_eco.odb
 # flow/names.tcl renames each net that shares an instance's name, which a
 # Verilog netlist cannot hold, ahead of the finishing steps. The change stage's
 # database has the new names already, so the step finds nothing to rename.
-$(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_5_eco.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_5_eco.odb $(WMP_FLOW)/names.tcl $(WMP_FLOW)/supply_final.tcl $(WMP_FLOW)/supply.tcl,Sources Finishing)
+$(WMP_STAMPS)/final: wmp_always $(WMP_BUILD)/5_6_eco2.odb
+	$(call wmp_stamp,$(WMP_BUILD)/5_6_eco2.odb $(WMP_FLOW)/names.tcl $(WMP_FLOW)/supply_final.tcl $(WMP_FLOW)/supply.tcl,Sources Finishing)
 
 $(WMP_BUILD)/6_final.gds: $(WMP_STAMPS)/final
 	rm -f $(WMP_RESULTS)/6_*
-	cp $(WMP_BUILD)/5_5_eco.odb $(WMP_RESULTS)/5_route.odb
+	cp $(WMP_BUILD)/5_6_eco2.odb $(WMP_RESULTS)/5_route.odb
 	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_names
 	$(WMP_ORFS) run RUN_SCRIPT=$(WMP_FLOW)/supply_final.tcl RUN_LOG_NAME_STEM=5_5_supply
 	$(WMP_ORFS) do-finish
