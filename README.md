@@ -135,7 +135,7 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `antenna`, `final` | flow stages, each saved under build/flow; `final` writes 6_final.* and the GDS |
-| `make eco` | the engineering change on the routed database (flow/eco.tcl, described in Engineering Change on the Routed Block), which `final` reads |
+| `make eco` | the engineering change on the routed database in two rounds (flow/eco.tcl, described in Engineering Change on the Routed Block; the second round, 5_6_eco2, extracts the first round's result again), which `final` reads |
 | `make signoff` | both revisions: `final` and `lag2_final` side by side, then the checks of `signoff_wmp` and `signoff_wmp_lag2`, the base's when its flow ends and the lag-2 revision's when both have ended, with logs in build/signoff/logs; fails if any flow or check fails |
 | `make signoff_wmp` | the base revision: everything to GDS, then the whole `signoff run` (build/signoff/wmp), the floorplan check on the final database, `clock_slew`, `scan_shift` and `four_state`; fails if any fails |
 | `make signoff_wmp_lag2` | the lag-2 revision: both final databases, then the same checks with `signoff/wmp_lag2.toml` and `lag2_floorplan_check`, in build/signoff/wmp_lag2, build/lag2/checks and build/lag2/sim |
