@@ -73,4 +73,13 @@ cts-xe-lag2        clock tree      +0.243     0.0       +0.098   -         -    
 grt-xe-lag2        global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 3, section 5 (pin check FAIL)
 grt-xf-base        global route    +0.111     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 3, section 5
 grt-xg-lag2        global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 4, section 1
+grt-run4-base      global route    +0.111     0.0       +0.100   0         -     n/r             Closure of Both Revisions, Round 4, section 2
+grt-run4-lag2      global route    +0.143     0.0       +0.101   0         -     n/r             Closure of Both Revisions, Round 4, section 2
+drt-run4-base      route, rounds   -          -         -        0         0     n/r             Closure of Both Revisions, Round 4, section 2 (13 iter.)
+drt-run4-lag2      route, rounds   -          -         -        0         0     n/r             Closure of Both Revisions, Round 4, section 2 (18 iter.)
+eco-run4-base      change          +0.470     0.0       +0.055   -         -     n/r             Closure of Both Revisions, Round 4, section 3, no OCV
+eco-run4-lag2      change          +0.249     0.0       +0.084   -         -     n/r             Closure of Both Revisions, Round 4, section 3, no OCV
+signoff-run4a-b    sign-off, part  pass       pass      pass     -         -     n/r             Closure of Both Revisions, Round 4, section 5 (FAIL: slew 2 pins)
+signoff-run4a-l    sign-off, part  pass       pass      pass     -         -     n/r             Closure of Both Revisions, Round 4, section 5 (FAIL: slew 3 pins)
+eco2-e2-base       change, 2nd     +0.471     0.0       +0.055   -         -     n/r             Closure of Both Revisions, Round 4, section 5, no OCV
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

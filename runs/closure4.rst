@@ -220,3 +220,50 @@ port_tap_0 to port_tap_2 and supply.tcl passed. The fix at the cause,
 global_connect in port_balance.tcl ahead of the do-not-touch mark, would
 rerun the tree stage and everything after it of both revisions; it is left
 for the next clean run (DR-53).
+
+5 Run4: Slew After the Change Round
+===================================
+
+With the supply pins connected (section 4), the whole sign-off of both
+revisions (at 73e4735, same build) passed every class that had ended when
+it was stopped at 22:11 (lock, design, size, bench, coverage, structure,
+grid, antenna, macros, crossings, placement, equiv, parasitics, slack,
+corners), except electrical:
+
+.. code-block:: text
+
+   wmp       FAIL  electrical   17 of 19 items passed, 516 s
+             fail slew/func/ss_100C_1v60: 2 pins over; worst u_ring_node/_3701_/Y 0.9356 ns (at most 0.75), u_ring_node/_3705_/B 0.9356 ns (at most 0.75)
+   wmp_lag2  FAIL  electrical   17 of 19 items passed, 546 s
+             fail slew/func/ss_100C_1v60: 3 pins over; worst u_lag_array/_52063_/B 0.8154 ns (at most 0.75), u_lag_array/_79397_/D 0.8154 ns (at most 0.75)
+
+Both are nets that the change stage had touched. In the base revision it
+upsized u_ring_node/_3705_ (nand4_1 to nand4_2) and rerouted its input net
+u_ring_node/_1609_, driven by _3701_ (o31ai_1); in the lag-2 revision
+u_lag_array/_79397_ was one of its changed cells. The stage judges its
+repair on the extraction made before it, so the larger pin and the new
+wire of the rerouted net were not read again (its own count after repair
+was 0 on both revisions).
+
+Fix (4bfb6cb, kept in a970a3f): a second change round (5_6_eco2) extracts
+the first round's database again and repairs what the first left; the
+final stage reads it. A trial of the second round alone on the base
+revision's first-round database (trial e2, four threads, 13 minutes with
+extraction):
+
+.. code-block:: text
+
+   eco: before, 2 slew and capacitance pins over the limit
+   eco: before, setup 0.471 ns, hold 0.055 ns
+   eco: resized u_ring_node/_3701_ sky130_fd_sc_hd__o31ai_1 -> sky130_fd_sc_hd__o31ai_2
+   eco: 1 cells resized, 0 cells inserted
+   eco: repaired, 0 slew and capacitance pins over the limit
+   eco: 0 nets break an antenna rule after 0 rounds
+
+The second round's count before repair matches the sign-off's (2 pins).
+The fixes at the cause of DR-52 and DR-53 (the tree stage connecting the
+taps before its do-not-touch mark, the route stage reading the padding)
+were committed in 4bfb6cb and taken out again in a970a3f, since each reruns
+every stage from the tree of both revisions; the antenna and final stages'
+repairs stand in for them. run4 was then continued at a970a3f in the same
+build folder from the second change round.

@@ -111,15 +111,32 @@ signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
   (overflow 0, setup +0.111 ns, port skew 0.261 ns).
 - That trial's global-route stage still failed its SRAM pin check: design
   repair put a buffer on the detoured net of u_bank_v0 din0[5], 59 um from
-  the pin. This is open.
+  the pin.
 
-Open: the SRAM pin check at global route with the north channel open, a
-detailed route and sign-off with it, the review
-findings DR-45 to DR-50 on that change, and one `make signoff` of a single
-commit from an empty build folder that passes for both revisions. Neither
-revision has a SIGNOFF PASS, and the design is not signed off. The hand-off
-views were last built from the first pass's database, and release 1.0 has
-not been declared.
+The fourth round (Closure of Both Revisions, Round 4) started one `make
+signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
+(run4, commit dd2a31f) and continued it in the same folder after each fix:
+
+- Global route: the SRAM input nets are held from the stage's repair (the
+  lag-2 stage passed with pin drivers within 29.8 um, DR-51).
+- Detailed routing converged on both revisions (base 13 iterations, 1 h 28
+  min; lag-2 18 iterations, 1 h 57 min; 0 markers, 0 antenna nets after
+  two diode rounds).
+- The antenna stage now moves cells that the route stage's diodes left
+  against a tie cell (DR-52), the change stage routes a changed cell
+  without an access-point twin with the router's own pin access, and the
+  final stage connects the port taps' supply pins (DR-53).
+- The whole sign-off of both revisions then passed every class that ended
+  before it was stopped, except electrical: 2 (base) and 3 (lag-2) slew
+  pins over 0.75 ns on nets that the change stage had touched. A second
+  change round (5_6_eco2) repairs them; run4 goes on from it.
+
+Open: a SIGNOFF PASS of both revisions from one commit, the fixes at the
+cause of DR-52 and DR-53 (each reruns every stage from the tree), the
+review findings DR-45 to DR-50, and a clean-checkout run of the final
+commit from an empty build folder. Neither revision has a SIGNOFF PASS, and
+the design is not signed off. The hand-off views were last built from the
+first pass's database, and release 1.0 has not been declared.
 
 ## Tools
 
