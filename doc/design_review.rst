@@ -315,4 +315,11 @@ DR-53  serious   The port balance's clock taps (port_tap_*) reach the final     
                  database with their supply pins on no net: the tree stage      cells and fails on any open supply pin (5feacca). Open: the     Round 4, section 4
                  marks them do-not-touch, and global_connect skips such cells   tree stage itself should connect the taps before marking
                  (ODB-0383). The base sign-off's grid check failed on 12 pins.  them; that reruns every stage from the tree.
+DR-54  serious   The lag-2 revision's rtl class fails: 163 registers of         Open: the cause is not found. The base revision passes the      Closure of Both Revisions,
+                 u_snr_estimator.threshold differ from the RTL and 120 have     class with the same estimator RTL and the same netlist          Round 4, section 6
+                 no partner, though the estimator's RTL is the same in both     naming (threshold[0][100] and up).
+                 revisions.
+DR-55  serious   The lag-2 revision's clock-pin slew at tt_025C_1v80 reaches    Open: the capture flops that placement puts beside the SRAM     Closure of Both Revisions,
+                 169.88 ps against 150 on u_window_banks/capture_h[0][63]       read pins need their leaf buffers nearer (tree clustering or    Round 4, section 6
+                 (10 of 7,012 clock pins over).                                 the tree stage's slew target).
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -82,4 +82,6 @@ eco-run4-lag2      change          +0.249     0.0       +0.084   -         -    
 signoff-run4a-b    sign-off, part  pass       pass      pass     -         -     n/r             Closure of Both Revisions, Round 4, section 5 (FAIL: slew 2 pins)
 signoff-run4a-l    sign-off, part  pass       pass      pass     -         -     n/r             Closure of Both Revisions, Round 4, section 5 (FAIL: slew 3 pins)
 eco2-e2-base       change, 2nd     +0.471     0.0       +0.055   -         -     n/r             Closure of Both Revisions, Round 4, section 5, no OCV
+signoff-run4-base  sign-off        +0.402     0.0       +0.079   0         0     667,282         Closure of Both Revisions, Round 4, section 6 (SIGNOFF PASS)
+signoff-run4-lag2  sign-off        +0.298     0.0       +0.079   0         0     723,130         Closure of Both Revisions, Round 4, section 6 (FAIL: rtl, clocks)
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

@@ -267,3 +267,67 @@ were committed in 4bfb6cb and taken out again in a970a3f, since each reruns
 every stage from the tree of both revisions; the antenna and final stages'
 repairs stand in for them. run4 was then continued at a970a3f in the same
 build folder from the second change round.
+
+6 Run4: Sign-off of Both Revisions
+==================================
+
+run4 went on at a970a3f from the second change round (22:11). The second
+round resized one cell on each revision (base u_ring_node/_3701_ to
+o31ai_2; lag-2 u_lag_array/_52062_ to a21oi_2, with the lag-2 setup read
+at +0.046 ns before and +0.109 ns after it, no OCV) and rerouted it. The
+final stage connected the port taps' supply pins. Both whole sign-offs
+then ran from 22:28 with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS wmp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL wmp_lag2 (not signed off): 28 passed; failed: rtl, clocks; not applicable: rebuilt, levels, faults, record
+
+=====================================  ==================  ==================
+Figure (sign-off report of run4)       wmp                 wmp_lag2
+=====================================  ==================  ==================
+setup slack, worst corner and mode     +0.402 ns           +0.298 ns
+hold slack, worst corner and mode      +0.079 ns           +0.079 ns
+port skew, clk_core, ss_100C_1v60      0.294 ns            0.299 ns
+static IR drop, worst rail             0.142% (2.56 mV)    0.149% (2.68 mV)
+total power, workload                  66.5 mW             69.5 mW
+standard-cell area                     667,282 um2         723,130 um2
+placed cells                           101,663             110,685
+wire length                            2,781 mm            2,948 mm
+mutants caught                         29 of 30, 17 of 20  29 of 30, 18 of 20
+lines and branches covered             100%, 100%          100%, 100%
+=====================================  ==================  ==================
+
+The base revision's project checks on the final database passed
+floorplan_check (all checks passed) and clock_slew (worst 0.579 ns at
+clk_core_root/A, ss, against 0.75); scan_shift and four_state are in the
+run's log (build/signoff/logs/wmp.log). The worst setup and hold paths of
+the base revision are in Run4 Base Revision Paths (runs/, an excerpt of the
+sign-off's timing reports). runs/signoff.csv holds both revisions' recorded
+figures. runs/routed_layout.png and runs/routed_layout_lag2.png are the
+final layouts.
+
+The lag-2 revision failed two classes:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 587 s
+           fail slew/func/tt_025C_1v80: 169.88 ps (at most 150), u_window_banks/capture_h[0][63]$_DFFE_PP_/CLK; 10 of 7012 pins over
+   FAIL  rtl          4 of 6 items passed, 1242 s
+           fail registers: 163 of 7015 registers' next states differ from the RTL: u_snr_estimator.threshold[1][0], ... and 158 more
+           error macros: 8 of 342 macro inputs are undecided, with differences elsewhere: u_coef_tables.u_coef_1.u_macro/addr0[3], ...
+           note: 120 registers of the final netlist have no partner: u_snr_estimator.threshold[0][100], ... and 115 more
+
+The clock-pin slew at tt is on capture flops that placement puts beside
+the SRAM read pins (macro_pins.tcl); the base revision passes the same item.
+The rtl class compares the RTL with the final netlist: the threshold array
+of the SNR estimator (logic [39:0] threshold [15]) appears in both
+revisions' synthesized netlists as threshold[0][100] and up, and the base
+revision passes the class, while the lag-2 revision's comparison pairs
+threshold[1] wrongly or not at all. Neither cause has been found; both are
+open (DR-54, DR-55). The lag-2 revision is not signed off.
+
+run4 is not one clean-checkout run of one commit: its flows were continued
+in the same build folder at b5d726d, 781367a, 73e4735 and a970a3f after each
+fix, with the content-hashed stamps keeping the stages whose inputs did not
+change.

@@ -32,14 +32,14 @@ SRAMs' typical-only timing view are estimates.
 | Clock root | centre of the cross | 1.4 um from it | First Full Pass, section 2 |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | First Full Pass, section 6, 90f64cb |
 | Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, Closure of the Base Revision, section 5 |
-| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.306 ns, slack check PASS | whole sign-off of the round-2 base trial build (Closure of Both Revisions, Round 2, section 6) |
-| Hold slack, routed | 0 | +0.081 ns (ff) | whole sign-off of the round-2 base trial build |
-| Antenna | no violation | every net within the ratio | `signoff run --only antenna,electrical,clocks,slack` after the change stage's rerun on the round-2 base trial build |
-| Slew and capacitance | SDC and Liberty limits | every item passed | whole sign-off of the round-2 base trial build |
-| Port skew, clk_core | 0.5 ns | 0.416 ns | whole sign-off of the round-2 base trial build |
-| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.607 ns at ss, 0.360 at tt, 0.250 at ff (clk_core_root/A) | `make clock_slew` in the round-2 base trial build's `make signoff_wmp` |
-| Static IR drop | 2% per rail | 0.138%, 66.1 mW | whole sign-off of the round-2 base trial build |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | whole sign-off of run1 |
+| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.402 ns; lag-2 +0.298 ns | whole sign-off of run4 (a970a3f, Closure of Both Revisions, Round 4, section 6) |
+| Hold slack, routed | 0 | +0.079 ns; lag-2 +0.079 ns | whole sign-off of run4 |
+| Antenna | no violation | every net within the ratio, both revisions | whole sign-off of run4 |
+| Slew and capacitance | SDC and Liberty limits | every item passed, both revisions | whole sign-off of run4 |
+| Port skew, clk_core | 0.5 ns | 0.294 ns; lag-2 0.299 ns | whole sign-off of run4 |
+| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.579 ns at ss (clk_core_root/A) | `make clock_slew` in run4's `make signoff_wmp`; the lag-2 revision fails the sign-off's sink slew at tt (169.88 ps against 150, DR-55) |
+| Static IR drop | 2% per rail | 0.142%, 66.5 mW; lag-2 0.149%, 69.5 mW | whole sign-off of run4 |
+| DRC, LVS | clean | clean, both revisions | whole sign-off of run4 |
 | Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, run1's final netlist |
 | Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, run1's final netlist |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 19, 99, 100 and 105 proved equivalent (tb/formal); lag-2 28 of 30 and 17 of 20 | `make function` on the tree of b4b7f2c; `make lag2_function`, 6566acc |
@@ -126,17 +126,24 @@ signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
   against a tie cell (DR-52), the change stage routes a changed cell
   without an access-point twin with the router's own pin access, and the
   final stage connects the port taps' supply pins (DR-53).
-- The whole sign-off of both revisions then passed every class that ended
-  before it was stopped, except electrical: 2 (base) and 3 (lag-2) slew
-  pins over 0.75 ns on nets that the change stage had touched. A second
-  change round (5_6_eco2) repairs them; run4 goes on from it.
+- The whole sign-off of both revisions then failed electrical only, on
+  2 (base) and 3 (lag-2) slew pins of nets that the change stage had
+  touched. A second change round (5_6_eco2) repaired them.
+- run4's final sign-off (a970a3f): SIGNOFF PASS for `wmp` (29 passed;
+  setup +0.402 ns, hold +0.079 ns, port skew 0.294 ns, IR drop 0.142%),
+  with floorplan_check and clock_slew passing. SIGNOFF FAIL for `wmp_lag2`:
+  rtl (163 registers of the SNR estimator's threshold array differ from
+  the RTL, DR-54) and clocks (sink slew 169.88 ps against 150 at tt, DR-55);
+  its other 28 classes passed.
 
-Open: a SIGNOFF PASS of both revisions from one commit, the fixes at the
-cause of DR-52 and DR-53 (each reruns every stage from the tree), the
-review findings DR-45 to DR-50, and a clean-checkout run of the final
-commit from an empty build folder. Neither revision has a SIGNOFF PASS, and
-the design is not signed off. The hand-off views were last built from the
-first pass's database, and release 1.0 has not been declared.
+Open: the lag-2 revision's rtl and clocks classes (DR-54, DR-55); one
+clean-checkout `make signoff` of a single commit from an empty build folder
+that passes for both revisions (run4 was continued in its build folder
+after each fix); the fixes at the cause of DR-52 and DR-53 (each reruns
+every stage from the tree); the review findings DR-45 to DR-50. The base
+revision passed the sign-off in run4, but not in a clean single-commit run;
+the lag-2 revision is not signed off. The hand-off views were last built
+from the first pass's database, and release 1.0 has not been declared.
 
 ## Tools
 
