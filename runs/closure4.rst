@@ -320,12 +320,19 @@ The lag-2 revision failed two classes:
 
 The clock-pin slew at tt is on capture flops that placement puts beside
 the SRAM read pins (macro_pins.tcl); the base revision passes the same item.
-The rtl class compares the RTL with the final netlist: the threshold array
-of the SNR estimator (logic [39:0] threshold [15]) appears in both
-revisions' synthesized netlists as threshold[0][100] and up, and the base
-revision passes the class, while the lag-2 revision's comparison pairs
-threshold[1] wrongly or not at all. Neither cause has been found; both are
-open (DR-54, DR-55). The lag-2 revision is not signed off.
+The rtl class compares the RTL with the final netlist. Its list of points
+not proved for the lag-2 revision (build/signoff/wmp_lag2/rtl/points.txt)
+holds 120 registers of u_snr_estimator.threshold[1] to [3] that differ, 40
+of threshold[0] and 3 of bin_flags unmatched, 120 netlist registers
+threshold[0][100] and up with no partner, and besides them 10 undecided
+registers (u_lag_array.partial_high and partial_low, u_snr_estimator.power)
+and 8 undecided SRAM address inputs; the base revision's list is empty.
+The estimator's RTL is the same file in both revisions, and both final
+netlists name the threshold registers alike (threshold[0][0] to [0][159]
+and so on, counted in 6_final.v of each). The lag-2 revision's bench,
+gate-level simulation and equiv classes passed. The cause has not been
+found; both failures are open (DR-54, DR-55), and the lag-2 revision is
+not signed off.
 
 run4 is not one clean-checkout run of one commit: its flows were continued
 in the same build folder at b5d726d, 781367a, 73e4735 and a970a3f after each
