@@ -298,10 +298,13 @@ mutants caught                         29 of 30, 17 of 20  29 of 30, 18 of 20
 lines and branches covered             100%, 100%          100%, 100%
 =====================================  ==================  ==================
 
-The base revision's project checks on the final database passed
-floorplan_check (all checks passed) and clock_slew (worst 0.579 ns at
-clk_core_root/A, ss, against 0.75); scan_shift and four_state are in the
-run's log (build/signoff/logs/wmp.log). The worst setup and hold paths of
+Every project check on the final databases passed for both revisions:
+floorplan_check and lag2_floorplan_check (all checks passed), clock_slew
+(worst 0.579 ns base and 0.603 ns lag-2, at clk_core_root/A, ss, against
+0.75), scan_shift (SCAN SHIFT PASS; 8 chains of 765 to 1,116 flops base,
+842 to 1,116 lag-2; 809 s and 777 s of simulation) and four_state (FOUR
+STATE PASS). ``make signoff`` ended with "a flow or a check failed", from
+the lag-2 revision's sign-off verdict alone. The worst setup and hold paths of
 the base revision are in Run4 Base Revision Paths (runs/, an excerpt of the
 sign-off's timing reports). runs/signoff.csv holds both revisions' recorded
 figures. runs/routed_layout.png and runs/routed_layout_lag2.png are the

@@ -40,8 +40,8 @@ SRAMs' typical-only timing view are estimates.
 | Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.579 ns at ss (clk_core_root/A) | `make clock_slew` in run4's `make signoff_wmp`; the lag-2 revision fails the sign-off's sink slew at tt (169.88 ps against 150, DR-55) |
 | Static IR drop | 2% per rail | 0.142%, 66.5 mW; lag-2 0.149%, 69.5 mW | whole sign-off of run4 |
 | DRC, LVS | clean | clean, both revisions | whole sign-off of run4 |
-| Scan chains | 8, by placement | 765 to 1,116 flops, SCAN SHIFT PASS | `make scan_shift`, run1's final netlist |
-| Control outputs after reset | never unknown | FOUR STATE PASS | `make four_state`, run1's final netlist |
+| Scan chains | 8, by placement | 765 to 1,116 flops, lag-2 842 to 1,116, SCAN SHIFT PASS on both | `make scan_shift` on run4's final netlists |
+| Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on run4's final netlists |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 19, 99, 100 and 105 proved equivalent (tb/formal); lag-2 28 of 30 and 17 of 20 | `make function` on the tree of b4b7f2c; `make lag2_function`, 6566acc |
 | Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
@@ -130,8 +130,9 @@ signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
   2 (base) and 3 (lag-2) slew pins of nets that the change stage had
   touched. A second change round (5_6_eco2) repaired them.
 - run4's final sign-off (a970a3f): SIGNOFF PASS for `wmp` (29 passed;
-  setup +0.402 ns, hold +0.079 ns, port skew 0.294 ns, IR drop 0.142%),
-  with floorplan_check and clock_slew passing. SIGNOFF FAIL for `wmp_lag2`:
+  setup +0.402 ns, hold +0.079 ns, port skew 0.294 ns, IR drop 0.142%).
+  Every project check (floorplan checks, clock_slew, scan_shift,
+  four_state) passed on both revisions. SIGNOFF FAIL for `wmp_lag2`:
   rtl (163 registers of the SNR estimator's threshold array differ from
   the RTL, DR-54) and clocks (sink slew 169.88 ps against 150 at tt, DR-55);
   its other 28 classes passed.
