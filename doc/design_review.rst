@@ -319,7 +319,9 @@ DR-54  serious   The lag-2 revision's rtl class fails: 163 registers of         
                  u_snr_estimator.threshold differ from the RTL and 120 have     class with the same estimator RTL and the same netlist          Round 4, section 6
                  no partner, though the estimator's RTL is the same in both     naming (threshold[0][100] and up).
                  revisions.
-DR-55  serious   The lag-2 revision's clock-pin slew at tt_025C_1v80 reaches    Open: the capture flops that placement puts beside the SRAM     Closure of Both Revisions,
-                 169.88 ps against 150 on u_window_banks/capture_h[0][63]       read pins need their leaf buffers nearer (tree clustering or    Round 4, section 6
-                 (10 of 7,012 clock pins over).                                 the tree stage's slew target).
+DR-55  serious   The lag-2 revision's clock-pin slew at tt_025C_1v80 reaches    Open. Cause: the leaf net clknet_leaf_42_clk_core_root_regs     Closure of Both Revisions,
+                 169.88 ps against 150 on u_window_banks/capture_h[0][63]       (clkbuf_16 at x 1,332.6 um) has 10 sinks spread over x 864.8    Round 4, section 6
+                 (10 of 7,012 clock pins over).                                 to 1,427.4 um below the north banks: the tree's sink
+                                                                                clustering (CTS_ARGS) has no diameter limit. Fix: a maximum
+                                                                                cluster diameter, which reruns every stage from the tree.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -323,6 +323,12 @@ The lag-2 revision failed two classes:
 
 The clock-pin slew at tt is on capture flops that placement puts beside
 the SRAM read pins (macro_pins.tcl); the base revision passes the same item.
+A session on the lag-2 final database found the flop's leaf net,
+clknet_leaf_42_clk_core_root_regs, driven by a clkbuf_16 at x 1,332.6 um,
+with its 10 sinks spread over x 864.8 to 1,427.4 um and y 1,006.4 to
+1,044.1 um, along the north banks' read pins. The tree is built with
+``-sink_clustering_enable -repair_clock_nets`` (CTS_ARGS) and no limit on a
+cluster's diameter.
 The rtl class compares the RTL with the final netlist. Its list of points
 not proved for the lag-2 revision (build/signoff/wmp_lag2/rtl/points.txt)
 holds 120 registers of u_snr_estimator.threshold[1] to [3] that differ, 40
