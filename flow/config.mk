@@ -51,6 +51,8 @@ export FAST_LIB_FILES  = $(WMP_SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(W
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL     ?= 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Register arrays keep one flip-flop word for each RTL entry (synth_memories.tcl).
+export SYNTH_CANONICALIZE_TCL  = $(WMP_ROOT)/flow/synth_memories.tcl
 
 # The stock adder map and synthesis script give ripple adders, too slow for the
 # 16x16 multipliers and 40-bit sums at ss. Without them, and with ABC's delay
@@ -129,7 +131,7 @@ export CAP_MARGIN              = 15
 export PRE_CTS_TCL            = $(WMP_ROOT)/flow/cts_root.tcl
 export POST_CTS_TCL           = $(WMP_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 100 -repair_clock_nets
 
 # Early port registers are brought to within this window of the late group
 # behind the output stage's clock gate (port_balance.tcl).
@@ -156,6 +158,9 @@ export SKIP_REPORT_METRICS          = 1
 export WMP_GRT_SLEW_MARGIN           = 25
 export WMP_GRT_CAP_MARGIN            = 15
 export WMP_GRT_SETUP_MARGIN          = 0.15
+# Nets within this many percent of the antenna rule get diodes on the global
+# route (global_route.tcl); 'signoff help closing' records 30 with five rounds.
+export WMP_GRT_ANTENNA_MARGIN        = 30
 
 # ------------------------------------------------------------------------------
 # Detailed routing

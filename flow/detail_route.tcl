@@ -7,6 +7,8 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_main.odb
 
 # The rounds run here, on the router's own state. A later process that
 # reloads the routed database must redo pin access for every cell.
+# repair_antennas places its diodes with the tie cells' padding (DR-52).
+source $::env(WMP_ROOT)/flow/padding.tcl
 source $::env(WMP_ROOT)/flow/antenna_rounds.tcl
 set rounds [wmp_antenna_rounds $::env(WMP_ROUTE_ANTENNA_ROUNDS) $::env(REPORTS_DIR)/5_2_route_antenna_drc.rpt]
 puts "antenna: $rounds diode rounds after the main route"

@@ -15,6 +15,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Reports carry the round's name (5_5_eco, 5_6_eco2).
+set ::stem [file rootname $::env(WMP_ECO_OUT)]
+
 # ------------------------------------------------------------------------------
 # Constraints and extracted parasitics
 # ------------------------------------------------------------------------------
@@ -36,10 +39,10 @@ proc worst_slack_ns {min_max} {
 }
 
 proc eco_limits {label} {
-    set file $::env(REPORTS_DIR)/5_5_eco_limits_$label.rpt
+    set file $::env(REPORTS_DIR)/${::stem}_limits_$label.rpt
     report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
     set count [llength [regexp -all -inline {\(VIOLATED\)} [file_text $file]]]
-    puts "eco: $label, $count slew and capacitance pins over the limit (5_5_eco_limits_$label.rpt)"
+    puts "eco: $label, $count slew and capacitance pins over the limit (${::stem}_limits_$label.rpt)"
     puts "eco: $label, setup [format %.3f [worst_slack_ns max]] ns, hold [format %.3f [worst_slack_ns min]] ns"
 }
 
@@ -154,7 +157,7 @@ global_route -end_incremental -verbose
 # Changed cells take the access-point class of an unchanged twin, so the
 # router can skip its own pin access (tie_padding.tcl).
 if {[dict size $nets] > 0} {
-    wmp_route_change [concat $resized $added] $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+    wmp_route_change [concat $resized $added] $::env(REPORTS_DIR)/${::stem}_drc.rpt
 }
 
 # ------------------------------------------------------------------------------
@@ -167,9 +170,9 @@ if {[dict size $nets] > 0} {
 # A diode round routes with the router's own pin access: with the main
 # route's access points the router crashed in its guide processing after
 # repair_antennas had placed diodes and moved cells beside them.
-set rounds [wmp_antenna_rounds $::env(WMP_ECO_ANTENNA_ROUNDS) $::env(REPORTS_DIR)/5_5_eco_antenna_drc.rpt]
+set rounds [wmp_antenna_rounds $::env(WMP_ECO_ANTENNA_ROUNDS) $::env(REPORTS_DIR)/${::stem}_antenna_drc.rpt]
 puts "eco: [check_antennas] nets break an antenna rule after $rounds rounds"
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${::stem}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement

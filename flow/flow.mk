@@ -67,7 +67,8 @@ WMP_SRAM_VIEWS = $(WMP_VIEWS)/$(WMP_SRAM)_TT_1p8V_25C.lib $(WMP_VIEWS)/$(WMP_SRA
 # Synthesis
 # ------------------------------------------------------------------------------
 
-WMP_SYNTH_INPUTS = $(WMP_DESIGN_FILES) $(WMP_ROOT)/constraints/wmp_func.sdc $(WMP_SRAM_VIEWS)
+WMP_SYNTH_INPUTS = $(WMP_DESIGN_FILES) $(WMP_ROOT)/constraints/wmp_func.sdc $(WMP_SRAM_VIEWS) \
+    $(WMP_FLOW)/synth_memories.tcl
 
 $(WMP_STAMPS)/synth: wmp_always $(WMP_SRAM_VIEWS)
 	$(call wmp_stamp,$(WMP_SYNTH_INPUTS),Sources Synthesis)
@@ -217,7 +218,7 @@ $(WMP_BUILD)/5_1_grt.odb: $(WMP_STAMPS)/grt
 	cp $(WMP_RESULTS)/5_1_grt.sdc $(WMP_BUILD)/
 
 $(WMP_STAMPS)/route: wmp_always $(WMP_BUILD)/5_1_grt.odb
-	$(call wmp_stamp,$(WMP_BUILD)/5_1_grt.odb $(WMP_FLOW)/detail_route.tcl $(WMP_FLOW)/antenna_rounds.tcl,Sources Routing Detailed_routing Finishing)
+	$(call wmp_stamp,$(WMP_BUILD)/5_1_grt.odb $(WMP_FLOW)/detail_route.tcl $(WMP_FLOW)/antenna_rounds.tcl $(WMP_FLOW)/padding.tcl,Sources Routing Detailed_routing Finishing)
 
 $(WMP_BUILD)/5_route.odb: $(WMP_STAMPS)/route
 	rm -f $(WMP_RESULTS)/5_2_* $(WMP_RESULTS)/5_3_* $(WMP_RESULTS)/5_route.*
@@ -292,8 +293,7 @@ $(WMP_BUILD)/5_5_eco.odb: $(WMP_STAMPS)/eco
 # driver (_3701_, o31ai_1) then read 0.936 ns of slew at sign-off against
 # 0.75 (Closure of Both Revisions, Round 4, section 5). The second round
 # extracts the changed database again and repairs what the first left; with
-# nothing to repair it routes nothing. Its reports take the first round's
-# names (5_5_eco_*), so the first round's are in its log only.
+# nothing to repair it routes nothing.
 $(WMP_STAMPS)/eco2: wmp_always $(WMP_BUILD)/5_5_eco.odb
 	$(call wmp_stamp,$(WMP_BUILD)/5_5_eco.odb $(WMP_ECO_SOURCES),Sources Synthesis Engineering_change Routing Finishing)
 

@@ -147,6 +147,7 @@ puts "port_balance: [llength $late] port registers later than [format %.3f $late
 # parasitics again, because the estimator refuses incremental edits made
 # outside the resizer (EST-0104).
 set taps 0
+set tap_cells {}
 foreach pin $late {
     set iterm  [sta::sta_to_db_pin $pin]
     set branch [wmp_branch_nets [$iterm getNet]]
@@ -180,9 +181,14 @@ foreach pin $late {
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $parent
     $tap swapMaster [[ord::get_db] findMaster $cell]
-    $tap setDoNotTouch 1
+    lappend tap_cells $tap
     puts [format "port_balance: %s on %s from %s, %.3f ns from the mean" \
         [get_full_name $pin] $cell [$parent getName] $miss]
 }
+# global_connect passes over do-not-touch cells (ODB-0383), so the taps are
+# connected to the supplies first and marked afterwards (DR-53).
 global_connect
+foreach tap $tap_cells {
+    $tap setDoNotTouch 1
+}
 wmp_port_state clk_core "balanced"
