@@ -131,7 +131,11 @@ export CAP_MARGIN              = 15
 export PRE_CTS_TCL            = $(WMP_ROOT)/flow/cts_root.tcl
 export POST_CTS_TCL           = $(WMP_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 100 -repair_clock_nets
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+
+# Leaf nets whose driver and sinks span more than this (half perimeter) are
+# split in two at the same depth of the tree (clock_leaves.tcl).
+export WMP_LEAF_SPAN_UM       = 300
 
 # Early port registers are brought to within this window of the late group
 # behind the output stage's clock gate (port_balance.tcl).

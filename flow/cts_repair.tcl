@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_repair.tcl  SRAM clocks, port balance, then timing repair
+# cts_repair.tcl  SRAM clocks, long leaves, port balance, then timing repair
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -72,6 +72,9 @@ foreach entry $::wmp_sram_clocks {
     puts [format "cts_repair: %s/%s on leaf %s, driver %.1f um away" $inst_name $pin_name \
         [$best getName] [expr {$best_dist / double($dbu)}]]
 }
+
+# Leaves that the SRAM clock pins joined are split too, where long.
+source $::env(WMP_ROOT)/flow/clock_leaves.tcl
 
 # ------------------------------------------------------------------------------
 # Timing repair with the tree's latencies

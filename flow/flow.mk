@@ -178,7 +178,8 @@ floorplan_check_revision_fault: $(WMP_BUILD)/$(WMP_CHECK_STAGE).odb
 # ------------------------------------------------------------------------------
 
 WMP_CTS_INPUTS = $(WMP_BUILD)/3_place.odb $(WMP_ROOT)/constraints/wmp_func.sdc \
-    $(addprefix $(WMP_FLOW)/,plan.tcl padding.tcl cts_root.tcl cts_repair.tcl port_balance.tcl port_registers.tcl)
+    $(addprefix $(WMP_FLOW)/,plan.tcl padding.tcl cts_root.tcl cts_repair.tcl clock_leaves.tcl port_balance.tcl \
+    port_registers.tcl)
 
 $(WMP_STAMPS)/cts: wmp_always $(WMP_BUILD)/3_place.odb
 	$(call wmp_stamp,$(WMP_CTS_INPUTS),Sources Clock_tree)
