@@ -162,9 +162,6 @@ export SKIP_REPORT_METRICS          = 1
 export WMP_GRT_SLEW_MARGIN           = 25
 export WMP_GRT_CAP_MARGIN            = 15
 export WMP_GRT_SETUP_MARGIN          = 0.15
-# Nets within this many percent of the antenna rule get diodes on the global
-# route (global_route.tcl); 'signoff help closing' records 30 with five rounds.
-export WMP_GRT_ANTENNA_MARGIN        = 30
 
 # ------------------------------------------------------------------------------
 # Detailed routing

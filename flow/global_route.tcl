@@ -91,21 +91,3 @@ proc repair_timing_helper {args} {
     wmp_flow_repair_timing_helper {*}$args
     wmp_hold_sram_pin_nets 0
 }
-
-# Antenna repair on the global route with a ratio margin
-# In run4 the repair on the global route left no net over the rule, and the
-# detailed route then had 60 (base) and 62 (lag-2), each closed only by two
-# diode rounds of about 30 minutes in the route stage (Closure of Both
-# Revisions, Round 4, section 2). A routed net is longer than its global
-# route, so nets within WMP_GRT_ANTENNA_MARGIN percent of the rule get their
-# diodes here too. The flow's call is wrapped in this stage alone; the change
-# and antenna stages, which also read this file, repair at the rule.
-if {[llength [info procs global_route_helper]]} {
-    if {![llength [info commands wmp_flow_repair_antennas]]} {
-        rename repair_antennas wmp_flow_repair_antennas
-    }
-    proc repair_antennas {args} {
-        puts "global_route: antenna repair with a ratio margin of $::env(WMP_GRT_ANTENNA_MARGIN)%"
-        wmp_flow_repair_antennas {*}$args -ratio_margin $::env(WMP_GRT_ANTENNA_MARGIN)
-    }
-}
