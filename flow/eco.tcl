@@ -68,8 +68,16 @@ repair_design -slew_margin $::env(WMP_ECO_SLEW_MARGIN) -cap_margin $::env(WMP_EC
 
 # Setup is repaired only below its margin and hold only when negative, so a
 # database that meets both comes through with no timing change.
+# Setup repair swaps no input pins. In run4 the lag-2 change round swapped
+# the inputs of two gates (u_input_framer/_0621_ nor2_4, _0622_ nand2_4); the
+# netlist stayed equivalent (the equiv class passed), but the rtl class then
+# failed on 163 registers of u_snr_estimator.threshold, and passed on the
+# same database with the two swaps undone (Closure of Both Revisions,
+# Round 5, section 1.1). A swap also changes a cell's connections without a
+# change of size, and the round reroutes the nets of resized and new cells
+# only.
 if {[worst_slack_ns max] < $::env(WMP_ECO_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(WMP_ECO_SETUP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(WMP_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 }
 if {[worst_slack_ns min] < 0} {
     repair_timing -hold -hold_margin 0 -verbose
