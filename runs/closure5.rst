@@ -1,0 +1,140 @@
+.. ============================================================================
+.. closure5.rst  Fifth round of closure, one run of both revisions
+.. ============================================================================
+
+==================================
+Closure of Both Revisions, Round 5
+==================================
+
+Round 4 (Closure of Both Revisions, Round 4) signed off the base revision
+and left two classes of the lag-2 revision failing: rtl (DR-54) and clocks
+(DR-55). This round finds both causes in trials on run4's databases, puts
+the fixes of DR-52 and DR-53 back at their causes, adds a ratio margin to
+the global-route stage's antenna repair, and runs
+``make signoff SIGNOFF_ARGS=--record`` once for both revisions from a clean
+clone (run5).
+
+1 Causes and Fixes
+==================
+
+1.1 RTL match of the lag-2 revision (DR-54)
+-------------------------------------------
+
+run4's lag-2 rtl class listed 120 registers of u_snr_estimator.threshold[1]
+to [3] whose next state differs from the RTL, 40 of threshold[0] and 3 of
+bin_flags without a partner, and 120 netlist registers threshold[0][100] and
+up without a partner. Its equiv class (final netlist against the synthesized
+one) passed. Each trial below is ``signoff run ... --only rtl`` with a
+scratch configuration that names another database of run4's lag-2 flow
+(from the tree stage on, after the renaming of flow/names.tcl, without which
+the netlist cannot be read):
+
+===========================================================  ==============================
+Database of run4's lag-2 flow                                rtl class
+===========================================================  ==============================
+1_synth.odb (synthesis)                                      PASS, 6 of 6 items, 441 s
+3_place.odb (placement, scan chains stitched)                PASS, 422 s
+4_cts.odb (tree)                                             PASS, 423 s
+5_1_grt.odb (global route)                                   PASS, 427 s
+5_route.odb (detailed route)                                 PASS, 419 s
+5_4_antenna.odb (antenna stage)                              PASS, 457 s
+5_5_eco.odb (first change round)                             FAIL, 163 registers, 457 s
+5_6_eco2.odb (second change round)                           FAIL, 163 registers, 441 s
+6_final.odb, again                                           FAIL, 163 registers, 427 s
+5_5_eco.odb, its 4 new buffers taken out                     FAIL, 163 registers, 444 s
+5_5_eco.odb, its 2 pin swaps undone                          PASS, 428 s
+6_final.odb, threshold renamed to RTL words                  FAIL, 593 registers, 451 s
+6_final.odb, every merged array renamed to RTL words         FAIL, 593 registers, 392 s
+===========================================================  ==============================
+
+The first change round resized 18 cells, inserted 4 buffers and, in its
+setup repair, swapped the inputs of two gates (RSZ-0043):
+u_input_framer/_0621_ (nor2_4, A and B) and u_input_framer/_0622_ (nand2_4,
+A and B). A swap of two inputs of a NOR or NAND gate changes no function,
+and the equiv class passed, but with the two swaps undone on the same
+database the rtl class passed. Fix (9db3ae3, flow/eco.tcl): the change
+round's setup repair runs with ``-skip_pin_swap``. The tree and global-route
+stages' repair also swapped pins (one instance each in run4's lag-2 flow)
+and the class passed after both, so they are left as they are; run5's lag-2
+tree stage swapped one.
+
+A second finding, which the fix does not need: synthesis names the
+flip-flops of register arrays after merged memory words. It inferred a
+memory for ``logic [39:0] threshold [15]``, merged its parallel read ports,
+and named the flip-flops threshold[0][0] to [0][159] up to [3][119], so
+threshold[g][i] holds the RTL's threshold[4g + i/40][i mod 40]; capture_h,
+capture_v, delay_line and second_delay_line are merged the same way. A
+netlist name such as threshold[1][0] then spells another RTL register. 739cfe7
+maps register arrays to flip-flops right after the sources are read
+(flow/synth_memories.tcl, SYNTH_CANONICALIZE_TCL, ``memory -nowiden``), one
+word for each RTL entry, so the netlist keeps the RTL's names
+(threshold[4][0]). On the synthesized netlists this passed (lag-2 7 of 7
+items, 467 s; base 6 of 6, 442 s) and raised the lag-2 synthesized cell area
+by 5,805 um2 (0.3%). Renaming the merged arrays of run4's final database to
+RTL words did not make the class pass (table above): with them renamed it
+failed on registers of the ring domain instead (u_coef_fifo.storage_q,
+u_ring_node.xfer_ratio and others, with u_ring_node.state_q, which synthesis
+recodes to one-hot, reported with a different reset).
+
+1.2 Clock-pin slew of the lag-2 revision (DR-55)
+------------------------------------------------
+
+The leaf net clknet_leaf_42_clk_core_root_regs of run4's lag-2 tree drives 8
+sinks and one dummy load over 563 um along the north banks. A trial tree
+stage on run4's lag-2 placement with a cluster limit (``-sink_clustering_size
+10 -sink_clustering_max_diameter 100``) gave 90 clusters in place of 77, but
+left sinks driven straight from branch nets (clknet_3_3_0_clk_core_root_regs:
+10 sinks over 802 um). Worst clock-pin slew at tt_025C_1v80 with placement
+parasitics (registers and SRAMs; the clock gates' own inputs left out):
+
+===================================  ==============  ======================
+Tree                                 worst slew      pins over 0.120 ns
+===================================  ==============  ======================
+run4 lag-2 (no limit)                0.149 ns        16 of 7,012
+cluster limit 10 sinks, 100 um       0.293 ns        n/r (11 over 0.150)
+run4 lag-2, long leaves split        0.101 ns        0 of 7,012
+===================================  ==============  ======================
+
+The same estimate read 0.151 ns on run4's global-route database for the pin
+that the sign-off read at 169.88 ps after routing. Fix (ad3aa14,
+flow/clock_leaves.tcl in the tree stage): a leaf net of registers and SRAM
+clock pins whose driver and sinks span more than 300 um (half perimeter) is
+cut at the median of its sinks along the longer side, and the far half moves
+to a new buffer of the driver's cell, placed at that half's centre and fed
+from the driver's input net, so both halves stay at the same depth. On
+run4's lag-2 tree it split 8 nets (clknet_leaf_42 three times).
+
+1.3 Antenna repair on the global route (tried, taken back)
+-----------------------------------------------------------
+
+In run4 the global-route stage's repair left no net over the antenna rule,
+and the detailed route then had 60 (base) and 62 (lag-2), which two diode
+rounds of about 30 minutes each closed in the route stage. 739cfe7 gave the
+stage's repair a 30% ratio margin, as 'signoff help closing' records for
+five iterations. A trial global-route stage on run4's lag-2 placement (with
+the cluster-limited tree of section 1.2) found 684 nets within the margin,
+inserted 182 jumpers, and then stopped in legalisation:
+
+.. code-block:: text
+
+   global_route: antenna repair with a ratio margin of 30%
+   [INFO GRT-0012] Found 684 antenna violations.
+   [INFO GRT-0302] Inserted 182 jumpers for 173 nets.
+   [INFO GRT-0012] Found 526 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+   [INFO DPL-0035]  ANTENNA_107
+   [INFO DPL-0035]  ANTENNA_297
+   [ERROR DPL-0036] Detailed placement failed.
+
+This is the failure of the first full pass with the same margin. The margin
+was taken out again (017217f) before run5 reached global routing; the route
+stage's two diode rounds stay, and the aim of at most 10 antenna nets after
+the main route stays open (DR-56).
+
+1.4 DR-52 and DR-53 at their causes
+-----------------------------------
+
+The route stage's diode rounds read the tie cells' padding, and the tree
+stage joins the port taps to the supplies before marking them do-not-touch
+(739cfe7, as in 4bfb6cb of round 4).
