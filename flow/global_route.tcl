@@ -91,3 +91,25 @@ proc repair_timing_helper {args} {
     wmp_flow_repair_timing_helper {*}$args
     wmp_hold_sram_pin_nets 0
 }
+
+# SRAM pin buffers held in place
+# In run5's lag-2 global-route stage the legalisations after repair and after
+# each pass of antenna repair (about 1,200 diodes) moved the pin buffers of
+# u_coef_0 din0 from about 20 um to up to 59.8 um beyond the rows, and the
+# stage's pin check (macro_pins_check.tcl, at most 40 um) stopped it. The pin
+# buffers that placement put at the pins (macro_pins.tcl) are therefore LOCKED
+# for this stage, so that legalisation places other cells around them, and
+# PLACED again by the pin check before the database is written. This applies
+# to the global-route stage alone; the change and antenna stages also read
+# this file.
+if {[llength [info procs global_route_helper]]} {
+    set ::wmp_locked_pin_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *macro_pin_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::wmp_locked_pin_buffers $inst
+        }
+    }
+    if {![llength $::wmp_locked_pin_buffers]} { error "global_route: found no SRAM pin buffer to hold" }
+    puts "global_route: [llength $::wmp_locked_pin_buffers] SRAM pin buffers locked for this stage"
+}

@@ -11,6 +11,13 @@
 set input_limit   40.0
 set capture_limit 60.0
 
+# The global-route stage locked the pin buffers (global_route.tcl); they are
+# placed again here, where they stand.
+if {[info exists ::wmp_locked_pin_buffers]} {
+    foreach inst $::wmp_locked_pin_buffers { $inst setPlacementStatus PLACED }
+    puts "macro_pins_check: [llength $::wmp_locked_pin_buffers] SRAM pin buffers placed again"
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::wmp_rows [lmap row [$block getRows] { $row getBBox }]
