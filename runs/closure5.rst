@@ -45,6 +45,7 @@ Database of run4's lag-2 flow                                rtl class
 5_5_eco.odb, its 2 pin swaps undone                          PASS, 428 s
 6_final.odb, threshold renamed to RTL words                  FAIL, 593 registers, 451 s
 6_final.odb, every merged array renamed to RTL words         FAIL, 593 registers, 392 s
+6_final.odb, arrays renamed and state_q renamed apart        PASS, 7 of 7 items, 742 s
 ===========================================================  ==============================
 
 The first change round resized 18 cells, inserted 4 buffers and, in its
@@ -74,7 +75,15 @@ by 5,805 um2 (0.3%). Renaming the merged arrays of run4's final database to
 RTL words did not make the class pass (table above): with them renamed it
 failed on registers of the ring domain instead (u_coef_fifo.storage_q,
 u_ring_node.xfer_ratio and others, with u_ring_node.state_q, which synthesis
-recodes to one-hot, reported with a different reset).
+recodes to one-hot, reported with a different reset). Synthesis recodes the
+ring node's two-bit state_q to four one-hot bits named state_q[0] to [3],
+whose state_q[0] and [1] spell the RTL's two binary bits. With the arrays
+renamed and the four one-hot bits renamed apart (state_onehot_q), the class
+passed on run4's final database, pin swaps and all. Both name clashes are
+therefore enough to upset the comparison once the change round has swapped
+pins; the swaps are gone (9db3ae3) and the arrays' names are the RTL's
+(739cfe7). The state register keeps its recoded names in run5; keeping its
+encoding in synthesis is open (DR-57).
 
 1.2 Clock-pin slew of the lag-2 revision (DR-55)
 ------------------------------------------------
