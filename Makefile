@@ -105,7 +105,8 @@ signoff_wmp_lag2: final lag2_final
 # Whole sign-off of both revisions
 # ------------------------------------------------------------------------------
 
-# The two flows run side by side, each at the configuration's NUM_CORES, with
+# The two flows run side by side, the base at the configuration's NUM_CORES
+# and the lag-2 revision at LAG2_CORES, with
 # their output in build/signoff/logs. The base revision's checks start when its
 # flow ends, and the lag-2 checks when both flows have ended. The checks of the
 # two revisions may overlap, so each sign-off run gets THREADS_BOTH jobs.

@@ -8,6 +8,8 @@ LAG2_SRC     = $(LAG2_BUILD)/src
 LAG2_PATCH   = $(WMP_ROOT)/eco/lag2.patch
 LAG2_DESIGN  = $(LAG2_BUILD)/design.json
 LAG2_THREADS ?= 3
+# Threads of the lag-2 flow (the base flow takes the configuration's NUM_CORES).
+LAG2_CORES   ?= 9
 
 .PHONY: lag2_src lag2_bench lag2_function
 
@@ -96,7 +98,8 @@ lag2_function: $(LAG2_DESIGN)
 LAG2_FILES = $$(python3 -c "import json; print(' '.join('$(WMP_ROOT)/' + f for f in json.load(open('$(LAG2_DESIGN)'))['files']))")
 
 lag2_%: $(LAG2_DESIGN)
-	$(MAKE) --no-print-directory -C $(WMP_ROOT) $* WMP_BUILD=$(LAG2_BUILD)/flow WMP_VERILOG_FILES="$(LAG2_FILES)"
+	$(MAKE) --no-print-directory -C $(WMP_ROOT) $* WMP_BUILD=$(LAG2_BUILD)/flow WMP_VERILOG_FILES="$(LAG2_FILES)" \
+	    NUM_CORES=$(LAG2_CORES)
 
 # ------------------------------------------------------------------------------
 # Floorplan check

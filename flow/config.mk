@@ -9,7 +9,11 @@ WMP_VIEWS ?= $(WMP_BUILD)/views
 export DESIGN_NAME     = wmp
 export DESIGN_NICKNAME = wmp
 export PLATFORM        = sky130hd
-export NUM_CORES       = 7
+# The base revision's flow runs at 6 threads and the lag-2 revision's at 9
+# (LAG2_CORES, eco/lag2.mk), side by side on 15 cores: in run4 the lag-2 flow
+# took 5 h 16 min at 7 threads and the base flow about 4 h (Closure of Both
+# Revisions, Round 5, section 3).
+export NUM_CORES       = 6
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -51,8 +55,9 @@ export FAST_LIB_FILES  = $(WMP_SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(W
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL     ?= 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# Register arrays keep one flip-flop word for each RTL entry (synth_memories.tcl).
-export SYNTH_CANONICALIZE_TCL  = $(WMP_ROOT)/flow/synth_memories.tcl
+# Register arrays keep one flip-flop word for each RTL entry, and state
+# registers their RTL encoding (synth_names.tcl).
+export SYNTH_CANONICALIZE_TCL  = $(WMP_ROOT)/flow/synth_names.tcl
 
 # The stock adder map and synthesis script give ripple adders, too slow for the
 # 16x16 multipliers and 40-bit sums at ss. Without them, and with ABC's delay
@@ -132,6 +137,12 @@ export PRE_CTS_TCL            = $(WMP_ROOT)/flow/cts_root.tcl
 export POST_CTS_TCL           = $(WMP_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+
+# Timing repair swaps no input pins, in this stage and the ones after it (the
+# change stage passes -skip_pin_swap itself). A swap changes no function, but
+# after two of them the rtl class failed on run4's lag-2 database (Closure of
+# Both Revisions, Round 5, section 1.1).
+export SKIP_PIN_SWAP          = 1
 
 # Leaf nets whose driver and sinks span more than this (half perimeter) are
 # split in two at the same depth of the tree (clock_leaves.tcl).

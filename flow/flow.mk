@@ -68,7 +68,7 @@ WMP_SRAM_VIEWS = $(WMP_VIEWS)/$(WMP_SRAM)_TT_1p8V_25C.lib $(WMP_VIEWS)/$(WMP_SRA
 # ------------------------------------------------------------------------------
 
 WMP_SYNTH_INPUTS = $(WMP_DESIGN_FILES) $(WMP_ROOT)/constraints/wmp_func.sdc $(WMP_SRAM_VIEWS) \
-    $(WMP_FLOW)/synth_memories.tcl
+    $(WMP_FLOW)/synth_names.tcl
 
 $(WMP_STAMPS)/synth: wmp_always $(WMP_SRAM_VIEWS)
 	$(call wmp_stamp,$(WMP_SYNTH_INPUTS),Sources Synthesis)

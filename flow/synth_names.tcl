@@ -1,5 +1,5 @@
 # ==============================================================================
-# synth_memories.tcl  Register arrays mapped to word-wide flip-flops
+# synth_names.tcl  Flip-flops that keep the RTL's names
 # ==============================================================================
 
 # Sourced by the flow after the sources are read (SYNTH_CANONICALIZE_TCL).
@@ -14,3 +14,13 @@
 # its RTL name (threshold[4][0]).
 memory -nowiden
 opt_clean
+
+# State registers keep the RTL's encoding. The synthesis script recodes a
+# state machine that it finds (u_ring_node.state_q, two bits) to one-hot
+# flip-flops named state_q[0] to [3], whose first two names spell the RTL's
+# binary bits. Marked with the encoding "none", it is left as written.
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+fsm_detect
+setattr -set fsm_encoding {"none"} a:fsm_encoding
