@@ -67,7 +67,8 @@ threshold[g][i] holds the RTL's threshold[4g + i/40][i mod 40]; capture_h,
 capture_v, delay_line and second_delay_line are merged the same way. A
 netlist name such as threshold[1][0] then spells another RTL register. 739cfe7
 maps register arrays to flip-flops right after the sources are read
-(flow/synth_memories.tcl, SYNTH_CANONICALIZE_TCL, ``memory -nowiden``), one
+(flow/synth_memories.tcl, since renamed synth_names.tcl; SYNTH_CANONICALIZE_TCL,
+``memory -nowiden``), one
 word for each RTL entry, so the netlist keeps the RTL's names
 (threshold[4][0]). On the synthesized netlists this passed (lag-2 7 of 7
 items, 467 s; base 6 of 6, 442 s) and raised the lag-2 synthesized cell area
@@ -147,3 +148,42 @@ the main route stays open (DR-56).
 The route stage's diode rounds read the tie cells' padding, and the tree
 stage joins the port taps to the supplies before marking them do-not-touch
 (739cfe7, as in 4bfb6cb of round 4).
+
+2 Run5
+======
+
+run5 ran ``make signoff SIGNOFF_ARGS=--record`` in a clean clone with an
+empty build folder, seven threads for each revision. It is not one run of
+one commit:
+
+- It was started at 739cfe7 (00:12) and stopped during placement, when the
+  tree trial of section 1.2 showed the cluster limit to be worse; started
+  again at ad3aa14 (00:25) and stopped in the tree stage, when the antenna
+  trial of section 1.3 failed; started again at 017217f (00:56).
+- Its checkout was moved to 9db3ae3 at 01:34, while its global-route stages ran.
+  9db3ae3 changes flow/eco.tcl alone, which no stage before the change round
+  reads.
+- The lag-2 global-route stage failed its SRAM pin check (section 2.1). The
+  checkout was moved to d400711 at 01:58 and the lag-2 flow was continued
+  from its global-route stage with ``make lag2_final``. The base revision's
+  global-route stage had passed at 017217f, without the lock of d400711, so
+  the base revision's database is not the one that d400711 would build.
+
+2.1 Lag-2 global route at 017217f
+---------------------------------
+
+.. code-block:: text
+
+   macro_pins_check: 234 SRAM inputs, driver at most 59.8 um beyond the nearest row; 176 capture flops, at most 52.0 um
+   Error: global_route.tcl, 121 macro_pins_check: 8 SRAM pins over the limit, such as {u_coef_tables/u_coef_0/u_macro/din0[8] driven from 50.3 um beyond the rows} ...
+
+The pin buffers of u_coef_0 din0[8], [10] and [14] stood 15 to 20 um from
+their pins in the tree stage's database (run5's lag-2 4_cts.odb; din0[10]'s
+buffer at (1,426.9, 1,025.4) um, its pin at (1,420.3, 1,044.6) um). The
+stage's nets from the buffers to the pins are do-not-touch during its repair
+(DR-51), but the buffers themselves are not fixed: the legalisation after
+design repair moved cells by up to 188.1 um, and antenna repair inserted
+946, 167, 43 and 30 diodes in its passes, each followed by a legalisation.
+Fix (d400711): the pin buffers are locked for the global-route stage and
+placed again by its pin check (global_route.tcl, macro_pins_check.tcl).
+The base revision's stage at 017217f read 33.5 um.
