@@ -84,4 +84,12 @@ signoff-run4a-l    sign-off, part  pass       pass      pass     -         -    
 eco2-e2-base       change, 2nd     +0.471     0.0       +0.055   -         -     n/r             Closure of Both Revisions, Round 4, section 5, no OCV
 signoff-run4-base  sign-off        +0.402     0.0       +0.079   0         0     667,282         Closure of Both Revisions, Round 4, section 6 (SIGNOFF PASS)
 signoff-run4-lag2  sign-off        +0.298     0.0       +0.079   0         0     723,130         Closure of Both Revisions, Round 4, section 6 (FAIL: rtl, clocks)
+rtl-bisect-run4    sign-off, rtl   -          -         -        -         -     n/r             Closure of Both Revisions, Round 5, section 1.1 (FAIL from 5_5_eco)
+cts-trial-diam     clock tree      -          -         -        -         -     n/r             Closure of Both Revisions, Round 5, section 1.2 (worse)
+grt-trial-margin   global route    -          -         -        -         -     n/r             Closure of Both Revisions, Round 5, section 1.3 (DPL-0036)
+grt-run5-lag2a     global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2.1 (pin check)
+cts-run5-base      clock tree      +0.252     0.0       +0.099   -         -     n/r             Closure of Both Revisions, Round 5, section 2, no OCV
+cts-run5-lag2      clock tree      +0.083     0.0       +0.095   -         -     n/r             Closure of Both Revisions, Round 5, section 2, no OCV
+grt-run5-base      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2 (017217f)
+grt-run5-lag2      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2.1 (d400711)
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

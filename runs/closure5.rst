@@ -187,3 +187,31 @@ design repair moved cells by up to 188.1 um, and antenna repair inserted
 Fix (d400711): the pin buffers are locked for the global-route stage and
 placed again by its pin check (global_route.tcl, macro_pins_check.tcl).
 The base revision's stage at 017217f read 33.5 um.
+
+3 Run Time
+==========
+
+A clean run must bring both revisions through sign-off within one session.
+run4's stage times at seven threads for each revision (the .log files'
+elapsed times; the change rounds from the record of Round 4, section 3):
+
+=====================================  ==========  ==========
+Stage (run4)                           wmp         wmp_lag2
+=====================================  ==========  ==========
+synthesis to detailed placement        8 min       9 min
+tree                                   13 min      6 min
+global route                           16 min      18 min
+detailed route and two diode rounds    2 h 32 min  2 h 51 min
+first change round                     25 min      76 min
+=====================================  ==========  ==========
+
+The lag-2 flow, with its larger netlist and its change round's fallback to
+the router's own pin access and two more diode rounds, ended about an hour
+after the base flow, and its checks, which start when both flows have
+ended, took about 40 minutes more. The detailed route is most of each flow:
+its first iteration left 59,506 markers on the base revision in run4 and
+57,509 in run5, 35,365 of them met1 shorts. Two changes for the next clean
+run follow (22793d8, not yet run): the base flow runs at 6 threads and the
+lag-2 flow at 9 (LAG2_CORES), still 15 in all and each pinned; and the
+global-route layer headroom, the route's cause, stays as it is until a
+trial at global route and detailed route can judge it.
