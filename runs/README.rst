@@ -92,4 +92,6 @@ cts-run5-base      clock tree      +0.252     0.0       +0.099   -         -    
 cts-run5-lag2      clock tree      +0.083     0.0       +0.095   -         -     n/r             Closure of Both Revisions, Round 5, section 2, no OCV
 grt-run5-base      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2 (017217f)
 grt-run5-lag2      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2.1 (d400711)
+drt-run5-base      route, main     -          -         -        0         0     n/r             Closure of Both Revisions, Round 5, section 2.2 (13 iter., 42 antenna nets)
+grt-trial-adj      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2.3 (DPL-0036)
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

@@ -188,6 +188,33 @@ Fix (d400711): the pin buffers are locked for the global-route stage and
 placed again by its pin check (global_route.tcl, macro_pins_check.tcl).
 The base revision's stage at 017217f read 33.5 um.
 
+2.2 Detailed routing
+--------------------
+
+The base revision's main route ended with 0 markers after 13 iterations
+(the router's elapsed time 1 h 42 min, after about 11 min of pin access;
+the stage started at 01:44, at 7 threads, with the trials of section 1 and
+a CI run sharing the machine until about 02:50), and left 42 nets over the
+antenna rule for the diode rounds. The lag-2 main route started at 02:24; its first
+iteration left 73,573 markers (run4: 66,288) and took 30 min 42 s.
+
+2.3 Trial: more headroom on met1 and met2 at global route
+----------------------------------------------------------
+
+Most markers of the first routing iteration are met1 shorts (section 3). A
+trial global-route stage on run5's lag-2 tree database (d400711 with met1
+at 0.45 and met2 at 0.35 in place of 0.30 and 0.25) routed with overflow 0
+(47.52% usage), but the legalisation after design repair failed:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  u_lag_array/wire4589
+   [ERROR DPL-0036] Detailed placement failed.
+
+The stage wrote no database, so where the buffer was put was not read. The
+headroom stays at 0.30 and 0.25.
+
 3 Run Time
 ==========
 
