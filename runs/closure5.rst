@@ -215,6 +215,16 @@ at 0.45 and met2 at 0.35 in place of 0.30 and 0.25) routed with overflow 0
 The stage wrote no database, so where the buffer was put was not read. The
 headroom stays at 0.30 and 0.25.
 
+2.4 Hand-off views on run4's base database
+------------------------------------------
+
+``make handoff HANDOFF_BUILD=<run4's base flow folder> HANDOFF_JOBS=1`` ran
+at a1c85d7 on run4's base final database, beside run5, and ended with
+``handoff PASS: 11 views`` (GDS, abstract LEF, netlist, Liberty and SPEF at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of both modes,
+each read back) in about 20 minutes. The views were written outside the
+repository; the release's views come from the passing run.
+
 3 Run Time
 ==========
 

@@ -137,14 +137,39 @@ signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder
   the RTL, DR-54) and clocks (sink slew 169.88 ps against 150 at tt, DR-55);
   its other 28 classes passed.
 
-Open: the lag-2 revision's rtl and clocks classes (DR-54, DR-55); one
-clean-checkout `make signoff` of a single commit from an empty build folder
-that passes for both revisions (run4 was continued in its build folder
-after each fix); the fixes at the cause of DR-52 and DR-53 (each reruns
-every stage from the tree); the review findings DR-45 to DR-50. The base
-revision passed the sign-off in run4, but not in a clean single-commit run;
-the lag-2 revision is not signed off. The hand-off views were last built
-from the first pass's database, and release 1.0 has not been declared.
+The fifth round (Closure of Both Revisions, Round 5) found the causes of
+both lag-2 failures in trials on run4's databases and started run5:
+
+- RTL match (DR-54): the rtl class passed on every database of run4's lag-2
+  flow up to the antenna stage and failed from the first change round on,
+  whose setup repair had swapped the inputs of two gates; with those two
+  swaps undone it passed. The change round swaps no pins (9db3ae3).
+  Synthesis also named register arrays after merged memory words
+  (threshold[1][0] held the RTL's threshold[4][0]); register arrays now keep
+  one flip-flop word for each RTL entry (739cfe7).
+- Clock-pin slew (DR-55): long leaf nets of the clock trees are split in two
+  at the same depth (ad3aa14); on run4's lag-2 tree the worst estimated
+  clock-pin slew at tt fell from 0.149 to 0.101 ns.
+- The fixes of DR-52 and DR-53 are back at their causes, and the
+  global-route stage locks the SRAM pin buffers (d400711), after run5's
+  lag-2 stage had failed its pin check at 59.8 um.
+- A 30% antenna ratio margin at global route and more met1 and met2
+  headroom were tried; both stopped the global-route stage in legalisation
+  (DPL-0036) and were taken back or not kept.
+- run5 (a clean clone, continued at 9db3ae3 and d400711, so not one run of
+  one commit) took the lag-2 tree and global-route databases through the rtl
+  class (PASS) and the base revision through its main route (0 markers).
+
+Open: one clean-checkout `make signoff` of a single commit from an empty
+build folder that passes for both revisions; HEAD (22793d8 and later) also
+keeps state registers in their RTL encoding, swaps no pins in any stage and
+runs the lag-2 flow at 9 threads and the base at 6, none of which a flow run
+has used yet. The antenna aim of at most 10 nets after the main route
+(DR-56) and the review findings DR-45 to DR-50 are open. The base revision
+passed the sign-off in run4, but not in a clean single-commit run; the lag-2
+revision is not signed off. The hand-off views were last built from the
+first pass's database (`make handoff` ran again on run4's base database in
+this round, and passed), and release 1.0 has not been declared.
 
 ## Tools
 
