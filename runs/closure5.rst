@@ -188,6 +188,14 @@ Fix (d400711): the pin buffers are locked for the global-route stage and
 placed again by its pin check (global_route.tcl, macro_pins_check.tcl).
 The base revision's stage at 017217f read 33.5 um.
 
+With the lock the lag-2 stage passed (d400711): overflow 0, pin drivers at
+most 31.7 um beyond the rows, capture flops at most 42.8 um, port skew at
+global route 0.246 ns (clk_core) and 0.126 ns (clk_ring). The base
+revision's stage (017217f) read 33.5 um, 45.8 um and 0.242 ns. The rtl
+class on run5's lag-2 databases, each after the renaming of names.tcl: tree
+(4_cts.odb, with one pin swap of its repair) PASS, 7 of 7 items, 420 s;
+global route (5_1_grt.odb, one more swap) PASS, 7 of 7 items, 320 s.
+
 2.2 Detailed routing
 --------------------
 
