@@ -94,4 +94,6 @@ grt-run5-base      global route    -          -         -        0         -    
 grt-run5-lag2      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2.1 (d400711)
 drt-run5-base      route, main     -          -         -        0         0     n/r             Closure of Both Revisions, Round 5, section 2.2 (13 iter., 42 antenna nets)
 grt-trial-adj      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2.3 (DPL-0036)
+cts-head-lag2      clock tree      +0.116     0.0       +0.096   -         -     n/r             Closure of Both Revisions, Round 5, section 2.5, no OCV
+grt-head-lag2      global route    -          -         -        0         -     n/r             Closure of Both Revisions, Round 5, section 2.5 (bd594e8)
 =================  ==============  =========  ========  =======  ========  ====  ==============  ==============================================================

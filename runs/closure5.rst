@@ -233,6 +233,27 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of both modes,
 each read back) in about 20 minutes. The views were written outside the
 repository; the release's views come from the passing run.
 
+2.5 HEAD's flow on the lag-2 revision, to global route
+------------------------------------------------------
+
+A clean clone of bd594e8 (the flow of 22793d8: state registers in their RTL
+encoding, no pin swaps in any stage) ran ``make lag2_grt LAG2_CORES=7``
+beside run5 (seven threads, where the next clean run gives the lag-2 flow
+nine):
+
+- Synthesis: the ring node's state register stays two binary bits
+  (state_q[0] and state_q[1], both reset to 0); chip area 1,725,904 um2 with
+  the macros, against 1,727,298 with the one-hot register.
+- Tree: 4 leaf nets split at 300 um; setup +0.116 ns, hold +0.096 ns (the
+  stage's own report, no OCV).
+- Global route: overflow 0 (41.05% usage); SRAM pin drivers at most 34.9 um
+  beyond the rows and capture flops at most 44.1 um; port skew at global
+  route 0.212 ns (clk_core) and 0.116 ns (clk_ring); no pin swap in either
+  stage's repair (RSZ-0043 absent); 2 nets over the antenna rule after the
+  stage's repair.
+
+Its detailed route was not run.
+
 3 Run Time
 ==========
 
