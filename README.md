@@ -158,7 +158,12 @@ both lag-2 failures in trials on run4's databases and started run5:
   (DPL-0036) and were taken back or not kept.
 - run5 (a clean clone, continued at 9db3ae3 and d400711, so not one run of
   one commit) took the lag-2 tree and global-route databases through the rtl
-  class (PASS) and the base revision through its main route (0 markers).
+  class (PASS) and the base revision through its main route (0 markers) and
+  three diode rounds (1 antenna net left for the antenna stage); its lag-2
+  main route was still converging when this was written.
+- HEAD's flow took the lag-2 revision through global route in a clean clone
+  (overflow 0, pin drivers within 34.9 um, port skew 0.212 ns, no pin swaps;
+  Round 5, section 2.5).
 
 Open: one clean-checkout `make signoff` of a single commit from an empty
 build folder that passes for both revisions; HEAD (22793d8 and later) also
