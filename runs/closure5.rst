@@ -203,8 +203,30 @@ The base revision's main route ended with 0 markers after 13 iterations
 (the router's elapsed time 1 h 42 min, after about 11 min of pin access;
 the stage started at 01:44, at 7 threads, with the trials of section 1 and
 a CI run sharing the machine until about 02:50), and left 42 nets over the
-antenna rule for the diode rounds. The lag-2 main route started at 02:24; its first
-iteration left 73,573 markers (run4: 66,288) and took 30 min 42 s.
+antenna rule. The diode rounds in the same session then went:
+
+=========  ===============  ====================
+Round      diodes inserted  nets over the rule
+=========  ===============  ====================
+1          76               4
+2          19               1
+3          9                1
+=========  ===============  ====================
+
+The route stage took 3 h 42 min in all (01:44 to 05:27), of which about
+1 h 42 min were the three rounds, each rerouting 167 to 212 nets with a wire
+end on a worker edge besides the diodes' nets. The antenna stage (a new
+process) then closed the last net with one diode in one round (05:27 to
+05:54, 0 nets over the rule). The first change round read setup +0.092 ns
+(its own timer, no OCV) and 0 slew or capacitance pins over the limit, and
+resized 8 cells and inserted 2 buffers; it was running when this record was
+written, and the base revision's change rounds, final stage and sign-off
+were not reached in this session.
+
+The lag-2 main route started at 02:24; its first iteration left 73,573
+markers (run4: 66,288) and took 30 min 42 s; its iterations took about 30
+minutes each, with 73,573, 54,641, 51,838 and 18,571 markers after the
+first four (run4: 66,288, 46,039, 44,208 and 12,796).
 
 2.3 Trial: more headroom on met1 and met2 at global route
 ----------------------------------------------------------
