@@ -299,7 +299,13 @@ after the base flow, and its checks, which start when both flows have
 ended, took about 40 minutes more. The detailed route is most of each flow:
 its first iteration left 59,506 markers on the base revision in run4 and
 57,509 in run5, 35,365 of them met1 shorts. Two changes for the next clean
-run follow (22793d8, not yet run): the base flow runs at 6 threads and the
-lag-2 flow at 9 (LAG2_CORES), still 15 in all and each pinned; and the
-global-route layer headroom, the route's cause, stays as it is until a
-trial at global route and detailed route can judge it.
+run: the base flow runs at 6 threads and the lag-2 flow at 9 (LAG2_CORES,
+22793d8, not yet run), still 15 in all and each pinned; and the
+global-route layer headroom, the route's cause, stays as it is, since the
+trial of section 2.3 stopped in legalisation. run5's base route stage took
+3 h 42 min, of which the three diode rounds took about 1 h 42 min for 42,
+4 and 1 nets (section 2.2): each round reroutes about 200 nets with a wire
+end on a worker edge besides the diodes' own, and takes about the same time
+whatever the count of nets. The rounds are the part of the route stage
+that the antenna aim (DR-56) would shorten; no fix for them was tried in
+this round.
