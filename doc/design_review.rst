@@ -330,9 +330,10 @@ DR-55  serious   The lag-2 revision's clock-pin slew at tt_025C_1v80 reaches    
 ======================================
 
 The fifth closure round (Closure of Both Revisions, Round 5) changed the
-change round's setup repair, the synthesis of register arrays and the clock
-tree's leaves, and put back the causes of DR-52 and DR-53. The floorplan, the
-routing grid and the RTL are unchanged.
+change round's setup repair, the synthesis of register arrays and state
+registers, the clock tree's leaves and the global-route stage's hold on the
+SRAM pin buffers, and put back the causes of DR-52 and DR-53. The
+floorplan, the routing grid and the RTL are unchanged.
 
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix or test                                                     Covered by
@@ -355,4 +356,13 @@ DR-53  serious   (Round 4.)                                                     
 DR-56  minor     The global-route stage's antenna repair leaves no net over     Open. A 30% ratio margin at global route stopped the stage on   Closure of Both Revisions,
                  the rule, and the detailed route then has about 60, which two  two diodes that could not be legalised (DPL-0036); taken back   Round 5, section 1.3
                  diode rounds of about 30 minutes close.                        (017217f).
+DR-57  minor     Synthesis recodes the ring node's two-bit state_q to four      State registers keep their RTL encoding (synth_names.tcl,       Closure of Both Revisions,
+                 one-hot flip-flops named state_q[0] to [3], whose first two    22793d8), and no stage swaps pins (SKIP_PIN_SWAP). Test:        Round 5, sections 1.1 and 2.5
+                 names spell the RTL's binary bits; with the arrays renamed,    HEAD's lag-2 synthesis names state_q[0] and [1], both reset to
+                 run4's final database failed the rtl class on the ring         0. Not yet through a whole run.
+                 domain.
+DR-58  serious   The global-route stage's legalisations (after repair, and      The pin buffers are locked for the global-route stage and       Closure of Both Revisions,
+                 after about 1,200 antenna diodes) moved the SRAM pin buffers   placed again by its pin check (d400711). Test: run5's lag-2     Round 5, sections 2.1 and 2.5
+                 of u_coef_0 din0 up to 59.8 um beyond the rows, and run5's     stage then read 31.7 um, HEAD's 34.9 um.
+                 lag-2 stage failed its pin check (limit 40 um).
 =====  ========  =============================================================  ==============================================================  ===============================

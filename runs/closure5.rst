@@ -83,8 +83,9 @@ renamed and the four one-hot bits renamed apart (state_onehot_q), the class
 passed on run4's final database, pin swaps and all. Both name clashes are
 therefore enough to upset the comparison once the change round has swapped
 pins; the swaps are gone (9db3ae3) and the arrays' names are the RTL's
-(739cfe7). The state register keeps its recoded names in run5; keeping its
-encoding in synthesis is open (DR-57).
+(739cfe7). The state register keeps its recoded names in run5; from
+22793d8, which run5 does not use, synthesis keeps its RTL encoding and no
+stage swaps pins (DR-57).
 
 1.2 Clock-pin slew of the lag-2 revision (DR-55)
 ------------------------------------------------
