@@ -222,7 +222,7 @@ process) then closed the last net with one diode in one round (05:27 to
 (its own timer, no OCV) and 0 slew or capacitance pins over the limit, and
 resized 8 cells and inserted 2 buffers; it was running when this record was
 written, and the base revision's change rounds, final stage and sign-off
-were not reached in this session.
+were not reached in this round.
 
 The lag-2 main route started at 02:24; its first iteration left 73,573
 markers (run4: 66,288) and took 30 min 42 s; its iterations took about 30
@@ -280,7 +280,7 @@ Its detailed route was not run.
 3 Run Time
 ==========
 
-A clean run must bring both revisions through sign-off within one session.
+A clean run must bring both revisions through sign-off within eight hours.
 run4's stage times at seven threads for each revision (the .log files'
 elapsed times; the change rounds from the record of Round 4, section 3):
 
