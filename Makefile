@@ -8,7 +8,7 @@ THREADS    ?= 8
 SIGNOFF    ?= signoff
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases model bench function check-early ci signoff signoff_wmp signoff_wmp_lag2 \
+.PHONY: all cases model bench function proofs check-early ci signoff signoff_wmp signoff_wmp_lag2 \
     signoff_checks_wmp signoff_checks_wmp_lag2 layout_png power_sources clean
 
 all: bench
@@ -32,6 +32,10 @@ bench:
 
 function:
 	$(SIGNOFF) run signoff/wmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# Proofs that the mutants the mutation check leaves change no port (tb/formal).
+proofs:
+	tb/formal/run_proofs.sh
 
 # ------------------------------------------------------------------------------
 # Flow stages

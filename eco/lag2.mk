@@ -11,7 +11,7 @@ LAG2_THREADS ?= 3
 # Threads of the lag-2 flow (the base flow takes the configuration's NUM_CORES).
 LAG2_CORES   ?= 9
 
-.PHONY: lag2_src lag2_bench lag2_function
+.PHONY: lag2_src lag2_bench lag2_function lag2_proofs
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -142,3 +142,14 @@ outline:
 	    WMP_OUTLINE_FILE=$(WMP_ROOT)/flow/outline.mk \
 	    run RUN_SCRIPT=$(WMP_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
 	cat $(WMP_ROOT)/flow/outline.mk
+
+# ------------------------------------------------------------------------------
+# Proofs of the surviving mutants
+# ------------------------------------------------------------------------------
+
+# The proofs of tb/formal on the patched RTL, for the mutants that the lag-2
+# revision's mutation check leaves (19, 99 and 100; its bench catches 105).
+# The logs are generated files, kept in tb/formal/logs/lag2.
+lag2_proofs: $(LAG2_DESIGN)
+	cd $(WMP_ROOT) && PROOF_SRC=build/lag2/src PROOF_WORK=build/lag2/formal PROOF_LOGS=tb/formal/logs/lag2 \
+	    PROOF_MUTANTS="19 99 100" tb/formal/run_proofs.sh

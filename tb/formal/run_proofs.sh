@@ -1,21 +1,32 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# run_proofs.sh  Proofs for four surviving mutants
+# run_proofs.sh  Proofs for the surviving mutants
 # ==============================================================================
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-work=build/formal
-logs=tb/formal/logs
+# The RTL is read from PROOF_SRC/rtl (the repository's own by default; the
+# lag-2 revision's patched copy with `make lag2_proofs`). The harnesses are
+# always those of tb/formal.
+src=${PROOF_SRC:-.}   # relative to the repository root
+work=${PROOF_WORK:-build/formal}
+logs=${PROOF_LOGS:-tb/formal/logs}
+if [ ! -f "$src/rtl/wmp.sv" ]; then
+  echo "run_proofs.sh: no RTL in $src/rtl"
+  echo "PROOFS FAIL"
+  exit 2
+fi
 rm -rf "$work"
 mkdir -p "$work" "$logs"
 
-rtl=(rtl/wmp_pkg.sv rtl/wmp_sync.sv rtl/wmp_reset_sync.sv rtl/wmp_clock_gate.sv rtl/wmp_sram_256x32.sv
-     rtl/wmp_coef_fifo.sv rtl/wmp_ring_node.sv rtl/wmp_core_config.sv rtl/wmp_input_framer.sv
-     rtl/wmp_window_banks.sv rtl/wmp_snr_estimator.sv rtl/wmp_coef_tables.sv rtl/wmp_whitening_array.sv
-     rtl/wmp_lag_array.sv rtl/wmp_output_stage.sv rtl/wmp.sv)
-node=(rtl/wmp_pkg.sv rtl/wmp_sync.sv rtl/wmp_clock_gate.sv rtl/wmp_ring_node.sv)
+rtl=()
+for f in wmp_pkg wmp_sync wmp_reset_sync wmp_clock_gate wmp_sram_256x32 wmp_coef_fifo wmp_ring_node \
+         wmp_core_config wmp_input_framer wmp_window_banks wmp_snr_estimator wmp_coef_tables \
+         wmp_whitening_array wmp_lag_array wmp_output_stage wmp; do
+  rtl+=("$src/rtl/$f.sv")
+done
+node=("$src/rtl/wmp_pkg.sv" "$src/rtl/wmp_sync.sv" "$src/rtl/wmp_clock_gate.sv" "$src/rtl/wmp_ring_node.sv")
 models=(tb/formal/sram_box.sv tb/formal/sdlclkp_model.sv)
 
 # ------------------------------------------------------------------------------
@@ -27,8 +38,8 @@ models=(tb/formal/sram_box.sv tb/formal/sdlclkp_model.sv)
 fault() {
   local name=$1 file=$2 old=$3 new=$4
   mkdir -p "$work/rtl_$name"
-  cp rtl/*.sv "$work/rtl_$name/"
-  python3 - "$file" "$work/rtl_$name/$(basename "$file")" "$old" "$new" <<'PY' || exit 2
+  cp "$src"/rtl/*.sv "$work/rtl_$name/"
+  python3 - "$src/$file" "$work/rtl_$name/$(basename "$file")" "$old" "$new" <<'PY' || exit 2
 import sys
 source, target, old, new = sys.argv[1:]
 text = open(source).read()
@@ -91,24 +102,55 @@ prove() {
   [ "${verdict:-NONE}" = "$expect" ]
 }
 
-failed=0
-prove mutant_19  ring_node_shadow    PASS "${node[@]}" "${models[@]}" tb/formal/ring_node_shadow.sv || failed=1
-prove mutant_99  bank_read_shadow    PASS "${rtl[@]}" "${models[@]}" tb/formal/bank_read_shadow.sv || failed=1
-prove mutant_100 coefficient_shadow  PASS "${rtl[@]}" "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
-prove mutant_105 multiply_tag_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/multiply_tag_shadow.sv || failed=1
+# PROOF_MUTANTS lists the mutants to prove, each with its fault cases. The
+# lag-2 revision's mutation check catches mutant 105 with its bench (the
+# stuck valid bit reaches the lag-2 sums), so `make lag2_proofs` leaves it out.
+mutants=" ${PROOF_MUTANTS:-19 99 100 105} "
+wants() { [[ $mutants == *" $1 "* ]]; }
+for m in $mutants; do
+  case $m in
+    19|99|100|105) ;;
+    *) echo "run_proofs.sh: no proof for mutant $m"; echo "PROOFS FAIL"; exit 2 ;;
+  esac
+done
+if [ -z "${mutants// /}" ]; then
+  echo "run_proofs.sh: no mutant to prove"; echo "PROOFS FAIL"; exit 2
+fi
 
-prove fault_19  ring_node_shadow    FAIL $(printf "$work/rtl_fault_19/%s " $(basename -a "${node[@]}")) "${models[@]}" \
-  tb/formal/ring_node_shadow.sv || failed=1
-prove fault_99  bank_read_shadow    FAIL $(printf "$work/rtl_fault_99/%s " $(basename -a "${rtl[@]}")) "${models[@]}" \
-  tb/formal/bank_read_shadow.sv || failed=1
+failed=0
+if wants 19; then
+  prove mutant_19 ring_node_shadow PASS "${node[@]}" "${models[@]}" tb/formal/ring_node_shadow.sv || failed=1
+fi
+if wants 99; then
+  prove mutant_99 bank_read_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/bank_read_shadow.sv || failed=1
+fi
+if wants 100; then
+  prove mutant_100 coefficient_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
+fi
+if wants 105; then
+  prove mutant_105 multiply_tag_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/multiply_tag_shadow.sv || failed=1
+fi
+
+if wants 19; then
+  prove fault_19 ring_node_shadow FAIL $(printf "$work/rtl_fault_19/%s " $(basename -a "${node[@]}")) "${models[@]}" \
+    tb/formal/ring_node_shadow.sv || failed=1
+fi
+if wants 99; then
+  prove fault_99 bank_read_shadow FAIL $(printf "$work/rtl_fault_99/%s " $(basename -a "${rtl[@]}")) "${models[@]}" \
+    tb/formal/bank_read_shadow.sv || failed=1
+fi
 # A pass needs a whole window, far beyond the base case, so on these faults
 # the proofs end with the induction failing rather than with a trace.
-prove fault_100 coefficient_shadow  UNKNOWN $(printf "$work/rtl_fault_100/%s " $(basename -a "${rtl[@]}")) "${models[@]}" \
-  tb/formal/coefficient_shadow.sv || failed=1
-prove fault_100_row coefficient_shadow UNKNOWN $(printf "$work/rtl_fault_100_row/%s " $(basename -a "${rtl[@]}")) \
-  "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
-prove fault_105 multiply_tag_shadow UNKNOWN $(printf "$work/rtl_fault_105/%s " $(basename -a "${rtl[@]}")) "${models[@]}" \
-  tb/formal/multiply_tag_shadow.sv || failed=1
+if wants 100; then
+  prove fault_100 coefficient_shadow UNKNOWN $(printf "$work/rtl_fault_100/%s " $(basename -a "${rtl[@]}")) \
+    "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
+  prove fault_100_row coefficient_shadow UNKNOWN $(printf "$work/rtl_fault_100_row/%s " $(basename -a "${rtl[@]}")) \
+    "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
+fi
+if wants 105; then
+  prove fault_105 multiply_tag_shadow UNKNOWN $(printf "$work/rtl_fault_105/%s " $(basename -a "${rtl[@]}")) \
+    "${models[@]}" tb/formal/multiply_tag_shadow.sv || failed=1
+fi
 
 if [ $failed -eq 0 ]; then echo "PROOFS PASS"; else echo "PROOFS FAIL"; fi
 exit $failed
