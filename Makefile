@@ -8,7 +8,7 @@ THREADS    ?= 8
 SIGNOFF    ?= signoff
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases model bench function proofs check-early ci signoff signoff_wmp signoff_wmp_lag2 \
+.PHONY: all cases model bench function proofs band_report check-early ci signoff signoff_wmp signoff_wmp_lag2 \
     signoff_checks_wmp signoff_checks_wmp_lag2 layout_png power_sources clean
 
 all: bench
@@ -36,6 +36,16 @@ function:
 # Proofs that the mutants the mutation check leaves change no port (tb/formal).
 proofs:
 	tb/formal/run_proofs.sh
+
+# Fill by 50 um square, global-route demand by region and the places of the
+# ring node and the pin strips' cells, from one stage database of a flow folder
+# (the lag-2 revision's with BAND_FLOW=build/lag2/flow).
+BAND_FLOW ?= $(WMP_BUILD)
+BAND_ODB  ?= 3_place.odb
+
+band_report:
+	WMP_RESULTS=$(BAND_FLOW)/results/sky130hd/wmp/base WMP_LOGS=$(BAND_FLOW)/logs/sky130hd/wmp/base \
+	WMP_ODB=$(BAND_ODB) openroad -no_splash -no_init -threads 1 -exit scripts/band_report.tcl
 
 # ------------------------------------------------------------------------------
 # Flow stages
