@@ -264,31 +264,37 @@ DR-44  serious   Detailed routing of both revisions stalled in the band below   
 
 The floorplan change of DR-44 was reviewed from the requirements and the
 changed floorplan alone, with arithmetic on the plan's own figures and no
-tool run. The findings are listed below. None is settled yet.
+tool run. The findings are listed below. The figures that they ask for were
+taken on run7's databases (Closure of Both Revisions, Round 7, section 6).
 
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix or test                                                     Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
-DR-45  serious   Uniform density 0.68 with the 1.19 to 1.34 local factor seen   A lag-2 detailed route with no marker, and the worst 50 um      open
-                 in run3 still gives 0.81 to 0.91 in 50 um squares, above the   square after repair reported at placement. Less growth in
-                 0.88 at which routing stalled. The pin buffers and capture     place (repair at placement, timing-driven placement) if it
-                 cells do not spread with the placer's density.                 does not route.
-DR-46  serious   The stalled squares lie in the band below the north banks,     Congestion and fill reported for the band below the north       open
-                 which carry no pin strip, and the north channel's new cells    banks and for the mouth of the north channel at global route.
-                 reach the band through the mouth in that same row.
-DR-47  minor     The mouth of the north channel (243 um wide) is not checked    Global-route usage and overflow in x 1,012 to 1,255 um, y       open
-                 for capacity. About 450 nets may cross it by a Rent estimate,  1,000 to 1,090 um.
-                 against 528 met2 and about 250 met4 tracks shared with the
-                 band.
-DR-48  minor     The floorplan check holds the gaps and the south channel, but  The strips checked as keep-outs that only pin buffers and       open
-                 not the south pin strips, and nothing limits fill in the       capture cells may enter, and a fill limit on 50 um squares.
-                 band.
-DR-49  minor     The ring node is said to sit at the foot of the south          The ring node is placed in the band at the channel's foot,      open
-                 channel, which is blocked to the placer and held to 10% fill.  as the WMP Design Specification (section 10) has it, and its
-                                                                                place reported.
-DR-50  minor     The densities quoted (0.68, 0.74) do not follow from 48.05%    The placer's figures count the cells' pin-density adjustment    open
-                 utilization and the blockages (0.62 by the plan's numbers).    (100,241 um2) and the halos; the record states what each
-                                                                                figure counts.
+DR-45  serious   Uniform density 0.68 with the 1.19 to 1.34 local factor seen   A lag-2 detailed route with no marker, and the worst 50 um      Closure of Both Revisions,
+                 in run3 still gives 0.81 to 0.91 in 50 um squares, above the   square after repair reported at placement. Less growth in       Round 7, sections 2 and 6.1:
+                 0.88 at which routing stalled. The pin buffers and capture     place (repair at placement, timing-driven placement) if it      lag-2 main route 0 markers;
+                 cells do not spread with the placer's density.                 does not route.                                                 worst square 87.0% at placement
+DR-46  serious   The stalled squares lie in the band below the north banks,     Congestion and fill reported for the band below the north       Closure of Both Revisions,
+                 which carry no pin strip, and the north channel's new cells    banks and for the mouth of the north channel at global route.   Round 7, section 6.2: fill and
+                 reach the band through the mouth in that same row.                                                                             guide demand reported; met2
+                                                                                                                                                fullest, router overflow 0
+DR-47  minor     The mouth of the north channel (243 um wide) is not checked    Global-route usage and overflow in x 1,012 to 1,255 um, y       Closure of Both Revisions,
+                 for capacity. About 450 nets may cross it by a Rent estimate,  1,000 to 1,090 um.                                              Round 7, section 6.2: met2
+                 against 528 met2 and about 250 met4 tracks shared with the                                                                     guides 0.90 and 0.91 of
+                 band.                                                                                                                          adjusted tracks, router
+                                                                                                                                                overflow 0
+DR-48  minor     The floorplan check holds the gaps and the south channel, but  The strips checked as keep-outs that only pin buffers and       Open. Measured in Round 7,
+                 not the south pin strips, and nothing limits fill in the       capture cells may enter, and a fill limit on 50 um squares.     section 6.3: every strip holds
+                 band.                                                                                                                          repair buffers, tie cells and
+                                                                                                                                                some logic, fill at most 12.8%;
+                                                                                                                                                no check added
+DR-49  minor     The ring node is said to sit at the foot of the south          The ring node is placed in the band at the channel's foot, as   Closure of Both Revisions,
+                 channel, which is blocked to the placer and held to 10% fill.  the WMP Design Specification (section 10) has it, and its       Round 7, section 6.3: node in
+                                                                                place reported.                                                 the band, centroid about 125 um
+                                                                                                                                                above the channel's foot
+DR-50  minor     The densities quoted (0.68, 0.74) do not follow from 48.05%    The placer's figures count the cells' pin-density adjustment    Closure of Both Revisions,
+                 utilization and the blockages (0.62 by the plan's numbers).    (100,241 um2) and the halos; the record states what each        Round 7, section 6.1: what each
+                                                                                figure counts.                                                  density figure counts
 =====  ========  =============================================================  ==============================================================  ===============================
 
 
@@ -392,4 +398,31 @@ DR-60  serious   The main routes' first iterations take about 25 minutes each   
                  and global routing is most congested in the logic between x =  19 min; the whole main route no shorter) but stopped the base
                  500 and 700 um.                                                stage in the incremental route after antenna repair
                                                                                 (GRT-0232). The headroom stays at 0.30, 0.25, 0.10 and 0.
+=====  ========  =============================================================  ==============================================================  ===============================
+
+
+14 Findings of the Seventh Closure Round
+========================================
+
+The seventh closure round (Closure of Both Revisions, Round 7) ran both
+revisions from a clean clone to their change rounds and changed the change
+rounds' pin access. The floorplan, the placement, the routing grid and the
+RTL are unchanged.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-61  serious   A change round gave a resized cell the access-point class of   The change rounds let the router run its own pin access for     Closure of Both Revisions,
+                 an unchanged twin of the new master, so that the router could  the changed cells. Trials on run7's lag-2 first-round           Round 7, sections 3 and 4
+                 skip its own pin access. In run7's lag-2 second round          database: pin guides added over every GCell of the changed
+                 u_input_framer/_0623_ (inv_12 to inv_16 in place) then had     cells' pins gave the same error (try8); with the router's own
+                 its Y pin reported as not covered by the guides of             pin access the round passed the guide processing (try9) and,
+                 window_latch, whose route incremental global routing had       with the added guides as well, routed to no marker and no
+                 kept, and the router stopped (DRT-0215, DRT-0218).             antenna net (try8b). No full run yet.
+DR-62  serious   The base revision's first change round in run7 started from    Open. Whether the 103 pins lie on nets that the route stage's   Closure of Both Revisions,
+                 103 slew and capacitance pins and -0.365 ns (run4: 2 pins,     diode rounds rerouted (220, 182 and 179 worker-edge nets) was   Round 7, section 3 (run7
+                 +0.470 ns), moved 57 resized cells by up to 81.6 um in the     not traced. Candidates: repair of those nets before the change  stopped)
+                 densest logic and rerouted 344 nets, and its route stayed at   stage, and a displacement limit for the change round's
+                 10,000 to 11,700 markers for four iterations of about 10       legalisation.
+                 minutes.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -162,10 +162,14 @@ global_route -end_incremental -verbose
 # Access points
 # ------------------------------------------------------------------------------
 
-# Changed cells take the access-point class of an unchanged twin, so the
-# router can skip its own pin access (tie_padding.tcl).
+# The router runs its own pin access for the changed cells. With the
+# access-point class of an unchanged twin (wmp_route_change, tie_padding.tcl)
+# it stopped in run7's lag-2 second round on window_latch, whose driver had
+# grown from inv_12 to inv_16 in place (DRT-0218, Closure of Both Revisions,
+# Round 7, section 4); the same round routed with its own pin access.
 if {[dict size $nets] > 0} {
-    wmp_route_change [concat $resized $added] $::env(REPORTS_DIR)/${::stem}_drc.rpt
+    puts "access: [llength [concat $resized $added]] changed cells, the router runs its own pin access"
+    wmp_detailed_route $::env(REPORTS_DIR)/${::stem}_drc.rpt
 }
 
 # ------------------------------------------------------------------------------

@@ -106,4 +106,9 @@ grt-try6a-lag2     global route    -          -         -        518       -    
 grt-try6b-base     global route    +0.101     -         -        0         -       n/r             Closure of Both Revisions, Round 6, section 3.2 (GRT-0232)
 grt-try6b-lag2     global route    +0.059     -         -        0         -       n/r             Closure of Both Revisions, Round 6, section 3.2, no OCV
 drt-try6b-lag2     route, iter 0   -          -         -        0         52801   n/r             Closure of Both Revisions, Round 6, section 3.2
+drt-run7-base      route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 7, section 2 (31 iter., 70 antenna nets, 0 after 3 rounds)
+drt-run7-lag2      route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 7, section 2 (22 iter., 77 antenna nets, 0 after 3 rounds)
+eco-run7-base      change 1        -0.365     -         +0.069   -         10395   n/r             Closure of Both Revisions, Round 7, section 3, before repair, no OCV (stopped)
+eco-run7-lag2      change 2        -0.031     -         +0.070   -         -       n/r             Closure of Both Revisions, Round 7, section 3, before repair, no OCV (DRT-0218)
+eco-try8b-lag2     change 2        +0.162     -         +0.070   -         0       n/r             Closure of Both Revisions, Round 7, section 4, after repair, no OCV
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================

@@ -42,7 +42,7 @@ SRAMs' typical-only timing view are estimates.
 | DRC, LVS | clean | clean, both revisions | whole sign-off of run4 |
 | Scan chains | 8, by placement | 765 to 1,116 flops, lag-2 842 to 1,116, SCAN SHIFT PASS on both | `make scan_shift` on run4's final netlists |
 | Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on run4's final netlists |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 19, 99, 100 and 105 proved equivalent (tb/formal); lag-2 28 of 30 and 17 of 20 | `make function` on the tree of b4b7f2c; `make lag2_function`, 6566acc |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 19, 99, 100 and 105 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 19, 99 and 100 proved unobservable (`make lag2_proofs`, b07716f) | `make function` on the tree of b4b7f2c; lag-2: whole sign-off of run4 (a970a3f) |
 | Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
 | Gate-level simulation | every run from every start | pass on the synthesized and final netlists | whole sign-off, 9a29679 |
@@ -186,14 +186,33 @@ that a run may take:
   markers, but the base revision's stage stopped in its antenna repair
   (GRT-0232). The headroom is unchanged.
 
+The seventh round (Closure of Both Revisions, Round 7) started one clean
+`make signoff SIGNOFF_ARGS="--record --release"` of b07716f (run7):
+
+- Both revisions repeated run6 exactly to global route, and both route
+  stages ended with no marker and no antenna net (main routes 2 h 10 min and
+  2 h 21 min, then three diode rounds each with the router's pin access
+  kept).
+- The lag-2 revision's second change round stopped in the router
+  (DRT-0218 on window_latch) after it had resized u_input_framer/_0623_ in
+  place and given it a twin's access points (DR-61). In trials on run7's
+  database the round passed with the router's own pin access, which the
+  change rounds now use.
+- The base revision's first change round started from 103 slew and
+  capacitance pins and -0.365 ns, and its reroute of 344 nets stayed near
+  11,000 markers for four iterations (DR-62). run7 was stopped there.
+- The floorplan review's findings DR-45 to DR-50 now have their figures
+  (fill by 50 um square, route demand in the band and the channel mouth, the
+  ring node's place, the pin strips' cells; `make band_report`).
+
 Open: one clean-checkout `make signoff` of a single commit from an empty
 build folder that passes for both revisions within eight hours; no flow run
-has yet been completed at HEAD, which also keeps state registers in their
-RTL encoding, swaps no pins in any stage and runs the lag-2 flow at 9
-threads and the base at 6. The congestion of the logic between x = 500 and
+has yet been completed at HEAD, whose change rounds now run the router's own
+pin access (DR-61, untested in a full run), and the base revision's change
+round (DR-62). The congestion of the logic between x = 500 and
 700 um that makes the main routes long (DR-60), the antenna aim of at most
-10 nets after the main route (DR-56) and the review findings DR-45 to DR-50
-are open. The base revision passed the sign-off in run4, but not in a clean
+10 nets after the main route (DR-56, 70 and 77 nets in run7) and the pin
+strips' keep-out check (DR-48) are open. The base revision passed the sign-off in run4, but not in a clean
 single-commit run; the lag-2 revision is not signed off. The hand-off views
 were last built from the first pass's database (`make handoff` ran again on
 run4's base database in the fifth round, and passed), and release 1.0 has
