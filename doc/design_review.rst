@@ -345,16 +345,16 @@ floorplan, the routing grid and the RTL are unchanged.
 Id     Severity  Failing case                                                   Fix or test                                                     Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
 DR-54  serious   (Round 4.) The lag-2 rtl class failed on 163 registers of      The change round's setup repair swaps no pins (9db3ae3). Test:  Closure of Both Revisions,
-                 u_snr_estimator.threshold. It passed on every database of      run4's 5_5_eco.odb with the two swaps undone passed the class   Round 5, section 1.1
-                 run4's lag-2 flow up to the antenna stage and failed from the  (428 s). Also: register arrays keep one flip-flop word for
-                 first change round on, whose setup repair swapped the inputs   each RTL entry (synth_memories.tcl, 739cfe7), since merged
+                 u_snr_estimator.threshold. It passed on every database of      run4's 5_5_eco.odb with the two swaps undone passed the class   Round 5, section 1.1; Round 7,
+                 run4's lag-2 flow up to the antenna stage and failed from the  (428 s). Also: register arrays keep one flip-flop word for      section 4 (rtl class passed on
+                 first change round on, whose setup repair swapped the inputs   each RTL entry (synth_memories.tcl, 739cfe7), since merged      a routed lag-2 trial database)
                  of two gates (u_input_framer/_0621_ nor2_4 and _0622_          words gave names of other RTL registers.
                  nand2_4); the equiv class passed.
 DR-55  serious   (Round 4.) A leaf net of the register tree spans 563 um. A     A leaf net whose driver and sinks span more than 300 um is      Closure of Both Revisions,
-                 cluster limit given to the tree builder (10 sinks within 100   split at the median of its sinks, the far half on a new buffer  Round 5, section 1.2
-                 um) drove sinks straight from branch nets over up to 800 um    of the same cell fed from the same net (flow/clock_leaves.tcl,
-                 instead (worst estimated clock-pin slew at tt 0.293 ns         ad3aa14). On run4's lag-2 tree the worst estimate falls from
-                 against 0.149 without it).                                     0.149 to 0.101 ns.
+                 cluster limit given to the tree builder (10 sinks within 100   split at the median of its sinks, the far half on a new buffer  Round 5, section 1.2; Round 7,
+                 um) drove sinks straight from branch nets over up to 800 um    of the same cell fed from the same net (flow/clock_leaves.tcl,  section 4 (clocks class passed
+                 instead (worst estimated clock-pin slew at tt 0.293 ns         ad3aa14). On run4's lag-2 tree the worst estimate falls from    on a routed lag-2 trial
+                 against 0.149 without it).                                     0.149 to 0.101 ns.                                              database)
 DR-52  minor     (Round 4.)                                                     The route stage's diode rounds read the tie cells' padding      Closure of Both Revisions,
                                                                                 (739cfe7).                                                      Round 5
 DR-53  serious   (Round 4.)                                                     The tree stage joins the port taps to the supplies before       Closure of Both Revisions,

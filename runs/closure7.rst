@@ -141,9 +141,8 @@ try8        pin guides added on li1 and met1 over every   8 guides added, then t
 try8b       as try8, and the router's own pin access      pin access 6 min 21 s; route 236, 28, 18, 5, 5 and
             for the changed cells                         0 markers; 0 antenna nets; setup +0.162 ns after
                                                           repair
-try9        the router's own pin access alone             guide processing passed (DRT-0245 reached without
-                                                          an error); route not waited for when this was
-                                                          written
+try9        the router's own pin access alone, as in      pin access 8 min 33 s at 6 threads; route 240, 28,
+            the committed change                          18, 5, 5 and 0 markers; 0 antenna nets
 ==========  ============================================  ===================================================
 
 So the stop comes from the access-point class that the resized cell took
@@ -153,6 +152,29 @@ seven minutes a round; the guide change of try8 was not kept. The twin
 classes stay in use for cells that the antenna stage only moves off the tie
 cells' padding, whose master does not change. No full run has used the new
 change rounds yet.
+
+try8b's database was taken through the final stage (names, supply pins,
+finishing and GDS, run by hand with the flow's commands) and through
+``signoff run signoff/wmp_lag2.toml --only
+rtl,clocks,slack,electrical,antenna,routing``. All six classes passed:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 113 s
+   PASS  electrical   19 of 19 items passed, 148 s
+   PASS  slack        45 of 45 items passed, 148 s
+   PASS  rtl          7 of 7 items passed, 256 s
+   PASS  clocks       16 of 16 items passed, 283 s
+   PASS  routing      6 of 6 items passed, 333 s
+   figures: wire_length_um=3.0123e+06 period_ns=11.904 setup_slack_ns=0.27063 hold_slack_ns=0.060971
+   SIGNOFF PARTIAL wmp_lag2 (not signed off): 6 passed; not run: ...
+
+These are the first lag-2 sign-off results since run4 in which the rtl and
+clocks classes pass, so the fixes of DR-54 (no pin swaps, register arrays
+kept per RTL entry) and DR-55 (long clock leaf nets split) hold on a routed
+lag-2 database. The database is a trial: it mixes run7's stages with a
+change round run by hand, and its rtl class rests in part on 20,000 random
+cycles for 32 of 21,514 compare points (the check's own note).
 
 5 Run Time and What Was Not Run
 ===============================
