@@ -413,16 +413,18 @@ RTL are unchanged.
 Id     Severity  Failing case                                                   Fix or test                                                     Covered by
 =====  ========  =============================================================  ==============================================================  ===============================
 DR-61  serious   A change round gave a resized cell the access-point class of   The change rounds let the router run its own pin access for     Closure of Both Revisions,
-                 an unchanged twin of the new master, so that the router could  the changed cells. Trials on run7's lag-2 first-round           Round 7, sections 3 and 4
-                 skip its own pin access. In run7's lag-2 second round          database: pin guides added over every GCell of the changed
-                 u_input_framer/_0623_ (inv_12 to inv_16 in place) then had     cells' pins gave the same error (try8); with the router's own
-                 its Y pin reported as not covered by the guides of             pin access the round passed the guide processing (try9) and,
-                 window_latch, whose route incremental global routing had       with the added guides as well, routed to no marker and no
-                 kept, and the router stopped (DRT-0215, DRT-0218).             antenna net (try8b). No full run yet.
-DR-62  serious   The base revision's first change round in run7 started from    Open. Whether the 103 pins lie on nets that the route stage's   Closure of Both Revisions,
-                 103 slew and capacitance pins and -0.365 ns (run4: 2 pins,     diode rounds rerouted (220, 182 and 179 worker-edge nets) was   Round 7, section 3 (run7
-                 +0.470 ns), moved 57 resized cells by up to 81.6 um in the     not traced. Candidates: repair of those nets before the change  stopped)
-                 densest logic and rerouted 344 nets, and its route stayed at   stage, and a displacement limit for the change round's
-                 10,000 to 11,700 markers for four iterations of about 10       legalisation.
-                 minutes.
+                 an unchanged twin of the new master, so that the router could  the changed cells (649bad0). Trials on run7's lag-2 first-      Round 7, sections 3 and 4
+                 skip its own pin access. In run7's lag-2 second round          round database: pin guides added over every GCell of the
+                 u_input_framer/_0623_ (inv_12 to inv_16 in place) then had     changed cells' pins gave the same error (try8); with the
+                 its Y pin reported as not covered by the guides of             router's own pin access the round routed to no marker and no
+                 window_latch, whose route incremental global routing had       antenna net, alone (try9) and with the added guides (try8b),
+                 kept, and the router stopped (DRT-0215, DRT-0218).             and try8b's database passed rtl, clocks, slack, electrical,
+                                                                                antenna and routing at sign-off. No full run yet.
+DR-62  serious   The base revision's first change round in run7 started from    Open. The 103 pins lie on 36 nets that the main route had       Closure of Both Revisions,
+                 103 slew and capacitance pins and -0.365 ns (run4: 2 pins,     routed at 1.19 to 4.01 times their half-perimeter (31 at 1.5    Round 7, section 3 (run7
+                 +0.470 ns), moved 57 resized cells by up to 81.6 um in the     or more); the diode rounds changed their lengths by -4% to      stopped)
+                 densest logic and rerouted 344 nets, and its route stayed at   +3%. So the detours of the main route in the congested logic
+                 10,000 to 11,700 markers for four iterations of about 10       (DR-60) are the cause. Candidates: less congestion there, a
+                 minutes.                                                       detour check with repair before the change stage, and a
+                                                                                displacement limit for the change round's legalisation.
 =====  ========  =============================================================  ==============================================================  ===============================

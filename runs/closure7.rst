@@ -118,10 +118,14 @@ that revision.
 The base revision's first round started from a database with far more to
 repair than in run4 (103 pins and -0.365 ns against 2 pins and +0.470 ns).
 The worst pins were u_window_banks/_1301_/Y (1.797 ns against 0.75) and
-u_whitening_array/_43017_/X (1.730 ns). The route stage's diode rounds had
-rerouted 220, 182 and 179 nets whose wires ended on a worker edge inside a
-pin (DR-53); whether the 103 pins lie on those nets was not traced. The
-round's repair moved 57 cells by up to 81.6 um in the densest part of the
+u_whitening_array/_43017_/X (1.730 ns). The 103 pins lie on 36 nets. Their
+routed lengths (dbWire lengths, read with a scratch script on
+5_2_route_main.odb and 5_4_antenna.odb) show that the main route had
+already taken 31 of them to 1.5 times their half-perimeter or more (1.19 to
+4.01, mean 2.4; u_whitening_array/_11259_ 360.5 um for 90.0 um), and that
+the diode rounds, which rerouted 220, 182 and 179 nets, changed them by
+-4% to +3% only. The slew misses are detours of the main route in the
+congested logic (DR-60), not of the diode rounds. The round's repair moved 57 cells by up to 81.6 um in the densest part of the
 logic, and its reroute of 344 nets stayed at 10,000 to 11,700 markers for
 its first four iterations (about 10 minutes each), where run4's first round
 went from 509 to 0 in four.
