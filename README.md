@@ -197,10 +197,15 @@ The seventh round (Closure of Both Revisions, Round 7) started one clean
   (DRT-0218 on window_latch) after it had resized u_input_framer/_0623_ in
   place and given it a twin's access points (DR-61). In trials on run7's
   database the round passed with the router's own pin access, which the
-  change rounds now use.
+  change rounds now use, and the trial database passed the rtl, clocks,
+  slack (setup +0.271 ns, hold +0.061 ns), electrical, antenna and routing
+  classes of the lag-2 sign-off, so DR-54 and DR-55 hold on a routed
+  lag-2 database.
 - The base revision's first change round started from 103 slew and
   capacitance pins and -0.365 ns, and its reroute of 344 nets stayed near
-  11,000 markers for four iterations (DR-62). run7 was stopped there.
+  11,000 markers for four iterations (DR-62). run7 was stopped there. The
+  103 pins lie on 36 nets that the main route had detoured to 1.2 to 4.0
+  times their half-perimeter in the congested logic (DR-60).
 - The floorplan review's findings DR-45 to DR-50 now have their figures
   (fill by 50 um square, route demand in the band and the channel mouth, the
   ring node's place, the pin strips' cells; `make band_report`).
