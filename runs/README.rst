@@ -111,4 +111,5 @@ drt-run7-lag2      route stage     -          -         -        0         0    
 eco-run7-base      change 1        -0.365     -         +0.069   -         10395   n/r             Closure of Both Revisions, Round 7, section 3, before repair, no OCV (stopped)
 eco-run7-lag2      change 2        -0.031     -         +0.070   -         -       n/r             Closure of Both Revisions, Round 7, section 3, before repair, no OCV (DRT-0218)
 eco-try8b-lag2     change 2        +0.162     -         +0.070   -         0       n/r             Closure of Both Revisions, Round 7, section 4, after repair, no OCV
+signoff-try8b-l2   sign-off        +0.271     0.0       +0.061   0         0       727,344         Closure of Both Revisions, Round 7, section 4 (trial; FAIL: record only)
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================

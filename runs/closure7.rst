@@ -173,6 +173,36 @@ rtl,clocks,slack,electrical,antenna,routing``. All six classes passed:
    figures: wire_length_um=3.0123e+06 period_ns=11.904 setup_slack_ns=0.27063 hold_slack_ns=0.060971
    SIGNOFF PARTIAL wmp_lag2 (not signed off): 6 passed; not run: ...
 
+The whole ``signoff run signoff/wmp_lag2.toml`` (12 jobs) then ran on the
+same build, with run4's base final database in place of the base revision's
+for the frozen class (outline, pins and met5 grid are those of run4's base
+revision). Every design class passed; only the record class failed, because
+runs/signoff.csv holds run4's figures and this run was not a ``--record``
+run:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 968 s
+   PASS  drc          3 of 3 items passed, 1592 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       18 of 20 items passed, 0 s
+   SIGNOFF FAIL wmp_lag2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+   record: wire_length_um 3.0123e+06, recorded as 2.9483e+06 (within 5.9e+04)
+   record: excepted_endpoints 1988, recorded as 1992 (within 0.02)
+
+===========================================  =====================
+Figure (try8b lag-2, whole sign-off)         Value
+===========================================  =====================
+setup slack, worst corner (func, ss)         +0.271 ns
+hold slack, worst corner (func, ff)          +0.061 ns
+port skew, clk_core                          0.229 ns
+power, workload, tt_025C_1v80                69.6 mW
+static IR drop                               0.155% (2.79 mV)
+DRC, LVS, antenna                            clean
+mutants (all, control)                       29 of 30, 18 of 20
+===========================================  =====================
+
 These are the first lag-2 sign-off results since run4 in which the rtl and
 clocks classes pass, so the fixes of DR-54 (no pin swaps, register arrays
 kept per RTL entry) and DR-55 (long clock leaf nets split) hold on a routed

@@ -197,10 +197,11 @@ The seventh round (Closure of Both Revisions, Round 7) started one clean
   (DRT-0218 on window_latch) after it had resized u_input_framer/_0623_ in
   place and given it a twin's access points (DR-61). In trials on run7's
   database the round passed with the router's own pin access, which the
-  change rounds now use, and the trial database passed the rtl, clocks,
-  slack (setup +0.271 ns, hold +0.061 ns), electrical, antenna and routing
-  classes of the lag-2 sign-off, so DR-54 and DR-55 hold on a routed
-  lag-2 database.
+  change rounds now use. The trial database, taken through the final stage
+  by hand, passed every design class of the whole lag-2 sign-off (30 passed;
+  setup +0.271 ns, hold +0.061 ns, DRC and LVS clean) and failed only the
+  record class, whose figures are run4's, so DR-54 and DR-55 hold on a routed
+  lag-2 database. It is a trial, not a clean run of one commit.
 - The base revision's first change round started from 103 slew and
   capacitance pins and -0.365 ns, and its reroute of 344 nets stayed near
   11,000 markers for four iterations (DR-62). run7 was stopped there. The
