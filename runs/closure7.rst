@@ -125,7 +125,20 @@ already taken 31 of them to 1.5 times their half-perimeter or more (1.19 to
 4.01, mean 2.4; u_whitening_array/_11259_ 360.5 um for 90.0 um), and that
 the diode rounds, which rerouted 220, 182 and 179 nets, changed them by
 -4% to +3% only. The slew misses are detours of the main route in the
-congested logic (DR-60), not of the diode rounds. The round's repair moved 57 cells by up to 81.6 um in the densest part of the
+congested logic (DR-60), not of the diode rounds. A trial of the same round
+with the legalisation held to 15 um and two rows (try10,
+``detailed_placement -max_displacement {15 6}``) stopped at once:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 21 instances:
+   [INFO DPL-0035]  u_whitening_array/_43121_
+   [INFO DPL-0035]  u_whitening_array/_43017_
+   [INFO DPL-0035]  u_window_banks/_1301_
+   [ERROR DPL-0036] Detailed placement failed.
+
+So 21 of the 66 changed cells find no room within 15 um, and the long moves
+are forced by the fill of that logic, not chosen by the legaliser. The round's repair moved 57 cells by up to 81.6 um in the densest part of the
 logic, and its reroute of 344 nets stayed at 10,000 to 11,700 markers for
 its first four iterations (about 10 minutes each), where run4's first round
 went from 509 to 0 in four.
