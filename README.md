@@ -237,6 +237,8 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 |---|---|
 | `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make proofs`, `make lag2_proofs` | the proofs under tb/formal that the mutants which the mutation check leaves change no port, with their fault cases, on the base RTL and on the lag-2 revision's patched copy; end with PROOFS PASS or PROOFS FAIL |
+| `make band_report` | fill by 50 um square, global-route demand in the band below the north banks and at the north channel's mouth, and the places of the ring node and of the pin strips' cells, from one stage database (`BAND_FLOW`, `BAND_ODB`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `antenna`, `final` | flow stages, each saved under build/flow; `final` writes 6_final.* and the GDS |
 | `make eco` | the engineering change on the routed database in two rounds (flow/eco.tcl, described in Engineering Change on the Routed Block; the second round, 5_6_eco2, extracts the first round's result again), which `final` reads |
 | `make signoff` | both revisions: `final` and `lag2_final` side by side, then the checks of `signoff_wmp` and `signoff_wmp_lag2`, the base's when its flow ends and the lag-2 revision's when both have ended, with logs in build/signoff/logs; fails if any flow or check fails |
