@@ -424,8 +424,9 @@ DR-62  serious   The base revision's first change round in run7 started from    
                  103 slew and capacitance pins and -0.365 ns (run4: 2 pins,     routed at 1.19 to 4.01 times their half-perimeter (31 at 1.5    Round 7, section 3 (run7
                  +0.470 ns), moved 57 resized cells by up to 81.6 um in the     or more); the diode rounds changed their lengths by -4% to      stopped)
                  densest logic and rerouted 344 nets, and its route stayed at   +3%. With the round's legalisation held to 15 um, 21 of the 66
-                 10,000 to 11,700 markers for four iterations of about 10       changed cells found no room (DPL-0036, try10). So the fill and
-                 minutes.                                                       congestion of that logic (DR-60) cause both the detours and
-                                                                                the long moves; the fix belongs at placement (less fill
-                                                                                there), not in the change round.
+                 10,000 to 11,700 markers for four iterations of about 10       changed cells found no room (DPL-0036, try10). The squares
+                 minutes.                                                       there reach 94 to 97% fill, mostly from the tree stage's clock
+                                                                                and hold buffers (x 462.42, y 713.60 um: 77.0% placed, 94.1%
+                                                                                after the tree). The fix belongs ahead of the tree: room for
+                                                                                its buffers in that logic.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -138,7 +138,16 @@ with the legalisation held to 15 um and two rows (try10,
    [ERROR DPL-0036] Detailed placement failed.
 
 So 21 of the 66 changed cells find no room within 15 um, and the long moves
-are forced by the fill of that logic, not chosen by the legaliser. The round's repair moved 57 cells by up to 81.6 um in the densest part of the
+are forced by the fill of that logic, not chosen by the legaliser.
+
+``make band_report`` on run7's base 4_cts.odb shows where that fill comes
+from. The squares that reach 94 to 97% at global route were at 71 to 93%
+after placement and gained almost all of the difference in the clock-tree
+stage (mean growth over the core 2.7 points). In the square at x 462.42,
+y 713.60 um, for example, the fill went from 77.0% (3_place) to 94.1%
+(4_cts) and 93.9% (5_1_grt); a scratch count of its cells gave 19 clock
+buffers (316 um2) and 18 hold buffers (162 um2) added by the tree stage, on
+2,500 um2 of rows. The round's repair moved 57 cells by up to 81.6 um in the densest part of the
 logic, and its reroute of 344 nets stayed at 10,000 to 11,700 markers for
 its first four iterations (about 10 minutes each), where run4's first round
 went from 509 to 0 in four.
