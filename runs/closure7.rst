@@ -141,7 +141,7 @@ So 21 of the 66 changed cells find no room within 15 um, and the long moves
 are forced by the fill of that logic, not chosen by the legaliser.
 
 ``make band_report`` on run7's base 4_cts.odb shows where that fill comes
-from. The squares that reach 94 to 97% at global route were at 71 to 93%
+from. The squares that reach 94 to 97% at global route were at 77 to 93%
 after placement and gained almost all of the difference in the clock-tree
 stage (mean growth over the core 2.7 points). In the square at x 462.42,
 y 713.60 um, for example, the fill went from 77.0% (3_place) to 94.1%
