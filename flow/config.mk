@@ -163,16 +163,21 @@ export WMP_PORT_LATE_NS       = 0.3
 # global_route.tcl sets the router's layer headroom and this stage's repair
 # margins. Antennas are repaired on the global route, ahead of detailed
 # routing; the SRAM inputs are buffered at their pins (macro_pins.tcl), so no
-# diode has to sit at a macro pin. The antenna stage after detailed routing
-# takes what is left.
+# diode has to sit at a macro pin. global_route_final.tcl then repairs the
+# final global route again, after antenna repair, and runs the SRAM pin check.
+# The antenna stage after detailed routing takes what is left.
 export PRE_GLOBAL_ROUTE_TCL          = $(WMP_ROOT)/flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL         = $(WMP_ROOT)/flow/macro_pins_check.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(WMP_ROOT)/flow/global_route_final.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export SKIP_REPORT_METRICS          = 1
 export WMP_GRT_SLEW_MARGIN           = 25
 export WMP_GRT_CAP_MARGIN            = 15
 export WMP_GRT_SETUP_MARGIN          = 0.15
+# Passes of repair on the final global route, after antenna repair
+# (global_route_final.tcl); a pass that leaves no slew or capacitance pin
+# over the limit ends them.
+export WMP_GRT_FINAL_PASSES          = 2
 
 # ------------------------------------------------------------------------------
 # Detailed routing

@@ -196,7 +196,7 @@ cts: $(WMP_BUILD)/4_cts.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl macro_pins_check.tcl port_registers.tcl) \
+WMP_GRT_INPUTS = $(WMP_BUILD)/4_cts.odb $(addprefix $(WMP_FLOW)/,padding.tcl global_route.tcl global_route_final.tcl macro_pins_check.tcl port_registers.tcl) \
     $(WMP_ROOT)/scripts/port_skew.tcl
 
 $(WMP_STAMPS)/grt: wmp_always $(WMP_BUILD)/4_cts.odb
