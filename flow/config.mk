@@ -174,10 +174,10 @@ export SKIP_REPORT_METRICS          = 1
 export WMP_GRT_SLEW_MARGIN           = 25
 export WMP_GRT_CAP_MARGIN            = 15
 export WMP_GRT_SETUP_MARGIN          = 0.15
-# Passes of repair on the final global route, after antenna repair
+# Passes of a new global route and repair after the stage's antenna repair
 # (global_route_final.tcl); a pass that leaves no slew or capacitance pin
 # over the limit ends them.
-export WMP_GRT_FINAL_PASSES          = 2
+export WMP_GRT_FINAL_PASSES          = 1
 
 # ------------------------------------------------------------------------------
 # Detailed routing
