@@ -420,13 +420,18 @@ DR-61  serious   A change round gave a resized cell the access-point class of   
                  window_latch, whose route incremental global routing had       antenna net, alone (try9) and with the added guides (try8b),
                  kept, and the router stopped (DRT-0215, DRT-0218).             and try8b's database passed rtl, clocks, slack, electrical,
                                                                                 antenna and routing at sign-off. No full run yet.
-DR-62  serious   The base revision's first change round in run7 started from    Open. The 103 pins lie on 36 nets that the main route had       Closure of Both Revisions,
-                 103 slew and capacitance pins and -0.365 ns (run4: 2 pins,     routed at 1.19 to 4.01 times their half-perimeter (31 at 1.5    Round 7, section 3 (run7
-                 +0.470 ns), moved 57 resized cells by up to 81.6 um in the     or more); the diode rounds changed their lengths by -4% to      stopped)
-                 densest logic and rerouted 344 nets, and its route stayed at   +3%. With the round's legalisation held to 15 um, 21 of the 66
-                 10,000 to 11,700 markers for four iterations of about 10       changed cells found no room (DPL-0036, try10). The squares
-                 minutes.                                                       there reach 94 to 97% fill, mostly from the tree stage's clock
-                                                                                and hold buffers (x 462.42, y 713.60 um: 77.0% placed, 94.1%
-                                                                                after the tree). The fix belongs ahead of the tree: room for
-                                                                                its buffers in that logic.
+DR-62  serious   The base revision's first change round in run7 started from    The 103 pins lie on 36 nets that the main route had routed at   Closure of Both Revisions,
+                 103 slew and capacitance pins and -0.365 ns (run4: 2 pins,     1.19 to 4.01 times their half-perimeter; their guides were as   Round 7, section 3; Round 8,
+                 +0.470 ns), moved 57 resized cells by up to 81.6 um in the     long (Round 8, section 1): the detours are the global route's,  section 2
+                 densest logic and rerouted 344 nets, and its route stayed at   from the incremental reroutes after the stage's repair
+                 10,000 to 11,700 markers for four iterations of about 10       (legalisation, five antenna passes), and nothing estimated
+                 minutes.                                                       that final route. With the round's legalisation held to 15 um,
+                                                                                21 of the 66 changed cells found no room (DPL-0036, try10), in
+                                                                                squares at 94 to 97% fill. Fix (878bceb): after antenna repair
+                                                                                the stage routes the whole block again and repeats design,
+                                                                                timing and antenna repair on that route
+                                                                                (global_route_final.tcl): base 73 pins on the old final route,
+                                                                                16 on 7 nets at the end (try11, run9 alike); incremental
+                                                                                passes alone went from 73 to 23 and then 30 pins and -0.309
+                                                                                ns.
 =====  ========  =============================================================  ==============================================================  ===============================

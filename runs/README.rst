@@ -112,4 +112,8 @@ eco-run7-base      change 1        -0.365     -         +0.069   -         10395
 eco-run7-lag2      change 2        -0.031     -         +0.070   -         -       n/r             Closure of Both Revisions, Round 7, section 3, before repair, no OCV (DRT-0218)
 eco-try8b-lag2     change 2        +0.162     -         +0.070   -         0       n/r             Closure of Both Revisions, Round 7, section 4, after repair, no OCV
 signoff-try8b-l2   sign-off        +0.271     0.0       +0.061   0         0       727,344         Closure of Both Revisions, Round 7, section 4 (trial; FAIL: record only)
+grt-try11a-base    global route    -0.309     -         +0.101   0         -       n/r             Closure of Both Revisions, Round 8, section 2.1, no OCV (30 slew pins)
+grt-try11a-lag2    global route    +0.158     -         +0.095   0         -       n/r             Closure of Both Revisions, Round 8, section 2.1, no OCV (1 slew pin)
+grt-try11b-base    global route    +0.153     -         +0.097   0         -       n/r             Closure of Both Revisions, Round 8, section 2.2, no OCV (16 slew pins)
+grt-try11b-lag2    global route    +0.153     -         +0.098   0         -       n/r             Closure of Both Revisions, Round 8, section 2.2, no OCV
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================
