@@ -19,18 +19,27 @@ proc wmp_route_args {drc_report args} {
 }
 
 # Wires ending on a worker edge
-# In its first iteration the router sets up every worker (7 by 7 GCells) from
-# the wires already there. A wire that ends exactly on a worker edge, on a pin
-# that crosses the edge, brings the pin into the worker beyond it, where the
-# pin may have no access point (DRT-1231). u_ring_node/ratio_q[219] RESET_B
-# is this case on run1: its met1 reaches 1014.355 um and its wire ends at
-# 1014.300 um, 21 workers of 48.3 um from the origin. Such nets are returned
-# here, to be routed again.
+# The router sets up every worker (7 by 7 GCells) from the wires already
+# there. A wire that ends exactly on a worker edge, on a pin that crosses the
+# edge, brings the pin into the worker beyond it, where the pin may have no
+# access point (DRT-1231). u_ring_node/ratio_q[219] RESET_B is this case on
+# run1: its met1 reaches 1014.355 um and its wire ends at 1014.300 um, 21
+# workers of 48.3 um from the origin. The workers of the first three
+# iterations are offset by 0, -2 and -5 GCells, and the schedule repeats
+# them: in run9's lag-2 change round the router stopped in its iteration 1
+# on u_core_config/cfg_noise[72] RESET_B, whose wire (net2469) ends at
+# x 807.300 um = 117 GCells = 7 x 17 - 2 inside the pin (Closure of Both
+# Revisions, Round 8, section 4). A point counts if it lies on the edge of
+# any of the three worker grids. Such nets are returned here, to be routed
+# again.
 proc wmp_worker_edge_nets {skip} {
     set block [ord::get_db_block]
     set grid  [$block getGCellGrid]
     set start [lindex [$grid getGridX] 0]
-    set step  [expr {7 * ([lindex [$grid getGridX] 1] - $start)}]
+    set gcell [expr {[lindex [$grid getGridX] 1] - $start}]
+    set step  [expr {7 * $gcell}]
+    # Worker edges of the offsets 0, -2 and -5 GCells, as remainders
+    set edges [list 0 [expr {5 * $gcell}] [expr {2 * $gcell}]]
     set decoder [odb::dbWireDecoder]
     set found [dict create]
     foreach net [$block getNets] {
@@ -42,7 +51,7 @@ proc wmp_worker_edge_nets {skip} {
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
             lassign [$decoder getPoint] x y
-            if {($x - $start) % $step == 0 || ($y - $start) % $step == 0} {
+            if {[expr {($x - $start) % $step}] in $edges || [expr {($y - $start) % $step}] in $edges} {
                 lappend points [list $x $y]
             }
         }
@@ -51,8 +60,8 @@ proc wmp_worker_edge_nets {skip} {
             foreach point $points {
                 lassign $point x y
                 if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-                if {(($x - $start) % $step == 0 && [$box xMin] < $x && $x < [$box xMax])
-                    || (($y - $start) % $step == 0 && [$box yMin] < $y && $y < [$box yMax])} {
+                if {([expr {($x - $start) % $step}] in $edges && [$box xMin] < $x && $x < [$box xMax])
+                    || ([expr {($y - $start) % $step}] in $edges && [$box yMin] < $y && $y < [$box yMax])} {
                     dict set found [$net getName] $net
                 }
             }
