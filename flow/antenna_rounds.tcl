@@ -24,14 +24,13 @@ proc wmp_route_args {drc_report args} {
 # edge, brings the pin into the worker beyond it, where the pin may have no
 # access point (DRT-1231). u_ring_node/ratio_q[219] RESET_B is this case on
 # run1: its met1 reaches 1014.355 um and its wire ends at 1014.300 um, 21
-# workers of 48.3 um from the origin. The workers of the first three
-# iterations are offset by 0, -2 and -5 GCells, and the schedule repeats
-# them: in run9's lag-2 change round the router stopped in its iteration 1
-# on u_core_config/cfg_noise[72] RESET_B, whose wire (net2469) ends at
-# x 807.300 um = 117 GCells = 7 x 17 - 2 inside the pin (Closure of Both
-# Revisions, Round 8, section 4). A point counts if it lies on the edge of
-# any of the three worker grids. Such nets are returned here, to be routed
-# again.
+# workers of 48.3 um from the origin. The router shifts its worker grid from
+# one iteration to the next: in run9's lag-2 change round it stopped in its
+# iteration 1 on u_core_config/cfg_noise[72] RESET_B, whose wire (net2469)
+# ends at x 807.300 um = 117 GCells = 7 x 17 - 2 inside the pin (Closure of
+# Both Revisions, Round 8, section 4). A point counts if it lies on an edge
+# of the grids shifted by 0, -2 and -5 GCells, the offsets of the router's
+# iteration schedule. Such nets are returned here, to be routed again.
 proc wmp_worker_edge_nets {skip} {
     set block [ord::get_db_block]
     set grid  [$block getGCellGrid]

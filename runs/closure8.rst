@@ -118,3 +118,76 @@ drivers (nand2_1, inv_1, nor2_1, xor2_2) stand at x 608 to 773 um, y 1,009
 to 1,031 um, in the band under the north banks where round 7 measured 86 to
 96% fill (Round 7, section 6.2); the worst is _32981_/Y at 1.283 ns. They
 fall to the change stage, which in run7 began from 103.
+
+3 run9
+======
+
+run9 is one ``make signoff SIGNOFF_ARGS="--record --release"`` of 878bceb
+in a clean clone with an empty build folder, started at 21:04; nothing else
+that needed more than one thread ran beside it until 01:13, apart from the
+trials of section 2 (4 threads each, to 21:33) and a CI run of 5f8d50f at
+the lowest priority. A first start of ba05524 (run8) at 20:39 was stopped
+in its global-route stage at 21:04, once try11 had shown that version's
+second pass; nothing of it was kept.
+
+Up to the end of the global-route stage both revisions repeated try11's
+figures of section 2.2 exactly (73 and 1 pins on the old final route, 16
+and 0 at the end, setup +0.153 ns in both).
+
+=================================================  ==================  ==================
+Route stage (run9)                                 wmp (6 threads)     wmp_lag2 (9 threads)
+=================================================  ==================  ==================
+markers after iteration 0 (run7)                   60,770 (60,922)     70,117 (70,546)
+main route: iterations, time                       43, 3 h 28 min      31, 2 h 5 min
+main route in run7                                 31, 2 h 10 min      22, 2 h 21 min
+nets over the antenna rule after the main route    50 (run7: 70)       62 (run7: 77)
+diode rounds                                       running at 01:14    62, 4, 1, 0 nets;
+                                                                       52 min
+=================================================  ==================  ==================
+
+The base revision's main route was at 1 marker from iteration 30 to 42:
+a met1 short between u_whitening_array/partial_high[0][13] and
+u_window_banks/_0119_ at x 642.78, y 1013.64 um, where the rows under the
+north banks are full (section 5). Its stubborn-tile iterations took up to
+11 min 27 s each; iteration 43 ended with no marker.
+
+The lag-2 revision's first change round began with no slew or capacitance
+pin over the limit and setup +0.089 ns (own timer), resized 16 cells for
+setup (+0.212 ns after repair), moved 12 of them by legalisation and
+rerouted 210 nets. The router's first iteration left 985 markers, and its
+second stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_core_config/cfg_noise\[72\]$_DFF_PN0_/RESET_B does not have access point
+   antenna: no access point at u_core_config/cfg_noise\[72\]$_DFF_PN0_/RESET_B, wires of net2469 taken out
+
+The stage's retry (antenna_rounds.tcl) took the wires of net2469 out and ran
+the router again in the same process. That route went from 1,472 markers to
+472 in eight iterations and then stayed at 472 for the remaining 56, each of
+them taking 0 to 3 s; its diode round then started from those markers. A
+route after a router error in the same process thus does not recover: the
+markers were not worked on. The lag-2 flow was stopped at 01:13, because the
+round could not end without markers and its second round reroutes only
+changed nets.
+
+4 DRT-1231 on a Worker Edge of Iteration 1
+==========================================
+
+u_core_config/cfg_noise[72] (sdfrtp_1, x 797.18 um, y 544.00 um) was not
+changed by the round, and no changed cell stands within 8 um of it. A
+scratch script on run9's lag-2 5_4_antenna.odb shows that the wire of its
+RESET_B net (net2469) ends at x = 807.300 um, inside the pin (x 803.625 to
+807.355 um), and 807.300 um is 117 GCells of 6.9 um from the grid's origin.
+The stage's check of wires ending on a worker edge (antenna_rounds.tcl,
+from run1's case in Closure of the Base Revision) tested only multiples of 7
+GCells, the workers of the router's iteration 0 (run1's case,
+u_ring_node/ratio_q[219], lay at 147 GCells = 7 x 21). The router shifts
+its worker grid from one iteration to the next; 117 = 7 x 17 - 2 lies on
+the grid shifted by -2 GCells, and the router stopped in iteration 1. The
+check now also counts the shift of -5 GCells, the third offset of the
+router's iteration schedule, which no case here has shown yet.
+
+127f6b8 makes the check count a point on an edge of any of the three worker
+grids. On the same database it takes out 629 nets, net2469 among them
+(scratch run of the procedure).
