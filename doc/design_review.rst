@@ -435,3 +435,31 @@ DR-62  serious   The base revision's first change round in run7 started from    
                                                                                 passes alone went from 73 to 23 and then 30 pins and -0.309
                                                                                 ns.
 =====  ========  =============================================================  ==============================================================  ===============================
+
+
+15 Findings of the Eighth Closure Round
+=======================================
+
+The eighth closure round (Closure of Both Revisions, Round 8) added a
+repair on a new global route after the global-route stage's antenna repair
+(DR-62) and changed the check of wires on worker edges. The floorplan, the
+placement, the tree and the RTL are unchanged.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-63  serious   In run9's lag-2 first change round the router stopped in its   The check counts points on the edges of the worker grids        Closure of Both Revisions,
+                 iteration 1 (DRT-1231) on u_core_config/cfg_noise[72]          shifted by 0, -2 and -5 GCells (127f6b8); on the same database  Round 8, sections 3 and 4
+                 RESET_B, an unchanged cell, whose wire ends inside the pin at  it takes out 629 nets, net2469 among them. The same change
+                 117 GCells = 7 x 17 - 2 from the origin. The check of wires    round with the new check (try12) routed to no marker in 8
+                 ending on a worker edge tested only multiples of 7 GCells.     iterations, with no DRT-1231, and its two diode rounds left no
+                 The retry in the same process then stayed at 472 markers for   antenna net. Not yet in a full run. The retry after a router
+                 56 iterations.                                                 error in the same process is not a remedy; it stays in the
+                                                                                flow as it was.
+DR-64  serious   The rows under the north banks at x 600 to 800 um are 86%      Open. Room at the cause (a lower local density for the placer   Closure of Both Revisions,
+                 full at global route and full in places (three abutting rows   there, or fewer cells) is the next step; not tried.             Round 8, section 5
+                 at x 635 to 653 um); the base revision's main route kept one
+                 met1 short there from iteration 30 to 42 (43 iterations, 3 h
+                 28 min, against 31 and 2 h 10 min in run7), and the 7 nets
+                 left over the slew limit at global route lie there too.
+=====  ========  =============================================================  ==============================================================  ===============================

@@ -116,4 +116,8 @@ grt-try11a-base    global route    -0.309     -         +0.101   0         -    
 grt-try11a-lag2    global route    +0.158     -         +0.095   0         -       n/r             Closure of Both Revisions, Round 8, section 2.1, no OCV (1 slew pin)
 grt-try11b-base    global route    +0.153     -         +0.097   0         -       n/r             Closure of Both Revisions, Round 8, section 2.2, no OCV (16 slew pins)
 grt-try11b-lag2    global route    +0.153     -         +0.098   0         -       n/r             Closure of Both Revisions, Round 8, section 2.2, no OCV
+drt-run9-base      route, main     -          -         -        0         0       n/r             Closure of Both Revisions, Round 8, section 3 (43 iter., 50 antenna nets)
+drt-run9-lag2      route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 8, section 3 (31 iter., 62 antenna nets, 0 after 3 rounds)
+eco-run9-lag2      change 1        +0.212     -         +0.073   -         472     n/r             Closure of Both Revisions, Round 8, section 3, after repair, no OCV (DRT-1231, stopped)
+eco-try12-lag2     change 1        +0.212     -         +0.073   -         0       n/r             Closure of Both Revisions, Round 8, section 4, after repair, no OCV
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================

@@ -141,7 +141,7 @@ markers after iteration 0 (run7)                   60,770 (60,922)     70,117 (7
 main route: iterations, time                       43, 3 h 28 min      31, 2 h 5 min
 main route in run7                                 31, 2 h 10 min      22, 2 h 21 min
 nets over the antenna rule after the main route    50 (run7: 70)       62 (run7: 77)
-diode rounds                                       running at 01:14    62, 4, 1, 0 nets;
+diode rounds                                       started at 01:10    62, 4, 1, 0 nets;
                                                                        52 min
 =================================================  ==================  ==================
 
@@ -191,3 +191,65 @@ router's iteration schedule, which no case here has shown yet.
 127f6b8 makes the check count a point on an edge of any of the three worker
 grids. On the same database it takes out 629 nets, net2469 among them
 (scratch run of the procedure).
+
+5 The Band Under the North Banks
+================================
+
+The 7 nets left over the slew limit after the global-route stage (section
+2.2) and the base revision's last marker of the main route (section 3) lie
+in the same place: the rows at x 600 to 800 um just below the north banks'
+pin edge (y 1,044.10 um). A scratch count on run9's base 5_1_grt.odb gives,
+in the strip x 600 to 800 um, y 983.6 to 1,044.1 um, 8,565 um2 of cells
+(taps left out) on the strip's 10,000 um2 of rows, which end at y 1,033.6
+um: 86%. Of that, 4,487 um2 are u_whitening_array logic, 1,843 um2 its
+registers, 1,295 um2 u_window_banks cells (registers, repair buffers, SRAM
+pin buffers) and 745 um2 clock, hold and antenna cells. Around the short at x 642.78, y 1,013.64 um the cells of three
+rows (y 1,006.40 to 1,020.00 um, x 635 to 653 um) abut with no free site
+between them. Round 7, section 6.2 measured 86 to 96% fill in the 50 um
+squares of this band on run7's tree database.
+
+This is where the whitening array's logic meets the window banks' read
+data, and the flow gives it no more room than the rest of the band. Room
+there (a lower local density for the placer, or fewer cells) is the next
+step at the cause; it was not tried in this round.
+
+try12 repeated run9's lag-2 first change round with the new check: a copy
+of run9's lag-2 build folder up to the antenna stage, the round's own
+extraction from run9 reused, eco.tcl of 127f6b8 run alone at 9 threads
+(01:13 to 01:51, beside run9's base route stage at 6 threads). The repair
+was the same as run9's (16 cells resized, setup +0.212 ns, 12 moved by
+legalisation); the check added 628 nets with a wire end on a worker edge
+inside a pin, so that 680 nets were rerouted.
+
+==================================================  ==============================
+Lag-2 change round 1 (try12, 127f6b8)               figure
+==================================================  ==============================
+markers after route iterations 0 to 7               1,597, 465, 368, 97, 5, 1, 1, 0
+DRT-1231                                            none
+diode round 1: nets over the rule, markers          3; 972, 201, 111, 57, 40, 40,
+                                                    0
+diode round 2: nets over the rule, markers          1; 724, 49, 25, 4, 4, 0
+nets over the antenna rule at the end               0
+==================================================  ==============================
+
+Each of the diode rounds took out 552 and 548 worker-edge nets with the new
+check (run9's route stage, old check: 158 to 219), which adds work to every
+reroute. The second change round, the final stage and the sign-off were not
+run on this database.
+
+6 Run Time and What Was Not Run
+===============================
+
+run9 reached the end of its global-route stages 38 minutes after its start
+(21:04 to 21:42), against 50 in run7. The base revision's main route then
+took 3 h 28 min, its longest so far, and its diode rounds started at 01:10;
+so this revision's flow could not end, with its change rounds, final stage
+and sign-off, in time for this record. The lag-2 flow was stopped at 01:13
+(section 3). The base flow was left running; its later figures are not in
+this record.
+
+Not run in this round: the final stage and the sign-off of either
+revision, ``make handoff``, the release runs, the scan-shift and four-state
+simulations, and a full run of 127f6b8. runs/signoff.csv was not renewed,
+because no ``--record`` run ended. CI (.ci/run in a clean clone of 5f8d50f
+with an empty HOME, at the lowest scheduling priority beside run9) passed.

@@ -211,14 +211,34 @@ The seventh round (Closure of Both Revisions, Round 7) started one clean
   (fill by 50 um square, route demand in the band and the channel mouth, the
   ring node's place, the pin strips' cells; `make band_report`).
 
+The eighth round (Closure of Both Revisions, Round 8) found the cause of
+DR-62 in the global route and started one clean `make signoff
+SIGNOFF_ARGS="--record --release"` of 878bceb (run9):
+
+- The 36 nets behind run7's change-stage slew misses already had global
+  route guides as long as their routed wires. The global-route stage now
+  routes the whole block again after its antenna repair and repeats the
+  repairs on that route (flow/global_route_final.tcl): on run7's and run9's
+  tree databases the base revision leaves that stage with 16 pins over the
+  slew limit on 7 nets (73 on the old final route) and setup +0.153 ns.
+- In run9 both main routes ended with no marker (base 43 iterations in
+  3 h 28 min, with one met1 short left from iteration 30 to 42 in the full
+  rows under the north banks, DR-64; lag-2 31 iterations in 2 h 5 min), and
+  the lag-2 diode rounds took 62 antenna nets to 0.
+- The lag-2 revision's first change round stopped in the router (DRT-1231)
+  on an unchanged flop whose wire ends on a worker edge of the router's
+  iteration 1, which the worker-edge check did not test; the retry in the
+  same process stayed at 472 markers (DR-63). The check now tests the edges
+  of all three worker offsets (127f6b8); a trial of the same round with it
+  (try12) routed to no marker with no DRT-1231. The lag-2 flow of run9 was
+  stopped; its base flow went on.
+
 Open: one clean-checkout `make signoff` of a single commit from an empty
 build folder that passes for both revisions within eight hours; no flow run
-has yet been completed at HEAD, whose change rounds now run the router's own
-pin access (DR-61, untested in a full run), and the base revision's change
-round (DR-62). The congestion of the logic between x = 500 and
-700 um that makes the main routes long (DR-60), the antenna aim of at most
-10 nets after the main route (DR-56, 70 and 77 nets in run7) and the pin
-strips' keep-out check (DR-48) are open. The base revision passed the sign-off in run4, but not in a clean
+has been completed at HEAD. The full rows under the north banks (DR-64), the
+congestion of the logic that makes the main routes long (DR-60), the antenna
+aim of at most 10 nets after the main route (DR-56, 50 and 62 nets in run9)
+and the pin strips' keep-out check (DR-48) are open. The base revision passed the sign-off in run4, but not in a clean
 single-commit run; the lag-2 revision is not signed off. The hand-off views
 were last built from the first pass's database (`make handoff` ran again on
 run4's base database in the fifth round, and passed), and release 1.0 has
