@@ -141,7 +141,7 @@ markers after iteration 0 (run7)                   60,770 (60,922)     70,117 (7
 main route: iterations, time                       43, 3 h 28 min      31, 2 h 5 min
 main route in run7                                 31, 2 h 10 min      22, 2 h 21 min
 nets over the antenna rule after the main route    50 (run7: 70)       62 (run7: 77)
-diode rounds                                       started at 01:10    62, 4, 1, 0 nets;
+diode rounds                                       started at 01:12    62, 4, 1, 0 nets;
                                                                        52 min
 =================================================  ==================  ==================
 
@@ -242,7 +242,7 @@ run on this database.
 
 run9 reached the end of its global-route stages 38 minutes after its start
 (21:04 to 21:42), against 50 in run7. The base revision's main route then
-took 3 h 28 min, its longest so far, and its diode rounds started at 01:10;
+took 3 h 28 min, its longest so far, and its diode rounds started at 01:12;
 so this revision's flow could not end, with its change rounds, final stage
 and sign-off, in time for this record. The lag-2 flow was stopped at 01:13
 (section 3). The base flow was left running; its later figures are not in
