@@ -456,10 +456,13 @@ DR-63  serious   In run9's lag-2 first change round the router stopped in its   
                  The retry in the same process then stayed at 472 markers for   antenna net. Not yet in a full run. The retry after a router
                  56 iterations.                                                 error in the same process is not a remedy; it stays in the
                                                                                 flow as it was.
-DR-64  serious   The rows under the north banks at x 600 to 800 um are 86%      Open. Room at the cause (a lower local density for the placer   Closure of Both Revisions,
-                 full at global route and full in places (three abutting rows   there, or fewer cells) is the next step; not tried.             Round 8, section 5
-                 at x 635 to 653 um); the base revision's main route kept one
-                 met1 short there from iteration 30 to 42 (43 iterations, 3 h
-                 28 min, against 31 and 2 h 10 min in run7), and the 7 nets
-                 left over the slew limit at global route lie there too.
+DR-64  serious   The rows under the north banks at x 600 to 800 um are 86%      Open. Routability-driven placement capped at 0.72 (try13,       Closure of Both Revisions,
+                 full at global route and full in places (three abutting rows   command line only) relieved the band (93.7, 95.1, 88.4% to      Round 8, sections 5 and 7
+                 at x 635 to 653 um); the base revision's main route kept one   44.8, 76.5, 91.9% at x 662 to 762 um) and left 6 slew pins
+                 met1 short there from iteration 30 to 42 (43 iterations, 3 h   after the global-route stage instead of 16, but filled other
+                 28 min, against 31 and 2 h 10 min in run7), and the 7 nets     squares (44 squares at 80% or more against 28) and gave the
+                 left over the slew limit at global route lie there too.        main route as many markers in its first two iterations (59,505
+                                                                                and 42,053 against 60,770 and 41,674); its whole main route
+                                                                                was not run. Fewer cells, or room made at the floorplan, were
+                                                                                not tried.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -120,4 +120,6 @@ drt-run9-base      route, main     -          -         -        0         0    
 drt-run9-lag2      route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 8, section 3 (31 iter., 62 antenna nets, 0 after 3 rounds)
 eco-run9-lag2      change 1        +0.212     -         +0.073   -         472     n/r             Closure of Both Revisions, Round 8, section 3, after repair, no OCV (DRT-1231, stopped)
 eco-try12-lag2     change 1        +0.212     -         +0.073   -         0       n/r             Closure of Both Revisions, Round 8, section 4, after repair, no OCV
+grt-try13-base     global route    +0.138     -         +0.102   0         -       n/r             Closure of Both Revisions, Round 8, section 7, no OCV (6 slew pins)
+drt-try13-base     route, iter 1   -          -         -        0         42053   n/r             Closure of Both Revisions, Round 8, section 7 (stopped)
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================

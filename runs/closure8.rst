@@ -12,7 +12,11 @@ and -0.365 ns of setup, whose repair moved 57 cells by up to 81.6 um and
 whose reroute did not converge (DR-62). This round traced those misses to
 the global route, changed the global-route stage (878bceb) and started one
 clean ``make signoff SIGNOFF_ARGS="--record --release"`` of that commit
-(run9).
+(run9). run9's lag-2 change round then stopped on a pin at a worker edge of
+the router's second iteration, which a changed check avoided in a trial
+(127f6b8, try12), and its base main route took 3 h 28 min in the full rows
+under the north banks, which a trial of routability-driven placement
+(try13) relieved there but not as a whole.
 
 1 The Detours Are the Global Route's
 ====================================
@@ -246,10 +250,51 @@ took 3 h 28 min, its longest so far, and its diode rounds started at 01:12;
 so this revision's flow could not end, with its change rounds, final stage
 and sign-off, in time for this record. The lag-2 flow was stopped at 01:13
 (section 3). The base flow was left running; its later figures are not in
-this record.
+this record. At 03:00 its first diode round (50 nets) was in iteration 20 of
+its reroute, at 124 markers, after about 1 h 48 min (run7's first base round:
+30 min 43 s).
 
 Not run in this round: the final stage and the sign-off of either
 revision, ``make handoff``, the release runs, the scan-shift and four-state
 simulations, and a full run of 127f6b8. runs/signoff.csv was not renewed,
 because no ``--record`` run ended. CI (.ci/run in a clean clone of 5f8d50f
 with an empty HOME, at the lowest scheduling priority beside run9) passed.
+
+7 try13: Routability-Driven Placement (DR-64)
+=============================================
+
+try13 is a clone of 748798f run from run9's base floorplan database (a
+copy of its build folder up to the floorplan) through placement, the tree
+and global route at 8 threads, with routability-driven global placement
+on the make command line only (GPL_ROUTABILITY_DRIVEN = 1,
+GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.72); the committed
+configuration is unchanged. The placer inflated cells in its congested
+GCells by 12.44% in all and kept the target density of its least congested
+round (0.7013, routing-congestion figure 1.2756), since the next round
+would have exceeded 0.72.
+
+===================================================  ===============  ===============
+Base revision, global-route stage                    run9             try13
+===================================================  ===============  ===============
+placement repair: slew pins found, buffers inserted  4,557, 2,426     4,621, 2,545
+first global route: wire length, usage               4,003,642 um,    4,081,315 um,
+                                                     38.78%           39.68%
+pins over the limit on the stage's final route       73               0
+pins over the limit after the new route and repair   16 (7 nets)      6 (3 nets)
+worst slew at the end (ns, limit 0.75)               1.283            0.888
+setup, hold at the end (own timer, ns)               +0.153, +0.097   +0.138, +0.102
+port skew clk_core at the stage's gate (ns)          0.225            0.264
+fill, squares x 662, 712, 762 um, y 983.6 um         93.7, 95.1,      44.8, 76.5,
+                                                     88.4%            91.9%
+50 um squares at 80% / 85% / 90% fill or more        28 / 11 / 6      44 / 26 / 9
+main route markers after iterations 0 and 1          60,770, 41,674   59,505, 42,053
+===================================================  ===============  ===============
+
+Fill figures are from ``make band_report`` on each run's 5_1_grt.odb. The
+band under the north banks is relieved at x 662 to 762 um, but other
+squares fill up (x 462 to 512 um, y 663 to 713 um reach 95 to 96%), and the
+main route's first iterations have as many markers as run9's, most of them
+met1 shorts and spacing all over the logic. The leftover slew pins fall
+from 16 to 6 and lie elsewhere (u_coef_tables, u_lag_array). Whether the
+main route's tail becomes shorter was not measured: the trial route was
+stopped in its iteration 2. This trial does not yet settle DR-64.

@@ -232,6 +232,11 @@ SIGNOFF_ARGS="--record --release"` of 878bceb (run9):
   of all three worker offsets (127f6b8); a trial of the same round with it
   (try12) routed to no marker with no DRT-1231. The lag-2 flow of run9 was
   stopped; its base flow went on.
+- Routability-driven placement capped at a density of 0.72 (try13, a trial
+  on the command line) emptied the band under the north banks and left 6
+  slew pins after global route instead of 16, but filled other squares, and
+  the main route's first two iterations had as many markers as run9's
+  (DR-64 stays open).
 
 Open: one clean-checkout `make signoff` of a single commit from an empty
 build folder that passes for both revisions within eight hours; no flow run
