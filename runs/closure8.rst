@@ -258,7 +258,9 @@ Not run in this round: the final stage and the sign-off of either
 revision, ``make handoff``, the release runs, the scan-shift and four-state
 simulations, and a full run of 127f6b8. runs/signoff.csv was not renewed,
 because no ``--record`` run ended. CI (.ci/run in a clean clone of 5f8d50f
-with an empty HOME, at the lowest scheduling priority beside run9) passed.
+with an empty HOME, at the lowest scheduling priority beside run9) passed,
+and so did .ci/run on a clean clone of 4f43ac8 (the flow of 127f6b8 with
+these records) in 565 s, beside run9's base route at 6 threads.
 
 7 try13: Routability-Driven Placement (DR-64)
 =============================================
