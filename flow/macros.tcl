@@ -68,3 +68,34 @@ dict for {wrapper slot} [dict get $plan slot] {
     set y0 [expr {[dict get $slot y] + $height + $halo}]
     wmp_soft_blockage $block $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $strip}]
 }
+
+# Thinned rows under two north banks
+# The global placer fills the rows just below the north banks to its target
+# like any other, but the cells there grow most afterwards: the pin buffers
+# and capture cells that macro_pins.tcl adds, then repair, the tree and hold
+# buffers. In run9 the rows within 20 um of the halo of u_bank_h1 (x 612 to
+# 812 um) went from 64% after global placement to 93 to 97% at global route,
+# and those below u_coef_0 at x 1462 to 1562 um to 82 to 94%, while those
+# below u_bank_h0 stayed at 43 to 57%. Every marker of the base revision's
+# main route left after its tenth iteration lay below u_bank_h1 (run7 and
+# run9), and the lag-2 revision's fifth iteration left 155 markers below
+# u_bank_h1 and 302 below u_coef_0 (Closure of Both Revisions, Round 9,
+# section 1). A soft blockage with a maximum density over WMP_NORTH_BAND um
+# beyond the halo of those two banks holds the global placer to a lower fill
+# there (on run9's placement: about 35 to 43% in the two rows below the
+# halo instead of 45 to 56%); detailed placement and repair ignore it, and
+# the pin buffers and capture cells still sit at the pins.
+set band_depth   $::env(WMP_NORTH_BAND)
+set band_density $::env(WMP_NORTH_BAND_DENSITY)
+dict for {wrapper slot} [dict get $plan slot] {
+    if {$wrapper ni {u_bank_h1 u_coef_0}} continue
+    lassign [dict get $plan macro] width height
+    set x0 [dict get $slot x]
+    set y1 [expr {[dict get $slot y] - $halo}]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($y1 - $band_depth) * $dbu)}] \
+        [expr {round(($x0 + $width) * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    $blockage setMaxDensity $band_density
+    puts [format "macros: partial blockage below %s, x %.2f to %.2f, y %.2f to %.2f, max density %.0f%%" \
+        $wrapper $x0 [expr {$x0 + $width}] [expr {$y1 - $band_depth}] $y1 $band_density]
+}

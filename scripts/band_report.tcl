@@ -63,10 +63,22 @@ dict for {wrapper box} $macros {
 
 set row_boxes [lmap row [$block getRows] { box_of $row }]
 
+# Soft blockages with no density allowed keep the global placer out; those
+# with a maximum density (the partial blockages under the north banks,
+# flow/macros.tcl) only thin it, and their rows count as free.
 set soft {}
+set partial {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} { error "band_report: hard placement blockage found, not handled" }
+    if {[$blockage getMaxDensity] > 0} {
+        lappend partial [list {*}[box_of $blockage] [$blockage getMaxDensity]]
+        continue
+    }
     lappend soft [box_of $blockage]
+}
+foreach box $partial {
+    lassign $box x0 y0 x1 y1 density
+    puts "band_report: partial blockage x [um $x0] to [um $x1], y [um $y0] to [um $y1], max density $density%"
 }
 
 # Soft blockage area on rows
