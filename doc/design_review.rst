@@ -456,13 +456,80 @@ DR-63  serious   In run9's lag-2 first change round the router stopped in its   
                  The retry in the same process then stayed at 472 markers for   antenna net. Not yet in a full run. The retry after a router
                  56 iterations.                                                 error in the same process is not a remedy; it stays in the
                                                                                 flow as it was.
-DR-64  serious   The rows under the north banks at x 600 to 800 um are 86%      Open. Routability-driven placement capped at 0.72 (try13,       Closure of Both Revisions,
-                 full at global route and full in places (three abutting rows   command line only) relieved the band (93.7, 95.1, 88.4% to      Round 8, sections 5 and 7
-                 at x 635 to 653 um); the base revision's main route kept one   44.8, 76.5, 91.9% at x 662 to 762 um) and left 6 slew pins
-                 met1 short there from iteration 30 to 42 (43 iterations, 3 h   after the global-route stage instead of 16, but filled other
-                 28 min, against 31 and 2 h 10 min in run7), and the 7 nets     squares (44 squares at 80% or more against 28) and gave the
-                 left over the slew limit at global route lie there too.        main route as many markers in its first two iterations (59,505
-                                                                                and 42,053 against 60,770 and 41,674); its whole main route
-                                                                                was not run. Fewer cells, or room made at the floorplan, were
-                                                                                not tried.
+DR-64  serious   The rows under the north banks at x 600 to 800 um are 86%      Soft blockages at 70% maximum density below u_bank_h1 and       Closure of Both Revisions,
+                 full at global route and full in places (three abutting rows   u_coef_0 (DR-65, cc8e0ec): at global route the rows below       Round 8, sections 5 and 7;
+                 at x 635 to 653 um); the base revision's main route kept one   u_bank_h1 read 74.5% instead of 94.8%, and run10's base main    Round 9, sections 1 to 4
+                 met1 short there from iteration 30 to 42 (43 iterations, 3 h   route ended after 14 iterations in 72 min. Routability-driven
+                 28 min, against 31 and 2 h 10 min in run7), and the 7 nets     placement capped at 0.72 (try13, command line only) had
+                 left over the slew limit at global route lie there too.        emptied the band but filled other squares (44 squares at 80%
+                                                                                or more against 28); its whole main route was not run.
+=====  ========  =============================================================  ==============================================================  ===============================
+
+16 Findings of the Ninth Closure Round
+======================================
+
+The ninth closure round (Closure of Both Revisions, Round 9) changed the
+floorplan with partial placement blockages below two north banks and took
+buffering out of the change stage's setup repair. The outline, the macros,
+the power grid, the tree and the RTL are unchanged.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-65  serious   Every base main route left its markers after the tenth         Soft blockages with a maximum density of 70%, 60 um deep below  Closure of Both Revisions,
+                 iteration in one window below u_bank_h1 (x 600 to 750, y 950   the halos of u_bank_h1 and u_coef_0 (cc8e0ec). On run10 the     Round 9, sections 1 to 4
+                 to 1,050 um): 409 of 453 in run7, 431 of 433 in run9, and all  rows right below u_bank_h1 read 74.5% at global route instead
+                 of them from iteration 15 on. The rows there were filled to    of 94.8%, and the global-route stage ended with no slew or
+                 the placer's target and then grew by 27 points to 94.8%, and   capacitance pin over the limit (run9: 16). The base main route
+                 run9's route spent 145 of its 200 minutes on one thread over   then ended with no marker after 14 iterations in 72 min (run9:
+                 that window (DR-64).                                           43 iterations, 200 min), with no marker in the window after
+                                                                                its fifth iteration.
+DR-73  serious   run10's base change round stopped in setup repair (RSZ-0074):  Setup repair in the change stage inserts no buffer              Closure of Both Revisions,
+                 rebuffering built the tree of u_input_framer/_0231_ from the   (-skip_buffering, 70fb62f); on the same database one resize     Round 9, section 5
+                 route that incremental global routing read back from the       gave +0.149 ns. Both change rounds of each revision in run10
+                 routed database, and it reached 1 of the net's 5 sinks.        ran with it.
+                 Routing the block globally again, with or without the stored
+                 guides, did not change it (try14b).
+=====  ========  =============================================================  ==============================================================  ===============================
+
+17 Review of the Thinned Rows Below the North Banks
+===================================================
+
+The floorplan change of DR-65 was reviewed from the requirements, the plan
+and a description of the change with its figures, with arithmetic and no
+tool run. The findings are listed below, with what run10 measured of each.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-66  serious   The blockages act on global placement only, while the rows     Fill of the windows at every stage, and the base main route's   Closure of Both Revisions,
+                 below u_bank_h1 grew by 27 points after it. If the same area   markers in the window after its fifth and tenth iterations.     Round 9, sections 3 and 4
+                 came back, those rows would end near 80 to 87%.                run10: 74.5% at global route (49.9% after global placement),
+                                                                                and no marker in the window after the fifth iteration (run9:
+                                                                                1,132 of 1,535).
+DR-67  serious   The lag-2 revision's markers in the band's centre (x 650 to    The lag-2 main route's markers per window after its fifth and   Closure of Both Revisions,
+                 750, y 850 to 900 um) lie 74 to 124 um below the blockages,    tenth iterations. run10: band centre 73.9% at global route      Round 9, sections 3 and 4
+                 which raise the fill elsewhere. The lag-2 placer's uniform     (run9 75.9%), placer density 0.70 (run9 0.69). The late
+                 density rises to about 0.69 to 0.70, and the east end, where   markers stayed in the band's centre (45 of 91 after iteration
+                 the final drop's arithmetic is placed, loses up to 8,636 um2   15 at x 700 to 750, y 850 to 900 um); the route ended after 23
+                 of placement room.                                             iterations in 109 min (run9: 22, 118 min).
+DR-68  serious   Estimated from the plan's cell counts (equal average cell      Open. Not tried: unit placement by region, or the whitening     Open
+                 area per unit), the east column (x 1,254.88 to 1,734.66 um,    array's bank-side registers moved under u_bank_h0. The fill
+                 25.3% of the placement room) holds 40.8% of the base           per column at global placement is not yet reported.
+                 revision's cells and 45.1% of the lag-2 revision's, so 15.5%
+                 and 19.8% of the cell area spill into the centre, while the
+                 west column has about 55,900 um2 spare. The thinned rows
+                 leave that balance as it is.
+DR-69  minor     The blocked share counts as used area, which raises the        The placer reported 0.64 (base) and 0.70 (lag-2) instead of     Closure of Both Revisions,
+                 lowest uniform density that the placer accepts, and a 70%      0.63 and 0.69, and the fill that the blockage gives is          Round 9, sections 2 and 3
+                 maximum density does not give 70% fill.                        measured (Round 9, section 2), not assumed.
+DR-70  minor     The north banks get a partial blockage where the south banks   A north strip of the south kind cost the base revision its      DR-41; Closure of Both
+                 have a 30 um keep-out strip for their pin buffers and capture  setup margin (DR-41). The partial blockage leaves 70% of the    Revisions, Round 9, section 2
+                 cells, and no reason is written.                               rows to the placer and none of the pin cells' room.
+DR-71  minor     The floorplan check does not hold the new blockages, and       Open for the check (as DR-48). The edge is left as computed     Open
+                 their lower edge at y 974.10 um lies 0.34 um into a row.       from the halo and depth: the placer's bins, not the rows, see
+                                                                                a soft blockage.
+DR-72  minor     Nothing in the change shows that it worked until both main     run10 routes both revisions from the change; markers per        Closure of Both Revisions,
+                 routes are run, with markers counted per window and the        window and run times are recorded. Main routes: base 72 min     Round 9, section 4
+                 route's time.                                                  (run9 200), lag-2 109 min (run9 118).
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -122,4 +122,12 @@ eco-run9-lag2      change 1        +0.212     -         +0.073   -         472  
 eco-try12-lag2     change 1        +0.212     -         +0.073   -         0       n/r             Closure of Both Revisions, Round 8, section 4, after repair, no OCV
 grt-try13-base     global route    +0.138     -         +0.102   0         -       n/r             Closure of Both Revisions, Round 8, section 7, no OCV (6 slew pins)
 drt-try13-base     route, iter 1   -          -         -        0         42053   n/r             Closure of Both Revisions, Round 8, section 7 (stopped)
+grt-run10-base     global route    +0.136     -         +0.101   0         -       n/r             Closure of Both Revisions, Round 9, section 3, no OCV (0 slew pins)
+grt-run10-lag2     global route    +0.123     -         +0.098   0         -       n/r             Closure of Both Revisions, Round 9, section 3, no OCV (0 slew pins)
+drt-run10-base     route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 9, section 4 (14 iter., 72 min, 54 antenna nets, 0 after the antenna stage)
+drt-run10-lag2     route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 9, section 4 (23 iter., 109 min, 58 antenna nets, 0 after 2 rounds)
+eco-run10-base     change 1        -0.006     -         +0.083   -         -       n/r             Closure of Both Revisions, Round 9, section 5, before repair, no OCV (RSZ-0074)
+eco-try14b-base    change 1        +0.149     -         +0.083   -         -       n/r             Closure of Both Revisions, Round 9, section 5, after repair, no OCV (stopped in reroute)
+signoff-run10      sign-off        +0.196     0.0       +0.082   0         0       670,772         Closure of Both Revisions, Round 9, section 6 (PASS; resumed run, not clean)
+signoff-run10-l2   sign-off        +0.066     0.0       +0.066   0         0       728,608         Closure of Both Revisions, Round 9, section 6 (PASS; resumed run, not clean)
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================

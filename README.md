@@ -28,20 +28,20 @@ SRAMs' typical-only timing view are estimates.
 | Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | First Synthesis at LANES 8, section 2 |
 | Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | Placed Timing, section 1 |
 | Outline, fixed at RTL freeze | 1.2:1, 48% with the lag-2 drop | 1,747.08 x 1,455.20 um die, lag-2 at 48.05% | `make outline`, Lag-2 Revision Area, section 2 |
-| Utilization, base revision | about 44.5% | 43.56% | floorplan check, run1's final database |
+| Utilization, base revision | about 44.5% | 43.66%; lag-2 47.59% | floorplan check, run10's final databases (cc8e0ec, 70fb62f) |
 | Clock root | centre of the cross | 1.4 um from it | First Full Pass, section 2 |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | First Full Pass, section 6, 90f64cb |
-| Detailed routing | no marker | 0 markers after 17 iterations, 1 h 8 min at 12 threads | run1, 5ee85a6, Closure of the Base Revision, section 5 |
-| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.402 ns; lag-2 +0.298 ns | whole sign-off of run4 (a970a3f, Closure of Both Revisions, Round 4, section 6) |
-| Hold slack, routed | 0 | +0.079 ns; lag-2 +0.079 ns | whole sign-off of run4 |
-| Antenna | no violation | every net within the ratio, both revisions | whole sign-off of run4 |
-| Slew and capacitance | SDC and Liberty limits | every item passed, both revisions | whole sign-off of run4 |
-| Port skew, clk_core | 0.5 ns | 0.294 ns; lag-2 0.299 ns | whole sign-off of run4 |
-| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.579 ns at ss (clk_core_root/A) | `make clock_slew` in run4's `make signoff_wmp`; the lag-2 revision fails the sign-off's sink slew at tt (169.88 ps against 150, DR-55) |
-| Static IR drop | 2% per rail | 0.142%, 66.5 mW; lag-2 0.149%, 69.5 mW | whole sign-off of run4 |
-| DRC, LVS | clean | clean, both revisions | whole sign-off of run4 |
-| Scan chains | 8, by placement | 765 to 1,116 flops, lag-2 842 to 1,116, SCAN SHIFT PASS on both | `make scan_shift` on run4's final netlists |
-| Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on run4's final netlists |
+| Detailed routing | no marker | 0 markers after 14 iterations, 72 min at 6 threads; lag-2 23 iterations, 109 min at 9 threads | run10, cc8e0ec, Closure of Both Revisions, Round 9, section 4 |
+| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.196 ns; lag-2 +0.066 ns | whole sign-off of run10 (70fb62f, Closure of Both Revisions, Round 9, section 6) |
+| Hold slack, routed | 0 | +0.082 ns; lag-2 +0.066 ns | whole sign-off of run10 |
+| Antenna | no violation | every net within the ratio, both revisions | whole sign-off of run10 |
+| Slew and capacitance | SDC and Liberty limits | every item passed, both revisions | whole sign-off of run10 |
+| Port skew, clk_core | 0.5 ns | 0.250 ns; lag-2 0.288 ns | whole sign-off of run10 |
+| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.616 ns at ss (clkbuf_leaf_20_clk_core_root_regs/A); lag-2 0.648 ns (clkbuf_leaf_split_2/A) | `make clock_slew` in run10's signoff_checks_wmp and signoff_checks_wmp_lag2 |
+| Static IR drop | 2% per rail | 0.143%, 67.0 mW; lag-2 0.154%, 69.8 mW | whole sign-off of run10 |
+| DRC, LVS | clean | clean, both revisions | whole sign-off of run10 |
+| Scan chains | 8, by placement | 765 to 1,114 flops, lag-2 842 to 1,114, SCAN SHIFT PASS on both | `make scan_shift` on run10's final netlists |
+| Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on run10's final netlists |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 19, 99, 100 and 105 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 19, 99 and 100 proved unobservable (`make lag2_proofs`, b07716f) | `make function` on the tree of b4b7f2c; lag-2: whole sign-off of run4 (a970a3f) |
 | Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
@@ -238,15 +238,39 @@ SIGNOFF_ARGS="--record --release"` of 878bceb (run9):
   the main route's first two iterations had as many markers as run9's
   (DR-64 stays open).
 
-Open: one clean-checkout `make signoff` of a single commit from an empty
-build folder that passes for both revisions within eight hours; no flow run
-has been completed at HEAD. The full rows under the north banks (DR-64), the
-congestion of the logic that makes the main routes long (DR-60), the antenna
-aim of at most 10 nets after the main route (DR-56, 50 and 62 nets in run9)
-and the pin strips' keep-out check (DR-48) are open. The base revision passed the sign-off in run4, but not in a clean
-single-commit run; the lag-2 revision is not signed off. The hand-off views
-were last built from the first pass's database (`make handoff` ran again on
-run4's base database in the fifth round, and passed), and release 1.0 has
+The ninth round (Closure of Both Revisions, Round 9) found every late
+marker of the base main routes in one window below u_bank_h1 and thinned the
+placer's fill there, and run10 then passed the whole sign-off of both
+revisions:
+
+- Soft blockages at 70% maximum density, 60 um deep below u_bank_h1 and
+  u_coef_0 (cc8e0ec, DR-65). At global route the rows right below
+  u_bank_h1 read 74.5% instead of 94.8%, the global-route stage left no
+  slew or capacitance pin over the limit (run9: 16), and the base main route
+  ended after 14 iterations in 72 min (run9: 43 iterations, 200 min). The
+  lag-2 main route took 109 min; its late markers stay in the band's centre
+  (DR-67).
+- The base change round stopped in setup repair on a net whose route, read
+  back from the routed database, reached 1 of its 5 sinks (RSZ-0074). Setup
+  repair in the change stage now inserts no buffer (70fb62f, DR-73).
+- run10 (`make signoff` of cc8e0ec from an empty build folder, started at
+  03:38) was carried on after that fix: the lag-2 flow read the new change
+  stage when it reached it, the base flow was restarted from its change
+  stage with `make final` at 70fb62f, and the checks were run per revision
+  with the targets that `make signoff` calls. Both revisions ended in
+  SIGNOFF PASS with `--record` and with `--release`, and every project
+  script passed (floorplan check, clock-path slew, scan shift, four-state).
+  The flows took about 3 h 20 min (base) and 4 h, the checks 25 to 30 min.
+- `SIGNOFF_ARGS="--record --release"` is refused by the sign-off (a record
+  must be written in a run of its own), so the record and the release bars
+  are two runs.
+
+Open: run10 is not one clean-checkout `make signoff` of a single commit; a
+clean run of HEAD from an empty build folder has not been made. The unit
+balance across the band (DR-68), the floorplan check of the new blockages
+and of the pin strips (DR-71, DR-48) and the antenna aim of at most 10 nets
+after the main route (DR-56, 54 and 58 nets in run10) are open. The hand-off
+views were last built from the first pass's database, and release 1.0 has
 not been declared.
 
 ## Tools
