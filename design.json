@@ -4,6 +4,7 @@
     "rtl/wmp_pkg.sv",
     "rtl/wmp_sync.sv",
     "rtl/wmp_reset_sync.sv",
+    "rtl/wmp_reset_bridge.sv",
     "rtl/wmp_clock_gate.sv",
     "rtl/wmp_sram_256x32.sv",
     "rtl/wmp_coef_fifo.sv",

@@ -121,9 +121,10 @@ foreach direction {in out} {
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each reset asserts asynchronously and is released through wmp_reset_sync, so
-# its port has no clock. Its wires to the synchronizer and, through the
-# synchronizer's clear, to the registers are bounded by one core period.
+# Each reset asserts asynchronously and is released through wmp_reset_sync,
+# and it clears the capture flop of the other domain's FIFO side in
+# wmp_reset_bridge, so its port has no clock. Its wires to these flops and,
+# through their clears, to the registers are bounded by one core period.
 set_max_delay 11.904 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 
 # An asynchronous assertion has no hold relation to either clock.

@@ -101,9 +101,29 @@ module wmp_ring_node
     .q     (frame_errors_seen)
   );
 
+  // A core reset clears every bit of the Gray count at once, so a sample taken
+  // across the clear can mix two counts. A sample is passed on only when it
+  // equals the one before it; otherwise the last passed value is kept.
+  logic [7:0] frame_errors_before_q;
+  logic [7:0] frame_errors_held_q;
+  logic [7:0] frame_errors_stable;
+
+  assign frame_errors_stable = (frame_errors_seen == frame_errors_before_q)
+                             ? frame_errors_seen : frame_errors_held_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_errors_before_q <= '0;
+      frame_errors_held_q   <= '0;
+    end else begin
+      frame_errors_before_q <= frame_errors_seen;
+      frame_errors_held_q   <= frame_errors_stable;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      frame_errors[i] = ^(frame_errors_seen >> i);
+      frame_errors[i] = ^(frame_errors_stable >> i);
     end
   end
 
@@ -196,8 +216,8 @@ module wmp_ring_node
   assign busy             = state_q != IDLE;
 
   // A swap is refused while LOAD_LOST is set, because the standby table may miss words.
-  // The FIFO's write reset is asserted at once by a core reset, so it also
-  // refuses an APPLY before LOADED has passed its synchronizer.
+  // fifo_wr_full includes the FIFO's write reset, which a core reset asserts on
+  // an edge of this clock, so every register here takes the same decision.
   assign apply_allowed = (state_q == IDLE)
                       && loaded_seen
                       && !fifo_wr_full

@@ -120,7 +120,10 @@ reason = "handshake levels, core status levels and Gray counts, each bit through
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_ring_n", "rst_core_n"]
-reason = "each reset asserts asynchronously and is released through its wmp_reset_sync; the FIFO's two synchronizers take the AND of both"
+to     = ["u_core_reset_sync.stage_1_q", "u_core_reset_sync.stage_2_q",
+          "u_ring_reset_sync.stage_1_q", "u_ring_reset_sync.stage_2_q",
+          "u_fifo_write_reset_sync.capture_q", "u_fifo_read_reset_sync.capture_q"]
+reason = "each reset clears its domain's wmp_reset_sync and the capture flop of the other domain's FIFO side in wmp_reset_bridge, which two flops of that side's clock follow, so beyond these flops a reset reaches a register only on an edge of the register's clock"
 
 [[crossing]]
 scheme = "qualified"

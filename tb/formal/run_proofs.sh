@@ -21,7 +21,7 @@ rm -rf "$work"
 mkdir -p "$work" "$logs"
 
 rtl=()
-for f in wmp_pkg wmp_sync wmp_reset_sync wmp_clock_gate wmp_sram_256x32 wmp_coef_fifo wmp_ring_node \
+for f in wmp_pkg wmp_sync wmp_reset_sync wmp_reset_bridge wmp_clock_gate wmp_sram_256x32 wmp_coef_fifo wmp_ring_node \
          wmp_core_config wmp_input_framer wmp_window_banks wmp_snr_estimator wmp_coef_tables \
          wmp_whitening_array wmp_lag_array wmp_output_stage wmp; do
   rtl+=("$src/rtl/$f.sv")
