@@ -57,6 +57,7 @@ include scripts/sim.mk
 include scripts/clock_slew.mk
 include scripts/port_skew.mk
 include scripts/handoff.mk
+include scripts/reset_race.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -79,9 +80,11 @@ ci:
 	$(MAKE) function > $(CI_LOG) 2>&1 & function=$$!; \
 	flow=0; \
 	$(MAKE) place && $(MAKE) floorplan_check && $(MAKE) floorplan_check_fault && $(MAKE) check-early || flow=1; \
+	race=0; \
+	$(MAKE) reset_race && $(MAKE) reset_race_fault && $(MAKE) lag2_reset_race || race=1; \
 	wait $$function; checks=$$?; \
 	cat $(CI_LOG); \
-	[ $$flow -eq 0 ] && [ $$checks -eq 0 ]
+	[ $$flow -eq 0 ] && [ $$race -eq 0 ] && [ $$checks -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Whole sign-off of each revision

@@ -750,10 +750,11 @@ module wmp_tb;
     end
   end
 
-  // The FIFO write reset refuses from the fall of rst_core_n, and LOADED low
-  // takes over before that reset is released.
+  // After rst_core_n falls, APPLY and COEF_DATA are refused from the fourth
+  // ring edge at the latest (the FIFO write reset and LOADED each pass two
+  // flops of clk_ring), and LOADED low takes over before that reset is released.
   function automatic bit core_refusal_certain(realtime t);
-    if (t <= core_reset_from) return 1'b0;
+    if (t <= core_reset_from + 3.0 * ring_period_ns) return 1'b0;
     if (core_reset_to > core_reset_from && t > core_reset_to + 1.5 * ring_period_ns) return 1'b0;
     return 1'b1;
   endfunction
@@ -2378,7 +2379,8 @@ module wmp_tb;
 
   // COEF_DATA and APPLY presented at every ring edge from the first one after
   // rst_core_n falls, with the fall at four phases of the ring cycle. The words
-  // are queued before the fall, so the first is sampled at the next edge.
+  // are queued before the fall, so the first is sampled at the next edge, and
+  // the last two fall where a refusal is certain.
   task automatic refusal_from_core_reset_fall();
     for (int i = 0; i < 4; i++) begin
       int tickets [6];
