@@ -48,7 +48,9 @@ scan_in                in     8                  scan chain inputs, chains 0 to 
 scan_out               out    8                  scan chain outputs, chains 0 to 7
 =====================  =====  ======  =========  ==========================================
 
-Every output is driven from a register. The ``s_axis_`` ports have an outside
+In function ``clk_core`` runs at 84 MHz or below and ``clk_ring`` at 20 MHz or
+below, and ``clk_core`` must run at least 2.5 times the frequency of
+``clk_ring``. Every output is driven from a register. The ``s_axis_`` ports have an outside
 budget of 6.0 ns in each direction, the ``m_axis_`` ports 4.2 ns and the
 ``ring_`` ports 20 ns. Chains 0 to 6 shift on ``clk_core`` and chain 7 on
 ``clk_ring``. In function, ``scan_en`` and ``scan_mode`` must be held low.
@@ -94,7 +96,9 @@ takes effect from the next window.
 - while the core settings are not loaded (after a core reset, until the
   automatic reload has completed);
 - before a window's first beat, while the applied M differs from the M of the
-  previous window and the previous window's whitening pass has not ended;
+  last window that was not dropped and that window's whitening pass has not
+  ended. The first beat is then latched at the earliest at edge 8M + 4 after
+  that window's last beat (edge 0), with M that window's;
 - before a window's last beat, while two records are owed to the record
   stream (gates whose last beat was accepted and whose record has not been
   sent in full).
@@ -108,7 +112,11 @@ beat before beat 4M - 1 (early), or when beat 4M - 1 arrives with
 ``s_axis_tlast`` low (late). An early ``s_axis_tlast`` ends the dropped window
 at that beat. After a late window every beat up to and including the next one
 with ``s_axis_tlast`` high is accepted and discarded. In both cases the next
-beat starts a new window. A dropped window produces no record.
+beat starts a new window. A window with a beam field of 6 or 7 ends like any
+other, at an early ``s_axis_tlast`` or at beat 4M - 1 (a late one is then
+discarded through the next ``s_axis_tlast``), and is counted once. The hold
+before a window's last beat applies to beat 4M - 1 of every window, dropped or
+not. A dropped window produces no record.
 
 4 Record Stream
 ===============
@@ -174,23 +182,24 @@ read-only register and a read of an address that is not listed are not
 acknowledged. A read of a write-only register is acknowledged with zero. Bits
 not listed read as zero and are ignored on writes.
 
-=========  ===========  ======  ============  ==========================================
-Address    Name         Access  Reset         Description
-=========  ===========  ======  ============  ==========================================
-8'h00      ID           R       32'h574D_5001 block identifier and revision
-8'h01      STATUS       R       see below     status flags
-8'h02      FRAME_ERR    R       0             [7:0] dropped windows, modulo 256
-8'h04      APPLY        W                     a write applies the register set
-8'h05      PULSES       R/W     64            [6:0] M, pulses per gate, 8 to 64
-8'h06      TABLE        R/W     0             [0] active table after the next APPLY
-8'h08      COEF_ADDR    R/W     0             [6:0] standby table word for the next COEF_DATA
-8'h09      COEF_DATA    W                     [23:0] {W[r][2h+1], W[r][2h]} for the standby table
-8'h10-15   NOISE0-5     R/W     0             [31:0] noise power of beams 0 to 5
-8'h20-2E   RATIO0-14    R/W     0             [15:0] threshold ratios, 8 fraction bits
-=========  ===========  ======  ============  ==========================================
+=========  ===========  ======  ==============  ==========================================
+Address    Name         Access  Reset           Description
+=========  ===========  ======  ==============  ==========================================
+8'h00      ID           R       32'h574D_5001   block identifier, the same in both revisions
+8'h01      STATUS       R       see below       status flags
+8'h02      FRAME_ERR    R       0               [7:0] dropped windows, modulo 256
+8'h04      APPLY        W                       a write applies the register set
+8'h05      PULSES       R/W     64              [6:0] M, pulses per gate, 8 to 64
+8'h06      TABLE        R/W     0               [0] active table after the next APPLY
+8'h08      COEF_ADDR    R/W     0               [6:0] standby table word for the next COEF_DATA
+8'h09      COEF_DATA    W                       [23:0] {W[r][2h+1], W[r][2h]} for the standby table
+8'h10-15   NOISE0-5     R/W     0               [31:0] noise power of beams 0 to 5
+8'h20-2E   RATIO0-14    R/W     0               [15:0] threshold ratios, 8 fraction bits
+=========  ===========  ======  ==============  ==========================================
 
 A write of PULSES outside 8 to 64 is not acknowledged and leaves the register
-unchanged. The set that APPLY carries is PULSES, TABLE, NOISE0-5 and
+unchanged. The range check takes the whole 32-bit data word, so a word with
+bits set above bit 6 (such as 32'h88) is refused. The set that APPLY carries is PULSES, TABLE, NOISE0-5 and
 RATIO0-14. Writes to these registers are always accepted, also during a
 transfer, and take effect at the next APPLY.
 
@@ -203,12 +212,15 @@ Bit    Name              Meaning
 1      STANDBY_WRITABLE  a COEF_DATA write would be accepted if the FIFO has room
 2      LOAD_LOST         a core reset may have lost acknowledged coefficient words
 3      BUSY              a transfer to the core is in progress, or the node is settling
-4      FIFO_FULL         the coefficient write FIFO is full
+4      FIFO_FULL         the coefficient write FIFO is full, or its write side is held in reset (section 9)
 5      APPLIED_TABLE     the active table in the core (synchronized from the core)
 =====  ================  ===============================================================
 
 FRAME_ERR counts dropped windows in the core. It is reset by ``rst_core_n``
-and read through a synchronizer, so it may lag the core by three ring cycles.
+and read through a synchronizer that passes a count on only when two
+consecutive samples agree, so a read returns a count that the core held, up to
+four ring cycles late (five where a synchronizer resolves late). After a ring
+reset alone it reads 0 for a few cycles (section 9).
 
 7 Configuration
 ===============
@@ -228,9 +240,7 @@ APPLY is not acknowledged in these cases, and then changes nothing:
 - a transfer is in progress (from the ring cycle that starts it until the
   acknowledge has been seen low again), including the automatic reload;
 - the core is not loaded (LOADED low), which includes a core reset;
-- the coefficient FIFO is full or its write side is held in reset (its reset
-  is asserted at once by either reset, so a core reset is refused here before
-  LOADED has passed its synchronizer);
+- the coefficient FIFO is full or its write side is held in reset (section 9);
 - the node is settling after a ring reset (BUSY high);
 - LOAD_LOST is set and TABLE differs from APPLIED_TABLE (a table swap).
 
@@ -249,13 +259,21 @@ room. STANDBY_WRITABLE is high when the core is loaded, no transfer is in
 progress, and the core reports that no window or whitening pass still uses
 the standby table. It falls in the ring cycle of an acknowledged APPLY and,
 after a table swap, rises again once the last gate latched with the old table
-has left the whitening array.
+has left the whitening array. A window uses its table from its latch cycle to
+its ``s_axis_tlast`` or its beat 4M - 1, whichever comes first, and a window
+that is not dropped then to the end of its whitening pass, at edge 8M + 4
+after its last beat. STANDBY_WRITABLE rises within three ``clk_ring`` cycles
+after the last such use of the standby table has ended.
 
 7.3 Core Reset and Lost Words
 -----------------------------
 
-A core reset empties the FIFO, so words acknowledged shortly before it can be
-lost. The core reports its active table to the node beside LOADED, and the
+A core reset can lose the COEF_DATA words acknowledged in the two
+``clk_ring`` cycles before ``rst_core_n`` falls and at the first three
+``clk_ring`` edges after the fall, and a ring reset those acknowledged in the
+two cycles before ``rst_ring_n`` falls. Every earlier acknowledged word is in
+the table, and either reset sets LOAD_LOST after the last word that it can
+lose. The core reports its active table to the node beside LOADED, and the
 node keeps the last table that it saw while the core was loaded (the confirmed
 table). When the node sees LOADED fall it sets LOAD_LOST, withdraws a
 transfer in progress, and reloads the core. The reload carries the transfer
@@ -284,11 +302,11 @@ COEF_DATA while the standby table is in use      not acknowledged; COEF_ADDR unc
 COEF_DATA with the FIFO full                     not acknowledged; COEF_ADDR unchanged
 COEF_DATA during a core reset                    not acknowledged (LOADED low)
 APPLY with table swap while LOAD_LOST            not acknowledged
-APPLY or COEF_DATA as rst_core_n falls           not acknowledged from the ring cycle after the fall (FIFO write reset)
+APPLY or COEF_DATA as rst_core_n falls           may be acknowledged at the first three clk_ring edges after the fall, not from the fourth; an acknowledged APPLY is carried whole by the reload, an acknowledged COEF_DATA word may be lost, with LOAD_LOST set
 Core handshake ends as LOADED falls              the fall wins: the transfer is withdrawn and the confirmed table reloaded
 Set register written, then a core reset          the reload carries the last acknowledged APPLY, not the register file
 Record stall while a new window arrives          the window is accepted up to its last beat, which waits for a record place
-M changed between windows                        the new window's first beat waits until the previous pass has ended
+M changed between windows                        the new window's first beat waits until the pass of the last window that was not dropped has ended (section 3)
 APPLY in the cycles around a window start        the window uses the set applied before its latch cycle (section 3)
 s_axis_tlast early                               window dropped at that beat, FRAME_ERR + 1
 s_axis_tlast late                                window dropped, beats discarded through the next tlast, FRAME_ERR + 1
@@ -301,25 +319,34 @@ Read and write of a register in one ring word    not possible, one word per cycl
 
 Each domain has an active-low reset, asserted asynchronously and released
 through a two-stage synchronizer on its own clock. Both clocks must run during
-a reset and for four cycles after it ends.
+a reset and for five cycles after it ends.
 
-=================  ================  =================================================================
-Reset              Minimum length    Effect
-=================  ================  =================================================================
-rst_core_n alone   6 clk_ring cycles framer, banks, estimator, arrays and output stage emptied; s_axis_tready and m_axis_tvalid low; LOADED low; FIFO emptied; ring registers kept; the node then reloads the core
-rst_ring_n alone   3 clk_ring cycles ring registers to their reset values, LOAD_LOST set; ring words dropped (ring_out_valid low); FIFO emptied; the core keeps its set and goes on processing
-both               6 clk_ring cycles as both above; the node loads the reset values into the core
-=================  ================  =================================================================
+=================  ==================  =================================================================
+Reset              Minimum length      Effect
+=================  ==================  =================================================================
+rst_core_n alone   6 clk_ring cycles   framer, banks, estimator, arrays and output stage emptied; s_axis_tready and m_axis_tvalid low; LOADED low; FIFO emptied; ring registers kept; the node then reloads the core
+rst_ring_n alone   3 clk_ring cycles   ring registers to their reset values, LOAD_LOST set; ring words dropped (ring_out_valid low); FIFO emptied; the core keeps its set and goes on processing
+both               6 clk_ring cycles   as both above; the node loads the reset values into the core
+=================  ==================  =================================================================
 
 The minimum core reset covers three ring cycles for LOADED to reach the node
 through its synchronizer, one for the node to withdraw a transfer in
 progress, and two of margin, so a transfer is never taken by a core that is
 leaving reset.
 
+Either reset empties both sides of the coefficient FIFO, and each side enters
+and leaves reset on its own clock. A core reset holds the FIFO's write side in
+reset, so that FIFO_FULL reads 1 in the answers from the third ``clk_ring``
+edge after ``rst_core_n`` falls to the third edge after it rises, each bound
+one edge later where a synchronizer resolves late. After ``rst_ring_n`` rises,
+FIFO_FULL reads 1 in the first two settling cycles.
+
 After ``rst_ring_n`` rises, words presented in the first two ``clk_ring``
 cycles are dropped. The node then settles for four cycles (BUSY high), in
-which reads and writes of the set registers are answered but APPLY and
-COEF_DATA are not acknowledged. The transfer register itself is never reset,
+which APPLY and COEF_DATA are not acknowledged and every other access is
+answered as usual. The node's synchronizers restart with it, so after a ring
+reset alone LOADED reads 0 in the first two settling cycles and FRAME_ERR in
+the first three, and APPLIED_TABLE reads 0 until settling ends. The transfer register itself is never reset,
 so an interrupted transfer leaves the core with the old set or the new set
 whole. At the end of settling the node copies the register reset values into
 the transfer register, with the core's active table when the core is loaded,

@@ -51,8 +51,9 @@ u_coef_fifo            wmp_coef_fifo          both       four-word asynchronous 
 Every instance of a kit cell or macro sits in a wrapper: ``wmp_sram_256x32``
 (sky130_sram_1kbyte_1rw1r_32x256_8, instance u_macro), ``wmp_clock_gate``
 (sky130_fd_sc_hd__sdlclkp), ``wmp_sync`` (two-flop synchronizer) and
-``wmp_reset_sync``. The package ``wmp_pkg`` holds LANES, the widths, the node
-address and the register map.
+``wmp_reset_sync``. The two sides of the coefficient FIFO take their resets
+through ``wmp_reset_bridge`` (section 8). The package ``wmp_pkg`` holds LANES,
+the widths, the node address and the register map.
 
 The design is built with LANES = 8, one H/V sample pair every two cycles. The
 first synthesis measured the cell count given in section 12, nearest to the
@@ -128,14 +129,14 @@ All six macros are sky130_sram_1kbyte_1rw1r_32x256_8. Only port 0 is used,
 and each macro is either written or read in any cycle. Port 1 is tied off
 (csb1 high, clk1 and addr1 low). The word maps are given below.
 
-===================  ================  ================================  =================================
-Instance             Role              Word at address                   Port 0 use
-===================  ================  ================================  =================================
-u_bank_h0, h1        H window          {H_Q, H_I} of beat 4p + s          one write or read a cycle
-u_bank_v0, v1        V window          {V_Q, V_I} of beat 4p + s          as H, same address as H
-u_coef_0, u_coef_1   coefficients      {8'b0, W[r][2h+1], W[r][2h]} at    active: one read every cycle;
-                                       {1'b0, bin, r, h}                 standby: FIFO writes
-===================  ================  ================================  =================================
+===================  ================  ===================================  =================================
+Instance             Role              Word at address                      Port 0 use
+===================  ================  ===================================  =================================
+u_bank_h0, h1        H window          {H_Q, H_I} of beat 4p + s            one write or read a cycle
+u_bank_v0, v1        V window          {V_Q, V_I} of beat 4p + s            as H, same address as H
+u_coef_0, u_coef_1   coefficients      {8'b0, W[r][2h+1], W[r][2h]} at      active: one read every cycle;
+                                       {1'b0, bin, r, h}                    standby: FIFO writes
+===================  ================  ===================================  =================================
 
 A window of M = 64 fills all 256 words of a bank. Words 128 to 255 of a table
 are unused. The two banks of a polarization alternate by window, and a bank
@@ -232,7 +233,8 @@ The framer's ``s_axis_tready`` is a register. In a window it falls for one
 cycle after every accepted beat, so at most one beat is accepted every two
 cycles, and it stays high while the source has no beat. Before a first beat, the latch cycle is the first cycle
 in which ``s_axis_tvalid`` is high, the core is loaded, and either the applied
-M equals the previous window's M or the previous pass has ended. The window's
+M equals the M of the last window that was not dropped or that window's pass
+has ended. The window's
 settings are latched in that cycle (the applied M and table, and the noise
 power of the beam in the beat's tuser together with the fifteen ratios), and
 ``s_axis_tready`` rises in the next cycle. The conditions are evaluated in
@@ -244,8 +246,8 @@ the stream's tvalid off that wide load.
 
 The output buffer holds two records. The framer keeps a count of records
 owed (last beat accepted, record not yet sent in full) and holds a window's
-last beat while that count is two. Without backpressure the previous record
-has left before the next last beat, so the rate is kept, and under
+last beat while that count is two. Without backpressure at most one record is
+owed when a window's last beat arrives, so the rate is kept, and under
 backpressure no record is dropped and no stage stalls within a gate.
 
 Framing errors are detected by the framer as the WMP Interface Specification
@@ -300,11 +302,15 @@ A LOADED fall in the cycle that also shows ack high counts as a fall. The
 minimum core reset length makes sure the withdrawal happens while the core is
 still in reset.
 
-APPLY and COEF_DATA are refused while the FIFO's write side is held in reset.
-That reset is asserted at once by either reset, so the node refuses them from
-the first ring cycle after rst_core_n falls, well before LOADED has passed its
-synchronizer. A word in the ring cycle that contains the fall is decided by
-whichever side of the edge the reset lands, and LOAD_LOST covers that case.
+APPLY and COEF_DATA are refused while LOADED is seen low and while the FIFO's
+write side is held in reset. A core reset reaches both only through two flops
+of clk_ring (the LOADED synchronizer and ``wmp_reset_bridge``), so every
+register of the node takes the same decision for a ring word. A word at one of
+the first two clk_ring edges after rst_core_n falls, or the third where a first
+stage resolves late, may therefore still be acknowledged: an APPLY is then
+carried whole by the reload, and a COEF_DATA word is lost with LOAD_LOST set,
+because the node sets LOAD_LOST at the edge after LOADED is seen low and a
+COEF_DATA needs LOADED seen high.
 
 7.3 Standby Table Use
 ---------------------
@@ -336,14 +342,30 @@ estimate.
 
 Each domain has an active-low reset, asserted asynchronously and released
 through ``wmp_reset_sync``. The effect and minimum length of each reset are
-given in the WMP Interface Specification. The coefficient FIFO is reset on
-both sides by either reset, through a reset synchronizer per side on the AND
-of the two resets, so its pointers always restart together.
+given in the WMP Interface Specification. Either reset empties both sides of
+the coefficient FIFO. Each side takes its own domain's reset at once and the
+other domain's reset through ``wmp_reset_bridge``: a capture flop that the
+other reset port clears at once, followed by two flops of the side's clock
+that only the side's own reset clears. No register of one domain therefore
+sees the other domain's reset between edges of its own clock. A core reset
+holds the write side in reset from the second or third clk_ring edge after
+the fall to the third or fourth after the release; a ring reset holds the
+read side from the second or third clk_core edge. Within the minimum reset
+lengths each side is still in reset when the other leaves it, so the pointers
+restart together. Until the second side enters reset, its synchronizer may
+sample the other side's pointer as it clears: after a core reset the node may
+then accept a COEF_DATA word into a full FIFO, which is lost with the rest, and
+after a ring reset the core may move a stale FIFO word into the standby table,
+which LOAD_LOST (set by the ring reset) keeps from use until the host has
+written all 128 words again.
 
 Clock-domain crossings are the req, ack, settings-loaded and standby-use
 levels and the Gray-coded FIFO pointers and framing error count, each through
 a two-flop ``wmp_sync``, and the held data of the transfer register and the
-FIFO words, which are qualified by a synchronized req or write pointer.
+FIFO words, which are qualified by a synchronized req or write pointer. A core
+reset clears every bit of the framing error count at once, so the ring node
+passes a synchronized count on only when it equals the sample of the cycle
+before.
 
 In mode ``shift`` both scan enable and scan mode are high. Clock gates are
 forced on by scan enable, and scan mode holds both synchronized resets
