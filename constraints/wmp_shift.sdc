@@ -120,9 +120,9 @@ foreach direction {in out} {
 # ------------------------------------------------------------------------------
 
 # Each reset asserts asynchronously and is released through wmp_reset_sync,
-# and it clears the capture flop of the other domain's FIFO side in
-# wmp_reset_bridge, so its port has no clock. Its wires to these flops and,
-# through their clears, to the registers keep their functional bound.
+# and rst_core_n also clears the capture flop of the FIFO write side's
+# wmp_reset_bridge, so the ports have no clock. Their wires to these flops
+# and, through their clears, to the registers keep their functional bound.
 set_max_delay 11.904 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 
 # An asynchronous assertion has no hold relation to either clock.

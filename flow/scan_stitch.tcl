@@ -60,12 +60,18 @@ if {$found != $total} {
 
 # Falling-edge flops go first in their chain, so that every chain shifts one
 # place a cycle. No chain ends on a synchronizer's first stage, whose output
-# must reach nothing but the second stage.
+# must reach nothing but the second stage. In wmp_reset_bridge the capture
+# flop and the first hold flop are such stages.
+proc wmp_first_stage {name} {
+    return [expr {[string match *stage_1_q* $name] || [string match *capture_q* $name]
+                  || [string match *hold_1_q* $name]}]
+}
+
 proc wmp_chain_order {rise fall} {
     set chain [concat $fall $rise]
     set last [expr {[llength $chain] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
-        if {![string match *stage_1_q* [[lindex $chain $i] getName]]} break
+        if {![wmp_first_stage [[lindex $chain $i] getName]]} break
     }
     if {$i < 0} {
         error "scan: a chain holds only synchronizer first stages"

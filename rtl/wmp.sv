@@ -57,25 +57,17 @@ module wmp (
     .rst_out_n (ring_rst_n)
   );
 
-  // Either reset empties both sides of the FIFO. Each side takes its own
-  // domain's reset at once and the other domain's reset on an edge of its own
-  // clock, so no register of one domain sees the other reset's assertion
-  // between edges.
+  // A core reset empties both sides of the FIFO. The write side takes it on
+  // clk_ring edges, so no ring register sees its assertion between edges. A
+  // ring reset leaves the FIFO alone, and the words in it drain to the core.
   wmp_reset_bridge u_fifo_write_reset_sync (
-    .clk         (clk_ring),
-    .own_rst_n   (ring_rst_n),
-    .other_rst_n (rst_core_n),
-    .scan_mode   (scan_mode),
-    .rst_out_n   (fifo_write_rst_n)
+    .clk       (clk_ring),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fifo_write_rst_n)
   );
 
-  wmp_reset_bridge u_fifo_read_reset_sync (
-    .clk         (clk_core),
-    .own_rst_n   (core_rst_n),
-    .other_rst_n (rst_ring_n),
-    .scan_mode   (scan_mode),
-    .rst_out_n   (fifo_read_rst_n)
-  );
+  assign fifo_read_rst_n = core_rst_n;
 
   // ---------------------------------------------------------------------------
   // Ring domain

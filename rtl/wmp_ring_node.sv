@@ -102,14 +102,14 @@ module wmp_ring_node
   );
 
   // A core reset clears every bit of the Gray count at once, so a sample taken
-  // across the clear can mix two counts. A sample is passed on only when it
-  // equals the one before it; otherwise the last passed value is kept.
+  // across the clear can mix two counts. The count is passed on one cycle late
+  // and only while LOADED has been seen high for two cycles, which ends before
+  // a mixed sample gets there; otherwise the last passed value is kept.
   logic [7:0] frame_errors_before_q;
   logic [7:0] frame_errors_held_q;
   logic [7:0] frame_errors_stable;
 
-  assign frame_errors_stable = (frame_errors_seen == frame_errors_before_q)
-                             ? frame_errors_seen : frame_errors_held_q;
+  assign frame_errors_stable = loaded_steady ? frame_errors_before_q : frame_errors_held_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,7 +374,7 @@ module wmp_ring_node
 
   // LOAD_LOST clears after words 0 to 127 have been accepted in one run.
   // The count only advances while it matches COEF_ADDR, so a run starts at word 0.
-  // It is set by reset too, because a ring reset empties the FIFO.
+  // It is set by reset too, because a ring reset restarts the count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_lost_q    <= 1'b1;

@@ -21,7 +21,7 @@ define wmp_race_run
 	rm -rf $(2) && mkdir -p $(2)
 	yosys -q -l $(2)/elaborate.log -p "$(foreach lib,$(WMP_RACE_LIBERTY),read_liberty -lib $(lib);) \
 	    read_slang $(1); hierarchy -top wmp; proc; flatten; opt_clean; \
-	    setparam -set FIRST_STAGE 1 w:*stage_1_q w:*hold_1_q %u %ci1 t:\$$aldff %i; \
+	    setparam -set FIRST_STAGE 1 w:*stage_1_q w:*hold_1_q %u %ci1 t:\$$aldff t:\$$dff %u %i; \
 	    chtype -map \$$aldff wmp_sim_aldff; chtype -map \$$dff wmp_sim_dff; \
 	    select -assert-none t:\$$* t:\$$mem* t:\$$memrd* t:\$$memwr* %d %d %d t:\$$*dff* t:\$$*dlatch* t:\$$*sr* %u %u %i; \
 	    write_verilog -noattr $(2)/wmp_elab.v"
@@ -48,10 +48,12 @@ lag2_reset_race: $(LAG2_DESIGN) $(WMP_SIM)/sram_model.v
 
 # Each fault is a copy of the RTL with one change that the bench must find:
 # the FIFO write side taking rst_core_n's assertion between clk_ring edges, as
-# before wmp_reset_bridge, and FRAME_ERR read without the two-sample filter.
-WMP_RACE_FAULTS = bridge frame_err
-WMP_RACE_FAULT_bridge    = rtl/wmp_reset_bridge.sv@@assign rst_out_n = hold_2_q | scan_mode;@@assign rst_out_n = (hold_2_q && other_rst_n) | scan_mode;
+# before wmp_reset_bridge, FRAME_ERR read straight from its synchronizer, and
+# FRAME_ERR passed on only when two samples agree, which stalls in a burst.
+WMP_RACE_FAULTS = bridge frame_err equal_samples
+WMP_RACE_FAULT_bridge    = rtl/wmp_reset_bridge.sv@@assign rst_out_n = hold_2_q | scan_mode;@@assign rst_out_n = (hold_2_q && rst_in_n) | scan_mode;
 WMP_RACE_FAULT_frame_err = rtl/wmp_ring_node.sv@@frame_errors[i] = ^(frame_errors_stable >> i);@@frame_errors[i] = ^(frame_errors_seen >> i);
+WMP_RACE_FAULT_equal_samples = rtl/wmp_ring_node.sv@@loaded_steady ? frame_errors_before_q : frame_errors_held_q;@@(frame_errors_seen == frame_errors_before_q) ? frame_errors_seen : frame_errors_held_q;
 
 reset_race_fault: $(WMP_SIM)/sram_model.v
 	@failed=0; \
@@ -60,6 +62,7 @@ reset_race_fault: $(WMP_SIM)/sram_model.v
 	    case $$fault in \
 	        bridge) spec='$(WMP_RACE_FAULT_bridge)';; \
 	        frame_err) spec='$(WMP_RACE_FAULT_frame_err)';; \
+	        equal_samples) spec='$(WMP_RACE_FAULT_equal_samples)';; \
 	    esac; \
 	    python3 -c "import sys; f, old, new = sys.argv[2].split('@@'); p = sys.argv[1] + '/' + f; t = open(p).read(); \
 	        sys.exit(f + ': fault no longer matches') if t.count(old) != 1 else open(p, 'w').write(t.replace(old, new))" \

@@ -122,8 +122,8 @@ modes  = ["func"]
 from   = ["rst_ring_n", "rst_core_n"]
 to     = ["u_core_reset_sync.stage_1_q", "u_core_reset_sync.stage_2_q",
           "u_ring_reset_sync.stage_1_q", "u_ring_reset_sync.stage_2_q",
-          "u_fifo_write_reset_sync.capture_q", "u_fifo_read_reset_sync.capture_q"]
-reason = "each reset clears its domain's wmp_reset_sync and the capture flop of the other domain's FIFO side in wmp_reset_bridge, which two flops of that side's clock follow, so beyond these flops a reset reaches a register only on an edge of the register's clock"
+          "u_fifo_write_reset_sync.capture_q"]
+reason = "each reset clears its own domain's wmp_reset_sync, and rst_core_n also clears the capture flop of the FIFO write side's wmp_reset_bridge, which two unreset flops of clk_ring follow, so beyond these flops a reset reaches a register only on an edge of the register's clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -76,13 +76,18 @@ module wmp_sim_dff #(
     for (i = 0; i < WIDTH; i = i + 1) merge[i] = (a[i] === b[i]) ? a[i] : 1'bx;
   endfunction
 
+  function [WIDTH-1:0] settle(input [WIDTH-1:0] a);
+    integer i;
+    for (i = 0; i < WIDTH; i = i + 1) settle[i] = (a[i] === 1'b0 || a[i] === 1'b1) ? a[i] : ($urandom % 2);
+  endfunction
+
   initial begin
     Q = {WIDTH{1'bx}};
     clk_before = 1'bx;
   end
 
   always @(clk) begin
-    if (clk_before === 1'b0 && clk === 1'b1) Q <= D;
+    if (clk_before === 1'b0 && clk === 1'b1) Q <= FIRST_STAGE ? settle(D) : D;
     else if ((clk_before === 1'b0 && clk !== 1'b0) || (clk_before === 1'bx && clk === 1'b1)) Q <= merge(Q, D);
     clk_before = clk;
   end

@@ -121,6 +121,8 @@ module wmp_reset_race_tb;
   integer acks_coef = 0;
   integer nacks_coef = 0;
   integer frame_reads = 0;
+  integer burst_reads = 0;
+  integer burst_changes = 0;
 
   task fail(input string text);
     begin
@@ -440,6 +442,63 @@ module wmp_reset_race_tb;
     end
   endtask
 
+  // One-beat windows back to back with FRAME_ERR read at every ring edge. Each
+  // read must lie between the count before the burst and the windows dropped
+  // so far, and the reads must follow the count while it runs.
+  task burst_frame_err(input integer count);
+    reg [31:0] value;
+    reg [31:0] start;
+    reg [47:0] answer;
+    integer    accepted;
+    integer    reads;
+    integer    changes;
+    reg [7:0]  last;
+    begin
+      read_must(R_FRAME_ERR, start);
+      accepted = 0;
+      reads = 0;
+      changes = 0;
+      last = start[7:0];
+      fork
+        begin
+          @(negedge clk_core);
+          s_axis_tvalid = 1'b1;
+          s_axis_tlast  = 1'b1;
+          s_axis_tuser  = 16'd0;
+          while (accepted < count) begin
+            @(posedge clk_core);
+            if (s_axis_tready === 1'b1) accepted = accepted + 1;
+          end
+          @(negedge clk_core);
+          s_axis_tvalid = 1'b0;
+          s_axis_tlast  = 1'b0;
+        end
+        begin
+          while (accepted < count) begin
+            ring_access(OP_READ, R_FRAME_ERR, 32'd0, answer);
+            reads = reads + 1;
+            if (answer[47:46] !== OP_ACK || unknown(answer[31:0]))
+              fail($sformatf("FRAME_ERR read in a burst answered %h", answer));
+            else if (8'(answer[7:0] - start[7:0]) > 8'(accepted))
+              fail($sformatf("FRAME_ERR read %0d in a burst, from %0d with %0d windows dropped", answer[7:0],
+                             start[7:0], accepted));
+            if (answer[7:0] !== last) changes = changes + 1;
+            last = answer[7:0];
+          end
+        end
+      join
+      if (changes < reads / 2)
+        fail($sformatf("FRAME_ERR changed in %0d of %0d reads while %0d windows were dropped", changes, reads,
+                       count));
+      repeat (8) @(posedge clk_ring);
+      read_must(R_FRAME_ERR, value);
+      if (value !== 32'(8'(start[7:0] + count)))
+        fail($sformatf("FRAME_ERR %0d after a burst of %0d from %0d", value, count, start[7:0]));
+      burst_reads = burst_reads + reads;
+      burst_changes = burst_changes + changes;
+    end
+  endtask
+
   // ----------------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------------
@@ -489,8 +548,10 @@ module wmp_reset_race_tb;
       endcase
     end
 
-    $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads",
-             seed, 3 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads);
+    burst_frame_err(200);
+
+    $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads, burst %0d reads with %0d changes",
+             seed, 3 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads, burst_reads, burst_changes);
     if (errors == 0) $display("RESET RACE PASS");
     else $display("RESET RACE FAIL with %0d errors", errors);
     $finish;
