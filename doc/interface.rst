@@ -217,10 +217,10 @@ Bit    Name              Meaning
 =====  ================  ===============================================================
 
 FRAME_ERR counts dropped windows in the core. It is reset by ``rst_core_n``
-and read through a synchronizer that passes a count on only when two
-consecutive samples agree, so a read returns a count that the core held, up to
-four ring cycles late (five where a synchronizer resolves late). After a ring
-reset alone it reads 0 for a few cycles (section 9).
+and read through a synchronizer, so a read returns a count that the core held,
+up to four ring cycles late (five where a synchronizer resolves late). After a
+core reset it keeps the count from before the reset until LOADED reads 1
+again, and after a ring reset alone it reads 0 for a few cycles (section 9).
 
 7 Configuration
 ===============
@@ -270,10 +270,10 @@ after the last such use of the standby table has ended.
 
 A core reset can lose the COEF_DATA words acknowledged in the two
 ``clk_ring`` cycles before ``rst_core_n`` falls and at the first three
-``clk_ring`` edges after the fall, and a ring reset those acknowledged in the
-two cycles before ``rst_ring_n`` falls. Every earlier acknowledged word is in
-the table, and either reset sets LOAD_LOST after the last word that it can
-lose. The core reports its active table to the node beside LOADED, and the
+``clk_ring`` edges after the fall, and it sets LOAD_LOST after the last of
+them. Every earlier acknowledged word is in the table. A ring reset loses no
+acknowledged word, because the words in the FIFO still reach the standby
+table, and it sets LOAD_LOST as well. The core reports its active table to the node beside LOADED, and the
 node keeps the last table that it saw while the core was loaded (the confirmed
 table). When the node sees LOADED fall it sets LOAD_LOST, withdraws a
 transfer in progress, and reloads the core. The reload carries the transfer
@@ -302,7 +302,7 @@ COEF_DATA while the standby table is in use      not acknowledged; COEF_ADDR unc
 COEF_DATA with the FIFO full                     not acknowledged; COEF_ADDR unchanged
 COEF_DATA during a core reset                    not acknowledged (LOADED low)
 APPLY with table swap while LOAD_LOST            not acknowledged
-APPLY or COEF_DATA as rst_core_n falls           may be acknowledged at the first three clk_ring edges after the fall, not from the fourth; an acknowledged APPLY is carried whole by the reload, an acknowledged COEF_DATA word may be lost, with LOAD_LOST set
+APPLY or COEF_DATA as rst_core_n falls           may be acknowledged at the first three clk_ring edges after the fall, not from the fourth; an acknowledged APPLY is carried by the reload with the confirmed table, an acknowledged COEF_DATA word may be lost, with LOAD_LOST set
 Core handshake ends as LOADED falls              the fall wins: the transfer is withdrawn and the confirmed table reloaded
 Set register written, then a core reset          the reload carries the last acknowledged APPLY, not the register file
 Record stall while a new window arrives          the window is accepted up to its last beat, which waits for a record place
@@ -319,14 +319,14 @@ Read and write of a register in one ring word    not possible, one word per cycl
 
 Each domain has an active-low reset, asserted asynchronously and released
 through a two-stage synchronizer on its own clock. Both clocks must run during
-a reset and for five cycles after it ends.
+a reset and for four cycles after it ends.
 
 =================  ==================  =================================================================
 Reset              Minimum length      Effect
 =================  ==================  =================================================================
 rst_core_n alone   6 clk_ring cycles   framer, banks, estimator, arrays and output stage emptied; s_axis_tready and m_axis_tvalid low; LOADED low; FIFO emptied; ring registers kept; the node then reloads the core
-rst_ring_n alone   3 clk_ring cycles   ring registers to their reset values, LOAD_LOST set; ring words dropped (ring_out_valid low); FIFO emptied; the core keeps its set and goes on processing
-both               6 clk_ring cycles   as both above; the node loads the reset values into the core
+rst_ring_n alone   3 clk_ring cycles   ring registers to their reset values, LOAD_LOST set; ring words dropped (ring_out_valid low); the words in the FIFO still reach the standby table; the core keeps its set and goes on processing
+both               6 clk_ring cycles   as both above, with the FIFO emptied; the node loads the reset values into the core
 =================  ==================  =================================================================
 
 The minimum core reset covers three ring cycles for LOADED to reach the node
@@ -334,12 +334,10 @@ through its synchronizer, one for the node to withdraw a transfer in
 progress, and two of margin, so a transfer is never taken by a core that is
 leaving reset.
 
-Either reset empties both sides of the coefficient FIFO, and each side enters
-and leaves reset on its own clock. A core reset holds the FIFO's write side in
-reset, so that FIFO_FULL reads 1 in the answers from the third ``clk_ring``
-edge after ``rst_core_n`` falls to the third edge after it rises, each bound
-one edge later where a synchronizer resolves late. After ``rst_ring_n`` rises,
-FIFO_FULL reads 1 in the first two settling cycles.
+A core reset holds the FIFO's write side in reset from a ``clk_ring`` edge,
+so FIFO_FULL reads 1 in the answers from the third ``clk_ring`` edge after
+``rst_core_n`` falls to the third edge after it rises, each bound one edge
+later where a synchronizer resolves late.
 
 After ``rst_ring_n`` rises, words presented in the first two ``clk_ring``
 cycles are dropped. The node then settles for four cycles (BUSY high), in

@@ -51,8 +51,8 @@ u_coef_fifo            wmp_coef_fifo          both       four-word asynchronous 
 Every instance of a kit cell or macro sits in a wrapper: ``wmp_sram_256x32``
 (sky130_sram_1kbyte_1rw1r_32x256_8, instance u_macro), ``wmp_clock_gate``
 (sky130_fd_sc_hd__sdlclkp), ``wmp_sync`` (two-flop synchronizer) and
-``wmp_reset_sync``. The two sides of the coefficient FIFO take their resets
-through ``wmp_reset_bridge`` (section 8). The package ``wmp_pkg`` holds LANES,
+``wmp_reset_sync``. The write side of the coefficient FIFO takes the core
+reset through ``wmp_reset_bridge`` (section 8). The package ``wmp_pkg`` holds LANES,
 the widths, the node address and the register map.
 
 The design is built with LANES = 8, one H/V sample pair every two cycles. The
@@ -307,10 +307,11 @@ write side is held in reset. A core reset reaches both only through two flops
 of clk_ring (the LOADED synchronizer and ``wmp_reset_bridge``), so every
 register of the node takes the same decision for a ring word. A word at one of
 the first two clk_ring edges after rst_core_n falls, or the third where a first
-stage resolves late, may therefore still be acknowledged: an APPLY is then
-carried whole by the reload, and a COEF_DATA word is lost with LOAD_LOST set,
-because the node sets LOAD_LOST at the edge after LOADED is seen low and a
-COEF_DATA needs LOADED seen high.
+stage resolves late, may therefore still be acknowledged. Such an APPLY loads
+the transfer register whole and is carried by the reload with the confirmed
+table, as above. Such a COEF_DATA word is lost with LOAD_LOST set, because the
+node sets LOAD_LOST at the edge after LOADED is seen low and a COEF_DATA needs
+LOADED seen high.
 
 7.3 Standby Table Use
 ---------------------
@@ -342,30 +343,29 @@ estimate.
 
 Each domain has an active-low reset, asserted asynchronously and released
 through ``wmp_reset_sync``. The effect and minimum length of each reset are
-given in the WMP Interface Specification. Either reset empties both sides of
-the coefficient FIFO. Each side takes its own domain's reset at once and the
-other domain's reset through ``wmp_reset_bridge``: a capture flop that the
-other reset port clears at once, followed by two flops of the side's clock
-that only the side's own reset clears. No register of one domain therefore
-sees the other domain's reset between edges of its own clock. A core reset
-holds the write side in reset from the second or third clk_ring edge after
-the fall to the third or fourth after the release; a ring reset holds the
-read side from the second or third clk_core edge. Within the minimum reset
-lengths each side is still in reset when the other leaves it, so the pointers
-restart together. Until the second side enters reset, its synchronizer may
-sample the other side's pointer as it clears: after a core reset the node may
-then accept a COEF_DATA word into a full FIFO, which is lost with the rest, and
-after a ring reset the core may move a stale FIFO word into the standby table,
-which LOAD_LOST (set by the ring reset) keeps from use until the host has
-written all 128 words again.
+given in the WMP Interface Specification. A core reset empties both sides of
+the coefficient FIFO, and a ring reset leaves it alone, so the words in it
+still reach the standby table while the node is in reset and writes none. No
+pointer is therefore cleared while the other side's synchronizer samples it.
+The read side takes the core's own reset. The write side takes the core reset
+through ``wmp_reset_bridge``: a capture flop that ``rst_core_n`` clears at
+once, followed by two flops of clk_ring without a reset, so no ring register
+sees the core reset between clk_ring edges. The write side is in reset from
+the second or third clk_ring edge after the fall to the third or fourth after
+the release. The two reset periods overlap, and the read side leaves first.
+Until the write side enters reset, the node's synchronizer may sample the read
+pointer as it clears, and the node may then accept a COEF_DATA word into a
+full FIFO, which is lost with the rest.
 
 Clock-domain crossings are the req, ack, settings-loaded and standby-use
 levels and the Gray-coded FIFO pointers and framing error count, each through
 a two-flop ``wmp_sync``, and the held data of the transfer register and the
-FIFO words, which are qualified by a synchronized req or write pointer. A core
-reset clears every bit of the framing error count at once, so the ring node
-passes a synchronized count on only when it equals the sample of the cycle
-before.
+FIFO words, which are qualified by a synchronized req or write pointer. The
+core reset reaches the FIFO's write side through ``wmp_reset_bridge``, whose
+capture flop and first hold flop are first stages. A core reset clears every
+bit of the framing error count at once, so the ring node passes the
+synchronized count on one cycle late and only while LOADED has been seen high
+for two cycles, which has ended before a mixed sample gets there.
 
 In mode ``shift`` both scan enable and scan mode are high. Clock gates are
 forced on by scan enable, and scan mode holds both synchronized resets
@@ -465,7 +465,8 @@ tree. The SDC sets no separate slew limit on
 clock paths, so clock pins are held to the design's 0.75 ns limit with every
 other pin. Scan is full, with eight chains stitched by placement:
 chains 0 to 6 on clk_core and chain 7 on clk_ring, none ending on a
-synchronizer's first stage.
+synchronizer's first stage (``stage_1_q``, or ``capture_q`` and ``hold_1_q`` of
+``wmp_reset_bridge``).
 
 12 Measured Figures
 ===================
