@@ -121,9 +121,9 @@ foreach direction {in out} {
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each reset asserts asynchronously and is released through wmp_reset_sync,
-# and rst_core_n also clears the capture flop of the FIFO write side's
-# wmp_reset_bridge, so the ports have no clock. Their wires to these flops
+# rst_core_n clears wmp_reset_sync of the core and the capture flop of the FIFO
+# write side's wmp_reset_bridge, and rst_ring_n the capture flop of the ring
+# domain's wmp_reset_bridge, so the ports have no clock. Their wires to these flops
 # and, through their clears, to the registers are bounded by one core period.
 set_max_delay 11.904 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 

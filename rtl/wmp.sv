@@ -50,7 +50,9 @@ module wmp (
     .rst_out_n (core_rst_n)
   );
 
-  wmp_reset_sync u_ring_reset_sync (
+  // The ring domain enters reset on a clk_ring edge, because the FIFO's write
+  // side, which a ring reset leaves alone, is enabled from ring registers.
+  wmp_reset_bridge u_ring_reset_sync (
     .clk       (clk_ring),
     .rst_in_n  (rst_ring_n),
     .scan_mode (scan_mode),

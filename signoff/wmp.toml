@@ -121,9 +121,8 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_ring_n", "rst_core_n"]
 to     = ["u_core_reset_sync.stage_1_q", "u_core_reset_sync.stage_2_q",
-          "u_ring_reset_sync.stage_1_q", "u_ring_reset_sync.stage_2_q",
-          "u_fifo_write_reset_sync.capture_q"]
-reason = "each reset clears its own domain's wmp_reset_sync, and rst_core_n also clears the capture flop of the FIFO write side's wmp_reset_bridge, which two unreset flops of clk_ring follow, so beyond these flops a reset reaches a register only on an edge of the register's clock"
+          "u_ring_reset_sync.capture_q", "u_fifo_write_reset_sync.capture_q"]
+reason = "rst_core_n clears the core's wmp_reset_sync and the capture flop of the FIFO write side's wmp_reset_bridge, and rst_ring_n the capture flop of the ring domain's wmp_reset_bridge; two unreset flops of clk_ring follow each capture flop, so a reset reaches another domain's register only on an edge of that register's clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -42,6 +42,7 @@ models=(
 rtl=(rtl/wmp_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/wmp_pkg.sv$'))
 
 mkdir -p "$build/logs"
+rm -f "$build/obj/wmp_tb"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY=#0 \
   --top-module wmp_tb -Mdir "$build/obj" -o wmp_tb \

@@ -122,6 +122,7 @@ module wmp_reset_race_tb;
   integer nacks_coef = 0;
   integer frame_reads = 0;
   integer burst_reads = 0;
+  integer ring_trials = 0;
   integer burst_changes = 0;
 
   task fail(input string text);
@@ -442,6 +443,56 @@ module wmp_reset_race_tb;
     end
   endtask
 
+  // COEF_DATA at the raced edge and the three after it, with rst_ring_n X
+  // around that edge. A ring reset leaves the FIFO alone, so its write pointer
+  // must stay known and a Gray code of its binary count, and the FIFO must then
+  // drain to the core.
+  task trial_ring(input real lead_ns, input real lag_ns);
+    reg [47:0] answer;
+    reg [31:0] status;
+    integer    j;
+    begin
+      read_must(R_STATUS, status);
+      if (status[ST_STANDBY] !== 1'b1) fail($sformatf("STATUS %h before a ring reset race", status));
+      write_must(R_COEF_ADDR, 32'($urandom % 120));
+      for (j = 0; j < 8; j = j + 1) begin
+        if (j < 4) ring_present(OP_WRITE, R_COEF_DATA, $urandom & 32'h00FF_FFFF);
+        else begin
+          @(negedge clk_ring);
+          ring_in_valid = 1'b0;
+        end
+        if (j == 0) fork
+          begin
+            #(RING_NS / 2.0 - lead_ns);
+            rst_ring_n = 1'bx;
+            #(lead_ns + lag_ns);
+            rst_ring_n = 1'b0;
+          end
+        join_none
+        ring_answer(answer);
+        if (unknown(ring_out_data) || ring_out_valid === 1'bx)
+          fail($sformatf("ring reset race, edge %0d: ring answer %h", j, ring_out_data));
+        if (unknown(fifo_write_bin) || unknown(fifo_write_gray) || fifo_write_gray !== (fifo_write_bin ^ (fifo_write_bin >> 1)))
+          fail($sformatf("ring reset race, edge %0d: FIFO write pointer %b / %b", j, fifo_write_bin, fifo_write_gray));
+      end
+      ring_in_valid = 1'b0;
+      #(real'($urandom % 50000) / 1000.0);
+      rst_ring_n = 1'b1;
+      repeat (3) @(posedge clk_ring);
+      wait_idle();
+      if (dut.\u_coef_fifo.read_gray_q  !== fifo_write_gray)
+        fail($sformatf("FIFO not drained after a ring reset: read %b, write %b", dut.\u_coef_fifo.read_gray_q ,
+                       fifo_write_gray));
+      read_must(R_STATUS, status);
+      if (status[ST_LOAD_LOST] !== 1'b1) fail($sformatf("STATUS %h after a ring reset", status));
+      ring_trials = ring_trials + 1;
+      write_set(0);
+      write_must(R_APPLY, 32'd1);
+      wait_idle();
+      if (!core_holds(0)) fail("set not carried to the core after a ring reset");
+    end
+  endtask
+
   // One-beat windows back to back with FRAME_ERR read at every ring edge. Each
   // read must lie between the count before the burst and the windows dropped
   // so far, and the reads must follow the count while it runs.
@@ -526,7 +577,7 @@ module wmp_reset_race_tb;
     #(3.0);
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
-    repeat (2) @(posedge clk_ring);
+    repeat (3) @(posedge clk_ring);
     wait_idle();
 
     random_set(0, 7'd64);
@@ -535,23 +586,26 @@ module wmp_reset_race_tb;
     wait_idle();
     if (!core_holds(0)) fail("first APPLY not carried to the core");
 
-    for (t = 0; t < 3 * trials; t = t + 1) begin
-      kind   = t % 3;
+    for (t = 0; t < 4 * trials; t = t + 1) begin
+      kind   = t % 4;
       lead_ns = 0.2 + real'($urandom % 11800) / 1000.0;
       lag_ns  = 0.2 + real'($urandom % 11800) / 1000.0;
-      $display("trial %0d: %0s, rst_core_n X from %0.3f ns before to %0.3f ns after the edge", t,
-               kind == 0 ? "APPLY" : kind == 1 ? "COEF_DATA" : "FRAME_ERR", lead_ns, lag_ns);
+      $display("trial %0d: %0s, %0s X from %0.3f ns before to %0.3f ns after the edge", t,
+               kind == 0 ? "APPLY" : kind == 1 ? "COEF_DATA" : kind == 2 ? "FRAME_ERR" : "COEF_DATA",
+               kind == 3 ? "rst_ring_n" : "rst_core_n", lead_ns, lag_ns);
       case (kind)
         0: trial_apply(lead_ns, lag_ns);
         1: trial_coef(lead_ns, lag_ns);
-        default: trial_frame_err(lead_ns, lag_ns);
+        2: trial_frame_err(lead_ns, lag_ns);
+        default: trial_ring(lead_ns, lag_ns);
       endcase
     end
 
     burst_frame_err(200);
 
-    $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads, burst %0d reads with %0d changes",
-             seed, 3 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads, burst_reads, burst_changes);
+    $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads, %0d ring resets, burst %0d reads with %0d changes",
+             seed, 4 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads, ring_trials, burst_reads,
+             burst_changes);
     if (errors == 0) $display("RESET RACE PASS");
     else $display("RESET RACE FAIL with %0d errors", errors);
     $finish;

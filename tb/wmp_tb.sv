@@ -256,6 +256,8 @@ module wmp_tb;
     logic [47:0] word;
     int          ticket;
     int          since_release;
+    int          since_fall;
+    int          release_at_fall;
     realtime     sampled;
   } ring_slot_t;
 
@@ -273,6 +275,8 @@ module wmp_tb;
   longint       ring_edge_count  = 0;
   realtime      ring_edge_time   = 0;
   int           since_release    = 0;
+  int           since_fall       = 0;
+  int           release_at_fall  = 0;
   int           nak_count        = 0;
   int           coef_nak_count   = 0;
 
@@ -601,8 +605,9 @@ module wmp_tb;
       if (!any_record) case_frame_errors++;
     end
 
-    if (trace) $display("window %0d opened at cycle %0d: %0d candidate sets (first %0d), record %b, drop %b", seg.id,
-                        core_cycle, e.alt_set.size(), e.alt_set[0], any_record, any_none);
+    if (trace) $display("window %0d opened at cycle %0d: %0d candidate sets (first %0d, M %0d), %0d beats, record %b, drop %b",
+                        seg.id, core_cycle, e.alt_set.size(), e.alt_set[0], e.alt_pulses[0], seg.data.size(), any_record,
+                        any_none);
 
     if (!any_record) begin
       frame_expected++;
@@ -726,24 +731,36 @@ module wmp_tb;
       @(posedge clk_ring);
       ring_edge_count++;
       ring_edge_time = $realtime;
-      since_release = (rst_ring_n === 1'b1) ? since_release + 1 : 0;
+      if (rst_ring_n === 1'b1) begin
+        since_release++;
+        since_fall = 0;
+      end else begin
+        if (since_fall == 0) release_at_fall = since_release;
+        since_release = 0;
+        since_fall++;
+      end
 
       // the first edge in reset is where a netlist from a random start is cleared
       if (ring_judging) ring_check(ring_sampled);
+      if (since_fall == 2) ring_node_reset();
       if (rst_ring_n === 1'b0) ring_judging = 1'b1;
       ring_sampled = ring_driven;
       ring_sampled.since_release = since_release;
+      ring_sampled.since_fall = since_fall;
+      ring_sampled.release_at_fall = release_at_fall;
       ring_sampled.sampled = $realtime;
 
       #(skew_ns);
       if (ring_tx_q.size() > 0) begin
         ring_tx_t next;
         next = ring_tx_q.pop_front();
-        ring_driven = '{valid: 1'b1, word: next.word, ticket: next.ticket, since_release: 0, sampled: 0};
+        ring_driven = '{valid: 1'b1, word: next.word, ticket: next.ticket, since_release: 0, since_fall: 0,
+                        release_at_fall: 0, sampled: 0};
         ring_in_valid = 1'b1;
         ring_in_data = next.word;
       end else begin
-        ring_driven = '{valid: 1'b0, word: '0, ticket: 0, since_release: 0, sampled: 0};
+        ring_driven = '{valid: 1'b0, word: '0, ticket: 0, since_release: 0, since_fall: 0, release_at_fall: 0,
+                        sampled: 0};
         ring_in_valid = 1'b0;
         ring_in_data = {urand(65536), urand(32'hFFFF_FFFF)};
       end
@@ -768,7 +785,7 @@ module wmp_tb;
 
   // 1: must be acknowledged, 2: must not, 0: either
   function automatic int ring_rule(logic [1:0] op, logic [7:0] address, logic [31:0] data, ring_slot_t slot);
-    bit settling = slot.since_release >= 3 && slot.since_release <= 5;
+    bit settling = slot.since_release >= 4 && slot.since_release <= 6;
     bit just_applied = slot.sampled > apply_time_last && slot.sampled - apply_time_last < 2.5 * ring_period_ns;
 
     if (!listed(address)) return 2;
@@ -804,8 +821,39 @@ module wmp_tb;
     endcase
   endfunction
 
+  // The node enters reset at the second ring edge after the fall. Words in the
+  // FIFO still reach the core.
+  task automatic ring_node_reset();
+    reg_before_reset = reg_file;
+    reg_file = new();
+    transfer_set = new();
+    reg_coef_addr = 0;
+    lost_count = 0;
+    load_lost = 1;
+    applied_table_known = 1'b0;
+    apply_time_last = -1.0e9;
+
+    // a transfer in flight delivers the whole set or nothing
+    if (set_pending >= 0 && $realtime < pending_until) begin
+      pending_until = 1.0e18;
+      pending_group = ++group_count;
+      pending_group_from = ring_reset_time + 8.0 * period_ns;
+    end
+  endtask
+
+  // The node leaves a ring reset at the third edge after rst_ring_n rises and
+  // enters it at the second edge after the fall, which clears the answer to the
+  // word sampled at that edge but not what the word did.
+  function automatic bit node_live(ring_slot_t slot);
+    return slot.since_release >= 4 || (slot.since_fall == 1 && slot.release_at_fall >= 3);
+  endfunction
+
+  function automatic bit answer_cut(ring_slot_t slot);
+    return slot.since_fall == 2 && slot.release_at_fall >= 3;
+  endfunction
+
   task automatic ring_check(ring_slot_t slot);
-    bit           processed = slot.since_release >= 3 && rst_ring_n === 1'b1;
+    bit           processed = node_live(slot);
     logic [47:0]  out = ring_out_data;
     logic [1:0]   op = slot.word[47:46];
     logic [7:0]   address = slot.word[39:32];
@@ -814,7 +862,7 @@ module wmp_tb;
 
     if (!processed || !slot.valid) begin
       if (ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid %b with no word to forward", ring_out_valid));
-      if (slot.valid && slot.since_release >= 3 && slot.word[45:40] == NODE_ID && op == OP_WRITE)
+      if (slot.valid && answer_cut(slot) && slot.word[45:40] == NODE_ID && op == OP_WRITE)
         answer_lost(address, slot);
       if (slot.valid && slot.ticket > 0) begin
         ring_dropped[slot.ticket] = 1'b1;
@@ -914,7 +962,7 @@ module wmp_tb;
 
   // The node took a write whose answer a ring reset then cut off
   task automatic answer_lost(logic [7:0] address, ring_slot_t slot);
-    bit settling = slot.since_release >= 3 && slot.since_release <= 5;
+    bit settling = slot.since_release >= 4 && slot.since_release <= 6;
     bit just_applied = slot.sampled > apply_time_last && slot.sampled - apply_time_last < 2.5 * ring_period_ns;
     if (address == REG_COEF_DATA) begin
       int standby = 1 - set_of(latest_set()).table_select;
@@ -954,6 +1002,7 @@ module wmp_tb;
     transfer_set = reg_file.copy();
     applied_table_node = s.table_select;
     applied_table_known = 1'b1;
+    if (trace) $display("set %0d from an APPLY at %0.1f ns: M %0d, table %0d", s.id, t, s.pulses, s.table_select);
   endtask
 
   // ============================================================================
@@ -1205,27 +1254,7 @@ module wmp_tb;
     clear_of_edges();
     rst_ring_n = 1'b0;
     ring_reset_time = $realtime;
-    reg_before_reset = reg_file;
     if (rst_core_n === 1'b0) ring_in_core_reset = 1'b1;
-    reg_file = new();
-    transfer_set = new();
-    reg_coef_addr = 0;
-    lost_count = 0;
-    load_lost = 1;
-    applied_table_known = 1'b0;
-    apply_time_last = -1.0e9;
-
-    // a transfer in flight delivers the whole set or nothing
-    if (set_pending >= 0 && $realtime < pending_until) begin
-      pending_until = 1.0e18;
-      pending_group = ++group_count;
-      pending_group_from = $realtime + 8.0 * period_ns;
-    end
-
-    // words still in the FIFO are lost
-    for (int t = 0; t < 2; t++)
-      for (int a = 0; a < 128; a++)
-        if (coef_known[t][a] && $realtime - coef_time[t][a] < 10.0 * ring_period_ns) coef_known[t][a] = 1'b0;
   endtask
 
   task automatic ring_reset_release();
@@ -2119,7 +2148,7 @@ module wmp_tb;
     bring_up(s);
     sink_percent = 90;
 
-    // alone in mid-traffic: the core goes on with its set, the first two
+    // alone in mid-traffic: the core goes on with its set, the first three
     // words after the reset are dropped and the node then settles
     for (int i = 0; i < 3; i++) begin
       logic [47:0] words [$];
@@ -2127,6 +2156,7 @@ module wmp_tb;
       logic [47:0] answer;
       bit dropped;
       words = '{ring_word(OP_READ, NODE_ID, REG_ID, 0), ring_word(OP_READ, NODE_ID, REG_ID, 0),
+                ring_word(OP_READ, NODE_ID, REG_ID, 0),
                 ring_word(OP_WRITE, NODE_ID, REG_APPLY, 1), ring_word(OP_WRITE, NODE_ID, REG_COEF_DATA, 0),
                 ring_word(OP_READ, NODE_ID, REG_STATUS, 0), ring_word(OP_READ, NODE_ID, REG_PULSES, 0)};
       send_random(12, 8, 10);
@@ -2134,9 +2164,9 @@ module wmp_tb;
       ring_reset_with_words(words, tickets);
       foreach (tickets[k]) begin
         ring_await(tickets[k], answer, dropped);
-        if (k < 2 && !dropped) fail($sformatf("word %0d after a ring reset was answered", k));
-        if (k >= 2 && dropped) fail($sformatf("word %0d after a ring reset was dropped", k));
-        if (k == 4 && !answer[ST_BUSY]) fail("BUSY low while the node settles");
+        if (k < 3 && !dropped) fail($sformatf("word %0d after a ring reset was answered", k));
+        if (k >= 3 && dropped) fail($sformatf("word %0d after a ring reset was dropped", k));
+        if (k == 5 && !answer[ST_BUSY]) fail("BUSY low while the node settles");
       end
       wait_records();
       write_set(s);
