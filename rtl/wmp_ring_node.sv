@@ -401,7 +401,7 @@ module wmp_ring_node
   logic start_reload;
 
   // The reset values replace the transfer register after every ring reset,
-  // since a reset landing on an APPLY can leave it with a mix of two sets.
+  // since it has no reset and holds unknown bits after power-up.
   assign settle_end    = (state_q == SETTLE) && (settle_count_q == 2'd3);
   assign load_defaults = settle_end;
 
