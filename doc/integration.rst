@@ -172,9 +172,11 @@ clk_ring mean   2.583 ns, skew 0.259    1.426 ns, skew 0.125    0.939 ns, skew 0
 The skew of ``clk_core`` at ss_100C_1v60 is over its 0.5 ns limit (147 of 502
 port registers), which is one of the open items of section 1.
 
-Each domain has an active-low reset that asserts asynchronously and is
-released through a two-stage synchronizer on its own clock. Both clocks must
-run during a reset and for four cycles after it ends. The minimum lengths
+Both resets are active low. ``rst_core_n`` asserts asynchronously and is
+released through a two-stage synchronizer on ``clk_core``. ``rst_ring_n``
+takes effect on ``clk_ring`` edges, from the second edge after the fall to the
+third after the rise. Both clocks must run during a reset and for four cycles
+after it ends. The minimum lengths
 are those of the WMP Interface Specification (section 9).
 
 =================  =================  ===============================================

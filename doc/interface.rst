@@ -219,8 +219,9 @@ Bit    Name              Meaning
 FRAME_ERR counts dropped windows in the core. It is reset by ``rst_core_n``
 and read through a synchronizer, so a read returns a count that the core held,
 up to four ring cycles late (five where a synchronizer resolves late). After a
-core reset it keeps the count from before the reset until LOADED reads 1
-again, and after a ring reset alone it reads 0 for a few cycles (section 9).
+core reset it keeps the count from before the reset until the cycle after
+LOADED reads 1 again, and after a ring reset alone it reads 0 for a few cycles
+(section 9).
 
 7 Configuration
 ===============
@@ -262,8 +263,10 @@ after a table swap, rises again once the last gate latched with the old table
 has left the whitening array. A window uses its table from its latch cycle to
 its ``s_axis_tlast`` or its beat 4M - 1, whichever comes first, and a window
 that is not dropped then to the end of its whitening pass, at edge 8M + 4
-after its last beat. STANDBY_WRITABLE rises within three ``clk_ring`` cycles
-after the last such use of the standby table has ended.
+after its last beat. STANDBY_WRITABLE rises within four ``clk_ring`` cycles
+(five where a synchronizer resolves late) after the later of two events: the
+end of the last such use of the standby table, and the end of the transfer
+handshake (section 7.1).
 
 7.3 Core Reset and Lost Words
 -----------------------------
@@ -317,9 +320,14 @@ Read and write of a register in one ring word    not possible, one word per cycl
 9 Resets
 ========
 
-Each domain has an active-low reset, asserted asynchronously and released
-through a two-stage synchronizer on its own clock. Both clocks must run during
-a reset and for four cycles after it ends.
+Both resets are active low. ``rst_core_n`` is asserted asynchronously and
+released through a two-stage synchronizer on ``clk_core``. ``rst_ring_n``
+takes effect on ``clk_ring`` edges: the ring node enters reset at the second
+edge after the fall and leaves it at the third edge after the rise, each one
+edge later where a synchronizer resolves late. The node still answers the word
+sampled at the first edge after the fall. The word sampled at the second edge
+can take effect, but its answer is dropped. Both clocks must run during a
+reset and for four cycles after it ends.
 
 =================  ==================  =================================================================
 Reset              Minimum length      Effect
@@ -339,18 +347,18 @@ so FIFO_FULL reads 1 in the answers from the third ``clk_ring`` edge after
 ``rst_core_n`` falls to the third edge after it rises, each bound one edge
 later where a synchronizer resolves late.
 
-After ``rst_ring_n`` rises, words presented in the first two ``clk_ring``
-cycles are dropped. The node then settles for four cycles (BUSY high), in
-which APPLY and COEF_DATA are not acknowledged and every other access is
-answered as usual. The node's synchronizers restart with it, so after a ring
+After ``rst_ring_n`` rises, words presented in the first three ``clk_ring``
+cycles are dropped. The node then settles for four cycles and waits until it
+sees the core's acknowledge low, which takes at least one more cycle. In that
+time BUSY is high, APPLY and COEF_DATA are not acknowledged, and every other
+access is answered as usual. The node's synchronizers restart with it, so after a ring
 reset alone LOADED reads 0 in the first two settling cycles and FRAME_ERR in
 the first three, and APPLIED_TABLE reads 0 until settling ends. The transfer register itself is never reset,
 so an interrupted transfer leaves the core with the old set or the new set
 whole. At the end of settling the node copies the register reset values into
 the transfer register, with the core's active table when the core is loaded,
-because a reset that lands on an APPLY can leave the transfer register with a
-mix of two sets. If the core is not loaded, the node then loads that set into
-it. A later core reset alone reloads the same values, so after a ring reset
+because the register holds unknown bits after power-up. If the core is not
+loaded, the node then loads that set into it. A later core reset alone reloads the same values, so after a ring reset
 the host applies its set again. The node takes the confirmed table and
 APPLIED_TABLE from the core's report, so after a ring reset alone TABLE (reset
 to 0) may differ from APPLIED_TABLE until the host writes it.

@@ -286,9 +286,8 @@ REQUEST   1     ack seen high, to WAIT_LOW; LOADED seen falling, to WAIT_LOW
 
 At the end of SETTLE the node copies the register reset values into the
 transfer register, with the core's reported table when the core is loaded.
-The transfer register is never reset, so after power-up it holds unknown bits,
-and a ring reset that lands on an APPLY's load edge can leave it with a mix of
-two sets. The core is not affected, because it takes a set only while req is
+The transfer register is never reset, so after power-up it holds unknown bits.
+The core is not affected, because it takes a set only while req is
 high, and req is cleared by the reset.
 
 The core reports its active table as a level beside LOADED. The node keeps
@@ -341,12 +340,17 @@ and ff_n40C_1v95 (hold) with 5% OCV. The SRAMs have a typical view only, so
 their timing is derated by 10% and every figure that rests on it is an
 estimate.
 
-Each domain has an active-low reset, asserted asynchronously and released
-through ``wmp_reset_sync``. The effect and minimum length of each reset are
-given in the WMP Interface Specification. A core reset empties both sides of
+The core reset is asserted asynchronously and released through
+``wmp_reset_sync``. The ring reset passes through ``wmp_reset_bridge`` (below),
+so the ring domain enters and leaves reset on clk_ring edges. This is needed
+because a ring reset leaves the FIFO's write side alone, and that side is
+enabled from ring registers: a reset landing between edges could leave its
+binary and Gray pointers apart. The effect and minimum length of each reset
+are given in the WMP Interface Specification. A core reset empties both sides of
 the coefficient FIFO, and a ring reset leaves it alone, so the words in it
 still reach the standby table while the node is in reset and writes none. No
-pointer is therefore cleared while the other side's synchronizer samples it.
+write pointer is therefore cleared while the read side's synchronizer samples
+it.
 The read side takes the core's own reset. The write side takes the core reset
 through ``wmp_reset_bridge``: a capture flop that ``rst_core_n`` clears at
 once, followed by two flops of clk_ring without a reset, so no ring register
@@ -361,8 +365,9 @@ Clock-domain crossings are the req, ack, settings-loaded and standby-use
 levels and the Gray-coded FIFO pointers and framing error count, each through
 a two-flop ``wmp_sync``, and the held data of the transfer register and the
 FIFO words, which are qualified by a synchronized req or write pointer. The
-core reset reaches the FIFO's write side through ``wmp_reset_bridge``, whose
-capture flop and first hold flop are first stages. A core reset clears every
+core reset reaches the FIFO's write side, and the ring reset the ring domain,
+through ``wmp_reset_bridge``, whose capture flop and first hold flop are first
+stages. A core reset clears every
 bit of the framing error count at once, so the ring node passes the
 synchronized count on one cycle late and only while LOADED has been seen high
 for two cycles, which has ended before a mixed sample gets there.
