@@ -438,14 +438,19 @@ module wmp_ring_node
     if (!rst_n) begin
       state_q        <= SETTLE;
       settle_count_q <= '0;
-      xfer_req       <= 1'b0;
     end else begin
-      state_q  <= state_next;
-      xfer_req <= state_next == REQUEST;
+      state_q <= state_next;
       if (state_q == SETTLE) begin
         settle_count_q <= settle_count_q + 2'd1;
       end
     end
+  end
+
+  // req has no reset of its own and falls at the edge after the state has
+  // reset. A ring reset just after the edge that raises it would otherwise
+  // cut it to a pulse that the core's synchronizer might half see.
+  always_ff @(posedge clk) begin
+    xfer_req <= state_next == REQUEST;
   end
 
   // The confirmed table is the one that the core reports while it is loaded.

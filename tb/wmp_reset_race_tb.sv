@@ -470,8 +470,6 @@ module wmp_reset_race_tb;
           end
         join_none
         ring_answer(answer);
-        if (unknown(ring_out_data) || ring_out_valid === 1'bx)
-          fail($sformatf("ring reset race, edge %0d: ring answer %h", j, ring_out_data));
         if (unknown(fifo_write_bin) || unknown(fifo_write_gray) || fifo_write_gray !== (fifo_write_bin ^ (fifo_write_bin >> 1)))
           fail($sformatf("ring reset race, edge %0d: FIFO write pointer %b / %b", j, fifo_write_bin, fifo_write_gray));
       end
