@@ -305,7 +305,8 @@ COEF_DATA while the standby table is in use      not acknowledged; COEF_ADDR unc
 COEF_DATA with the FIFO full                     not acknowledged; COEF_ADDR unchanged
 COEF_DATA during a core reset                    not acknowledged (LOADED low)
 APPLY with table swap while LOAD_LOST            not acknowledged
-APPLY or COEF_DATA as rst_core_n falls           may be acknowledged at the first three clk_ring edges after the fall, not from the fourth; an acknowledged APPLY is carried by the reload with the confirmed table, an acknowledged COEF_DATA word may be lost, with LOAD_LOST set
+APPLY or COEF_DATA as rst_core_n falls alone     may be acknowledged at the first three clk_ring edges after the fall, not from the fourth; an acknowledged APPLY is carried by the reload with the confirmed table, an acknowledged COEF_DATA word may be lost, with LOAD_LOST set
+APPLY as both resets fall                        may be acknowledged at the first clk_ring edge after the fall, and is then replaced by the reset values that the node loads into the core
 Core handshake ends as LOADED falls              the fall wins: the transfer is withdrawn and the confirmed table reloaded
 Set register written, then a core reset          the reload carries the last acknowledged APPLY, not the register file
 Record stall while a new window arrives          the window is accepted up to its last beat, which waits for a record place
@@ -327,7 +328,9 @@ edge after the fall and leaves it at the third edge after the rise, each one
 edge later where a synchronizer resolves late. The node still answers the word
 sampled at the first edge after the fall. The word sampled at the second edge
 can take effect, but its answer is dropped. Both clocks must run during a
-reset and for four cycles after it ends.
+reset and for four cycles after it ends. After power-up and after scan shift,
+both resets must be asserted together for at least six ``clk_ring`` cycles,
+with ``scan_mode`` low and both clocks running.
 
 =================  ==================  =================================================================
 Reset              Minimum length      Effect

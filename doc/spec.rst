@@ -288,7 +288,9 @@ At the end of SETTLE the node copies the register reset values into the
 transfer register, with the core's reported table when the core is loaded.
 The transfer register is never reset, so after power-up it holds unknown bits.
 The core is not affected, because it takes a set only while req is
-high, and req is cleared by the reset.
+high. req has no reset of its own and falls at the edge after the node enters
+reset, so a request raised at that edge lasts one whole cycle and the core
+takes that set whole or not at all.
 
 The core reports its active table as a level beside LOADED. The node keeps
 the table that it saw one cycle earlier while LOADED has been high for two
@@ -307,8 +309,9 @@ of clk_ring (the LOADED synchronizer and ``wmp_reset_bridge``), so every
 register of the node takes the same decision for a ring word. A word at one of
 the first two clk_ring edges after rst_core_n falls, or the third where a first
 stage resolves late, may therefore still be acknowledged. Such an APPLY loads
-the transfer register whole and is carried by the reload with the confirmed
-table, as above. Such a COEF_DATA word is lost with LOAD_LOST set, because the
+the transfer register whole and, after a core reset alone, is carried by the
+reload with the confirmed table, as above. When the ring reset falls with it,
+the node loads the reset values into the core instead. Such a COEF_DATA word is lost with LOAD_LOST set, because the
 node sets LOAD_LOST at the edge after LOADED is seen low and a COEF_DATA needs
 LOADED seen high.
 
