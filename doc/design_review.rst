@@ -533,3 +533,76 @@ DR-72  minor     Nothing in the change shows that it worked until both main     
                  routes are run, with markers counted per window and the        window and run times are recorded. Main routes: base 72 min     Round 9, section 4
                  route's time.                                                  (run9 200), lag-2 109 min (run9 118).
 =====  ========  =============================================================  ==============================================================  ===============================
+
+18 Review of the Reset Crossing Change
+======================================
+
+A core reset reached the ring node's accept logic through the coefficient
+FIFO's full flag between clk_ring edges (DR-74). The change that mends it was
+reviewed three times, each time from the requirements, the plan, the RTL
+change and the changed specifications, by reading alone with no tool run:
+after its first form (2a6f83a, both FIFO sides reset through
+``wmp_reset_bridge``), after its second (a287457, the FIFO left alone by a
+ring reset) and after its third (c374e9c, the ring domain reset on clk_ring
+edges). Each review's faults were mended in the next form. The findings are
+listed below with the change or test that answers each.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-74  serious   A core reset cleared the coefficient FIFO's write side         The write side takes rst_core_n through wmp_reset_bridge        make reset_race; WMP Testbench
+                 between clk_ring edges, and its full flag reached the ring     (2a6f83a); FRAME_ERR is passed on one cycle late while LOADED   Test Plan, section 9
+                 node's answer bits, state, transfer gate, COEF_ADDR and        has been seen high for two cycles (a287457). Four-state bench:
+                 LOAD_LOST count through logic, so one ring word could be       RESET RACE FAIL on the RTL of aa498e8 (493 to 584 errors a
+                 acknowledged and not carried, or carried in part. The core's   seed), PASS on a03a729.
+                 Gray count of dropped windows cleared all its bits at once
+                 into the node's synchronizer.
+DR-75  serious   With the two-sample filter of 2a6f83a, one-beat windows        LOADED-qualified pass instead of the filter (a287457). The      make reset_race,
+                 dropped every two core cycles change the count more than once  race bench drops 200 windows back to back and wants a changed   reset_race_fault
+                 per ring cycle, so no two samples agree and FRAME_ERR stays    read in at least half the reads: 93 of 96 on a03a729; the
+                 at the count from before the burst.                            fault equal_samples gives 0 of 96.
+DR-76  serious   With both FIFO sides bridged (2a6f83a), a ring reset cleared   A ring reset leaves the FIFO alone and its words drain to the   WMP Design Specification,
+                 the write pointer at once while the read side ran for up to    core; the read side takes only the core reset (a287457). The    section 8; make reset_race
+                 three clk_core edges, so the core could pop a stale slot into  plan's sentence that either reset empties both FIFO sides no    (ring trials)
+                 the standby table, and a core reset soon after made that       longer holds (DR-80).
+                 table active without LOAD_LOST guarding it.
+DR-77  serious   With the FIFO left alone by a ring reset (a287457), a ring     The ring domain enters and leaves reset on clk_ring edges       make reset_race,
+                 reset landing in the setup window of a clk_ring edge reached   through its own wmp_reset_bridge (c374e9c). Ring-reset trials   reset_race_fault
+                 the FIFO write enable through ring registers it clears, so     check the pointers after each edge; the fault ring_async (the
+                 the binary and Gray write pointers could resolve apart and a   earlier synchronizer) fails with an unknown pointer.
+                 word be lost while LOAD_LOST later cleared.
+DR-78  serious   With the ring reset on clk_ring edges, a request raised at     req has no reset and follows the next state on every edge, so   WMP Design Specification,
+                 the edge where the node enters reset was cleared a reset-tree  it lasts one whole cycle (a03a729). A pulse of zero width is    section 7.2; not simulated
+                 delay later, a pulse that the core's req synchronizer could    not visible in RTL simulation, so no test shows the fault.
+                 half see.
+DR-79  minor     The changed documents stated false bounds: every earlier word  Each sentence rewritten from the RTL (0631ad9 to a4e76bc). The  WMP Interface Specification,
+                 kept after a ring reset (first form), an APPLY carried whole   reset timings of sections 6 and 9 were read off an Icarus run   sections 6 to 9
+                 with its own table, both FIFO sides still in reset when the    of the elaborated RTL at one clean fall and rise; the
+                 other leaves, FRAME_ERR after a ring reset, settling without   STANDBY_WRITABLE bound is derived from the RTL, and no test
+                 the wait for acknowledge low, FRAME_ERR back with LOADED,      measures it.
+                 STANDBY_WRITABLE within three cycles of the table's last use,
+                 and an APPLY carried as both resets fall.
+DR-80  minor     The plan says that each reset is asserted asynchronously and   Departure recorded here and in the WMP Design Specification,    WMP Design Specification,
+                 released through wmp_reset_sync, that either reset empties     section 8, with its reason (DR-76, DR-77). The word at the      section 8
+                 both FIFO sides, and that a ring reset drops ring words. The   first edge after the fall is answered and the one at the
+                 ring reset now takes effect at the second clk_ring edge after  second can take effect without an answer (Interface
+                 the fall, and a ring reset leaves the FIFO to drain.           Specification, section 9).
+DR-81  minor     The ring port acknowledges APPLY and COEF_DATA at up to three  The ring node, which answers, is not in reset, and it can       make reset_race; open for the
+                 clk_ring edges after rst_core_n falls, while the core behind   learn of the core reset only through clk_ring flops. An APPLY   customer's reading
+                 the FIFO is in reset. The requirements ask that no port        so acknowledged is carried by the reload, a COEF_DATA word may
+                 accept a transfer while the logic behind it is in reset.       be lost with LOAD_LOST set (race bench, COEF_DATA trials).
+                                                                                Kept as a departure.
+DR-82  minor     The hold flops of both bridges have no reset and hold shift    Both resets together for six clk_ring cycles with scan_mode     make four_state
+                 data after scan; a release of scan_mode with a hold flop at 0  low after power-up and after shift (Interface Specification,
+                 would assert a FIFO or ring reset off a clock edge.            section 9). The four-state netlist check starts every flop at
+                                                                                X and passes with that sequence.
+DR-83  serious   A core reset clears cfg_table and the coefficient load         Open. Fix direction: register the target table with the word    Open
+                 register through different reset-tree branches. If cfg_table   at the pop, so that a reset can cancel a write but never
+                 clears first inside the setup window of a clk_core edge, the   redirect it. No test reaches it, because the two clears fall
+                 standby write is steered into the active table, which the      in one instant in RTL simulation.
+                 reload then restores with one wrong word. This predates the
+                 change.
+DR-84  minor     tb/run_bench.sh ran the binary of an earlier build when the    The script removes the binary before it builds (c374e9c).       tb/run_bench.sh
+                 Verilator build failed, so the runs reported the old
+                 testbench.
+=====  ========  =============================================================  ==============================================================  ===============================
