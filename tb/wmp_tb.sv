@@ -1726,6 +1726,21 @@ module wmp_tb;
     end
     wait_records();
     check_frame_errors();
+
+    // a core reset keeps the count readable until the reload, which clears it
+    begin
+      logic [31:0] value;
+      logic [7:0]  held = 8'(frame_expected);
+      core_reset_assert();
+      repeat (4) @(posedge clk_ring);
+      reg_read(REG_FRAME_ERR, value);
+      if (value[7:0] != held) fail($sformatf("FRAME_ERR reads %0d in a core reset, %0d before it", value[7:0], held));
+      if ($realtime < core_reset_from + 8.0 * ring_period_ns) #(core_reset_from + 8.0 * ring_period_ns - $realtime);
+      core_reset_release();
+      wait_transfer_done();
+      repeat (2) @(posedge clk_ring);
+      check_frame_errors();
+    end
   endtask
 
   // ============================================================================
