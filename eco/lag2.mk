@@ -152,4 +152,4 @@ outline:
 # The logs are generated files, kept in tb/formal/logs/lag2.
 lag2_proofs: $(LAG2_DESIGN)
 	cd $(WMP_ROOT) && PROOF_SRC=build/lag2/src PROOF_WORK=build/lag2/formal PROOF_LOGS=tb/formal/logs/lag2 \
-	    PROOF_MUTANTS="19 99 100" tb/formal/run_proofs.sh
+	    PROOF_MUTANTS="21 99 100" tb/formal/run_proofs.sh

@@ -49,12 +49,12 @@ open(target, "w").write(text.replace(old, new))
 PY
 }
 
-fault fault_19 rtl/wmp_ring_node.sv "if (reload_count_q == 7'd127) begin" "if (reload_count_q == 7'd0) begin"
+fault fault_21 rtl/wmp_ring_node.sv "if (reload_count_q == 7'd127) begin" "if (reload_count_q == 7'd0) begin"
 fault fault_99 rtl/wmp_whitening_array.sv "assign written    = pending_valid ||" "assign written    = 1'b1 ||"
 fault fault_100 rtl/wmp_coef_tables.sv "coefficients <= capture[captured_table];" "coefficients <= capture[!captured_table];"
 fault fault_100_row rtl/wmp_whitening_array.sv "row_done.valid = product_tag.valid && product_tag.half;" \
   "row_done.valid = product_tag.valid;"
-fault fault_105 rtl/wmp_lag_array.sv "assign power_load = product_tag.pulse_zero && product_tag.row_zero;" \
+fault fault_106 rtl/wmp_lag_array.sv "assign power_load = product_tag.pulse_zero && product_tag.row_zero;" \
   "assign power_load = product_tag.pulse_one && product_tag.row_zero;"
 
 # ------------------------------------------------------------------------------
@@ -103,13 +103,13 @@ prove() {
 }
 
 # PROOF_MUTANTS lists the mutants to prove, each with its fault cases. The
-# lag-2 revision's mutation check catches mutant 105 with its bench (the
+# lag-2 revision's mutation check catches mutant 106 with its bench (the
 # stuck valid bit reaches the lag-2 sums), so `make lag2_proofs` leaves it out.
-mutants=" ${PROOF_MUTANTS:-19 99 100 105} "
+mutants=" ${PROOF_MUTANTS:-21 99 100 106} "
 wants() { [[ $mutants == *" $1 "* ]]; }
 for m in $mutants; do
   case $m in
-    19|99|100|105) ;;
+    21|99|100|106) ;;
     *) echo "run_proofs.sh: no proof for mutant $m"; echo "PROOFS FAIL"; exit 2 ;;
   esac
 done
@@ -118,8 +118,8 @@ if [ -z "${mutants// /}" ]; then
 fi
 
 failed=0
-if wants 19; then
-  prove mutant_19 ring_node_shadow PASS "${node[@]}" "${models[@]}" tb/formal/ring_node_shadow.sv || failed=1
+if wants 21; then
+  prove mutant_21 ring_node_shadow PASS "${node[@]}" "${models[@]}" tb/formal/ring_node_shadow.sv || failed=1
 fi
 if wants 99; then
   prove mutant_99 bank_read_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/bank_read_shadow.sv || failed=1
@@ -127,12 +127,12 @@ fi
 if wants 100; then
   prove mutant_100 coefficient_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
 fi
-if wants 105; then
-  prove mutant_105 multiply_tag_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/multiply_tag_shadow.sv || failed=1
+if wants 106; then
+  prove mutant_106 multiply_tag_shadow PASS "${rtl[@]}" "${models[@]}" tb/formal/multiply_tag_shadow.sv || failed=1
 fi
 
-if wants 19; then
-  prove fault_19 ring_node_shadow FAIL $(printf "$work/rtl_fault_19/%s " $(basename -a "${node[@]}")) "${models[@]}" \
+if wants 21; then
+  prove fault_21 ring_node_shadow FAIL $(printf "$work/rtl_fault_21/%s " $(basename -a "${node[@]}")) "${models[@]}" \
     tb/formal/ring_node_shadow.sv || failed=1
 fi
 if wants 99; then
@@ -147,8 +147,8 @@ if wants 100; then
   prove fault_100_row coefficient_shadow UNKNOWN $(printf "$work/rtl_fault_100_row/%s " $(basename -a "${rtl[@]}")) \
     "${models[@]}" tb/formal/coefficient_shadow.sv || failed=1
 fi
-if wants 105; then
-  prove fault_105 multiply_tag_shadow UNKNOWN $(printf "$work/rtl_fault_105/%s " $(basename -a "${rtl[@]}")) \
+if wants 106; then
+  prove fault_106 multiply_tag_shadow UNKNOWN $(printf "$work/rtl_fault_106/%s " $(basename -a "${rtl[@]}")) \
     "${models[@]}" tb/formal/multiply_tag_shadow.sv || failed=1
 fi
 
