@@ -10,6 +10,9 @@ LAG2_DESIGN  = $(LAG2_BUILD)/design.json
 LAG2_THREADS ?= 3
 # Threads of the lag-2 flow (the base flow takes the configuration's NUM_CORES).
 LAG2_CORES   ?= 9
+# Macro placement of the lag-2 revision: flow/macros.tcl and a partial blockage
+# of its own (the script says why). The floorplan stage's stamp covers it.
+LAG2_MACROS  = $(WMP_ROOT)/flow/macros_lag2.tcl
 
 .PHONY: lag2_src lag2_bench lag2_function lag2_proofs
 
@@ -99,7 +102,7 @@ LAG2_FILES = $$(python3 -c "import json; print(' '.join('$(WMP_ROOT)/' + f for f
 
 lag2_%: $(LAG2_DESIGN)
 	$(MAKE) --no-print-directory -C $(WMP_ROOT) $* WMP_BUILD=$(LAG2_BUILD)/flow WMP_VERILOG_FILES="$(LAG2_FILES)" \
-	    NUM_CORES=$(LAG2_CORES)
+	    NUM_CORES=$(LAG2_CORES) WMP_MACROS_TCL=$(LAG2_MACROS)
 
 # ------------------------------------------------------------------------------
 # Floorplan check
@@ -115,6 +118,7 @@ LAG2_CEILING     ?= 48.05
 LAG2_REFERENCE   ?= $(WMP_ROOT)/build/flow/$(WMP_CHECK_STAGE).odb
 
 LAG2_CHECK = $(MAKE) --no-print-directory -C $(WMP_ROOT) WMP_BUILD=$(LAG2_BUILD)/flow WMP_VERILOG_FILES="$(LAG2_FILES)" \
+    WMP_MACROS_TCL=$(LAG2_MACROS) \
     WMP_CHECK_UTILIZATION=$(LAG2_UTILIZATION) WMP_CHECK_CEILING=$(LAG2_CEILING) \
     WMP_CHECK_REFERENCE=$(abspath $(LAG2_REFERENCE))
 

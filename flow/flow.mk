@@ -18,7 +18,8 @@ WMP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(WMP_FLOW)/config.mk WORK_HOME=$(WMP_BUILD) \
     WMP_ROOT=$(WMP_ROOT) WMP_BUILD=$(WMP_BUILD) \
     $(if $(WMP_VERILOG_FILES),WMP_VERILOG_FILES="$(WMP_VERILOG_FILES)") \
-    $(if $(WMP_STD_AREA),WMP_STD_AREA=$(WMP_STD_AREA))
+    $(if $(WMP_STD_AREA),WMP_STD_AREA=$(WMP_STD_AREA)) \
+    $(if $(WMP_MACROS_TCL),MACRO_PLACEMENT_TCL=$(WMP_MACROS_TCL))
 
 WMP_DESIGN_FILES = $(if $(WMP_VERILOG_FILES),$(WMP_VERILOG_FILES), \
     $(WMP_ROOT)/design.json $(addprefix $(WMP_ROOT)/,$(shell python3 -c \
@@ -87,7 +88,8 @@ synth: $(WMP_BUILD)/1_synth.odb
 # ------------------------------------------------------------------------------
 
 WMP_FLOORPLAN_INPUTS = $(WMP_BUILD)/1_2_yosys.v $(WMP_ROOT)/constraints/wmp_func.sdc \
-    $(addprefix $(WMP_FLOW)/,outline.mk plan.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl)
+    $(addprefix $(WMP_FLOW)/,outline.mk plan.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl fastroute.tcl) \
+    $(WMP_MACROS_TCL)
 
 $(WMP_STAMPS)/floorplan: wmp_always $(WMP_BUILD)/1_synth.odb
 	$(call wmp_stamp,$(WMP_FLOORPLAN_INPUTS),Sources Floorplan)
