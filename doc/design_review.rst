@@ -606,3 +606,33 @@ DR-84  minor     tb/run_bench.sh ran the binary of an earlier build when the    
                  Verilator build failed, so the runs reported the old
                  testbench.
 =====  ========  =============================================================  ==============================================================  ===============================
+
+19 Findings of the Tenth Closure Round
+======================================
+
+The tenth closure round (Closure of Both Revisions, Round 10) laid out both
+revisions with the reset crossing change. Its findings are listed below,
+with what run14 and run15 measured of each.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-85  serious   run14's lag-2 main route spent about 30 minutes an iteration   A soft blockage of 60% maximum density over x 437.2 to 587.2    Closure of Both Revisions,
+                 on one worker from iteration 9 on, with 1,000 of its 1,136     um, y 674.1 to 974.1 um, for the lag-2 revision alone           Round 10, sections 4.1 to 4.3
+                 markers after iteration 15 in x 450 to 500 um, y 800 to 950    (flow/macros_lag2.tcl, 95203f9). run15: the same squares 51 to
+                 um, below the gap between u_bank_h0 and u_bank_h1; the         60% after placement and 61 to 72% at global route; main route
+                 session's end stopped it. There the tree stage added 56 clock  15 iterations to no marker in 74 min, and SIGNOFF PASS
+                 buffers and 189 hold buffers (168 on current_sample flops) to  wmp_lag2.
+                 rows at 75 to 85% after placement, which read 91 to 96% at
+                 global route.
+DR-86  minor     The hold buffers behind DR-85 come from the crossing between   Open. Not tried: balancing those gated branches against each    Open
+                 gated branches of the whitening array's tree (sample_held on   other in the tree stage.
+                 the next_clk gates, current_sample on current_clk); the base
+                 revision's worst hold path is the same crossing. The blockage
+                 makes room for them; it does not remove them, and a placement
+                 that moves the cluster can bring the stall back.
+DR-87  minor     The blockage of DR-85 is placed from the plan's gap and the    Open for the check. make band_report shows the blockage and     Open
+                 north row, not from where the cluster lands, and the           the fill under it on any stage database.
+                 floorplan check does not hold it (as DR-71). It was not given
+                 a review of its own.
+=====  ========  =============================================================  ==============================================================  ===============================

@@ -4,21 +4,21 @@
 #                  u_bank_h1
 # ==============================================================================
 
-# The lag-2 revision's current_sample registers sit below the gap between the
-# two west north banks, whose read ports feed them, and are clocked through
-# the whitening array's clock gate. The clock tree stage adds most of its
+# In the lag-2 revision's placement the whitening array's current_sample
+# registers, which load on a gated clock from the sample_held registers of
+# four other clock gates, sit below the gap between the two west north banks. The clock tree stage adds most of its
 # growth there: in run14, in the rows at x 462 to 562 um and y 713 to 963 um,
 # 56 clock buffers (1,401 um2) and 189 hold buffers (1,892 um2, 168 of them on
 # current_sample inputs), which took those rows from 75-85% after placement to
-# 91-96% at global route. 2,300 of the 2,589 markers left after the tenth
-# iteration of the main route, and 1,000 of 1,136 after the fifteenth, lay in
+# 91-96% at global route. 2,340 of the 2,589 markers left after the tenth
+# iteration of the main route, and 1,102 of 1,136 after the fifteenth, lay in
 # x 400 to 550 um, y 750 to 950 um, and each iteration there took 25 to 34
 # minutes on one thread (Closure of Both Revisions, Round 10, section 4).
 # A partial blockage holds the global placer to a lower fill over that area,
 # as the ones below u_bank_h1 and u_coef_0 do; detailed placement, repair and
-# the tree ignore it. The base revision keeps flow/macros.tcl alone: its
-# placement has no such cluster there (same rows in run14: 64-75% at the tree
-# stage).
+# the tree ignore it. The base revision keeps flow/macros.tcl alone: in run14
+# its tree stage added 22 clock buffers and 73 hold buffers in the same area,
+# and its main route ended with no marker after 19 iterations.
 
 source $::env(WMP_ROOT)/flow/macros.tcl
 

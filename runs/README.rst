@@ -130,4 +130,13 @@ eco-run10-base     change 1        -0.006     -         +0.083   -         -    
 eco-try14b-base    change 1        +0.149     -         +0.083   -         -       n/r             Closure of Both Revisions, Round 9, section 5, after repair, no OCV (stopped in reroute)
 signoff-run10      sign-off        +0.196     0.0       +0.082   0         0       670,772         Closure of Both Revisions, Round 9, section 6 (PASS; resumed run, not clean)
 signoff-run10-l2   sign-off        +0.066     0.0       +0.066   0         0       728,608         Closure of Both Revisions, Round 9, section 6 (PASS; resumed run, not clean)
+grt-run14-base     global route    +0.150     -         +0.100   0         -       n/r             Closure of Both Revisions, Round 10, section 4.1, no OCV (1 slew pin)
+drt-run14-base     route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 10, section 4.1 (19 iter., main route 64 min, 49 antenna nets, 0 after 2 rounds)
+eco-run14-base     change 1        +0.540     -         -0.021   -         -       n/r             Closure of Both Revisions, Round 10, section 4.1, before repair, no OCV (hold +0.012 after)
+drt-run14-lag2     route, iter 15  -          -         -        0         1136    n/r             Closure of Both Revisions, Round 10, section 4.1 (about 30 min an iteration; stopped by the session end)
+grt-run15-lag2     global route    +0.127     -         +0.100   0         -       n/r             Closure of Both Revisions, Round 10, section 4.3, no OCV (1 capacitance pin), lag-2 blockage 95203f9
+drt-run15-lag2     route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 10, section 4.3 (15 iter., main route 74 min, 46 antenna nets, 0 after 2 rounds)
+eco-run15-lag2     change 1        +0.199     -         +0.068   -         -       n/r             Closure of Both Revisions, Round 10, section 4.3, before repair, no OCV (12 resized)
+signoff-run15      sign-off        +0.222     0.0       +0.086   0         0       664,790         Closure of Both Revisions, Round 10, section 5 (PASS, --record and --release; run14's base databases)
+signoff-run15-l2   sign-off        +0.131     0.0       +0.080   0         0       726,920         Closure of Both Revisions, Round 10, section 5 (PASS, --record and --release)
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================

@@ -22,31 +22,31 @@ SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample pair interval (workload) | 2.0 cycles | 2.0, lag-2 2.0 | `make function`, commit f7abb02; `make lag2_function`, 6566acc |
-| Gate latency beyond 8M | 16 cycles | 15, lag-2 15 | `make function`, commit f7abb02; `make lag2_function`, 6566acc |
+| Sample pair interval (workload) | 2.0 cycles | 2.0, lag-2 2.0 | bench of the whole sign-off in run15 (95203f9) |
+| Gate latency beyond 8M | 16 cycles | 15, lag-2 15 | bench of the whole sign-off in run15 |
 | Lanes | 4 to 8 | 8 | First Synthesis at LANES 8, section 3 |
 | Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | First Synthesis at LANES 8, section 2 |
 | Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | Placed Timing, section 1 |
 | Outline, fixed at RTL freeze | 1.2:1, 48% with the lag-2 drop | 1,747.08 x 1,455.20 um die, lag-2 at 48.05% | `make outline`, Lag-2 Revision Area, section 2 |
-| Utilization, base revision | about 44.5% | 43.66%; lag-2 47.59% | floorplan check, run10's final databases (cc8e0ec, 70fb62f) |
+| Utilization, base revision | about 44.5% | 43.23%; lag-2 47.52% | floorplan check on the final databases: base of run14 (a03a729), lag-2 of run15 (95203f9) |
 | Clock root | centre of the cross | 1.4 um from it | First Full Pass, section 2 |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | First Full Pass, section 6, 90f64cb |
-| Detailed routing | no marker | 0 markers after 14 iterations, 72 min at 6 threads; lag-2 23 iterations, 109 min at 9 threads | run10, cc8e0ec, Closure of Both Revisions, Round 9, section 4 |
-| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.196 ns; lag-2 +0.066 ns | whole sign-off of run10 (70fb62f, Closure of Both Revisions, Round 9, section 6) |
-| Hold slack, routed | 0 | +0.082 ns; lag-2 +0.066 ns | whole sign-off of run10 |
-| Antenna | no violation | every net within the ratio, both revisions | whole sign-off of run10 |
-| Slew and capacitance | SDC and Liberty limits | every item passed, both revisions | whole sign-off of run10 |
-| Port skew, clk_core | 0.5 ns | 0.250 ns; lag-2 0.288 ns | whole sign-off of run10 |
-| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.616 ns at ss (clkbuf_leaf_20_clk_core_root_regs/A); lag-2 0.648 ns (clkbuf_leaf_split_2/A) | `make clock_slew` in run10's signoff_checks_wmp and signoff_checks_wmp_lag2 |
-| Static IR drop | 2% per rail | 0.143%, 67.0 mW; lag-2 0.154%, 69.8 mW | whole sign-off of run10 |
-| DRC, LVS | clean | clean, both revisions | whole sign-off of run10 |
-| Scan chains | 8, by placement | 765 to 1,114 flops, lag-2 842 to 1,114, SCAN SHIFT PASS on both | `make scan_shift` on run10's final netlists |
-| Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on run10's final netlists |
+| Detailed routing | no marker | 0 markers after 19 iterations, main route 1 h 4 min at 6 threads; lag-2 15 iterations, 1 h 14 min at 9 threads | base run14, lag-2 run15, Closure of Both Revisions, Round 10, section 4 |
+| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.222 ns; lag-2 +0.131 ns | whole sign-off in run15 (95203f9; base databases of run14), Closure of Both Revisions, Round 10, section 5 |
+| Hold slack, routed | 0 | +0.086 ns; lag-2 +0.080 ns | whole sign-off in run15 |
+| Antenna | no violation | every net within the ratio, both revisions | whole sign-off in run15 |
+| Slew and capacitance | SDC and Liberty limits | every item passed, both revisions | whole sign-off in run15 |
+| Port skew, clk_core | 0.5 ns | 0.173 ns; lag-2 0.256 ns | whole sign-off in run15 |
+| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.628 ns at ss (clk_core_root/A); lag-2 0.695 ns (clkbuf_0_clk_ring/A) | `make clock_slew` in run15's signoff_checks_wmp and signoff_checks_wmp_lag2 |
+| Static IR drop | 2% per rail | 0.141%, 66.7 mW; lag-2 0.151%, 69.7 mW | whole sign-off in run15 |
+| DRC, LVS | clean | clean, both revisions | whole sign-off in run15 |
+| Scan chains | 8, by placement | 765 to 1,132 flops, lag-2 842 to 1,132, SCAN SHIFT PASS on both | `make scan_shift` on the final netlists, in run15 |
+| Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on the final netlists, in run15 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 21, 99, 100 and 106 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 21, 99 and 100 proved unobservable (`make lag2_proofs`) | `make function` and `make lag2_function` on the tree of ef3c9a9; proofs on the same tree |
 | Reset landing across a clk_ring edge | answers, state, transfer register and FIFO pointers agree; reload carries one whole set | RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of aa498e8; 4 of 4 fault copies caught | `make reset_race`, `lag2_reset_race`, `reset_race_fault` on the tree of a03a729 |
-| Coverage, lines and branches | 90% | 100%, 100% | whole sign-off, 9a29679 |
-| Structure, crossings, equivalence, RTL match | clean | pass on the final netlist | whole sign-off, 9a29679 |
-| Gate-level simulation | every run from every start | pass on the synthesized and final netlists | whole sign-off, 9a29679 |
+| Coverage, lines and branches | 90% | 100% (587 lines), 100% (257 branches); lag-2 100% (597), 100% (261) | whole sign-off in run15 |
+| Structure, crossings, equivalence, RTL match | clean | pass on the final netlists, both revisions | whole sign-off in run15 |
+| Gate-level simulation | every run from every start | pass on the synthesized and final netlists, both revisions | whole sign-off in run15 |
 
 ## Status
 
@@ -269,13 +269,53 @@ revisions:
   must be written in a run of its own), so the record and the release bars
   are two runs.
 
-Open: run10 is not one clean-checkout `make signoff` of a single commit; a
-clean run of HEAD from an empty build folder has not been made. The unit
-balance across the band (DR-68), the floorplan check of the new blockages
-and of the pin strips (DR-71, DR-48) and the antenna aim of at most 10 nets
-after the main route (DR-56, 54 and 58 nets in run10) are open. The hand-off
-views were last built from the first pass's database, and release 1.0 has
-not been declared.
+The tenth round (Closure of Both Revisions, Round 10) mended the reset
+crossing and laid out and signed off both revisions again. The change was
+laid out by new runs of both revisions, not by an engineering change on the
+earlier layout, so no ECO or metal-change script was written for it; the
+lag-2 patch still applies (`make lag2_src`).
+
+- run14, one clean `make signoff SIGNOFF_ARGS=--record` of a03a729 from an
+  empty build folder: the base flow ended in 2 h 34 min (main route 19
+  iterations to no marker, 49 antenna nets closed by two diode rounds, one
+  change round of 3 resizes and 8 hold buffers) and its checks passed. The
+  lag-2 main route stalled: from iteration 9 on, each iteration took about
+  30 minutes on one worker, with nearly all markers in one window below the
+  gap between u_bank_h0 and u_bank_h1 (1,136 after iteration 15), and the
+  session's end stopped it.
+- Cause: the lag-2 revision's `current_sample` registers sit there, and the
+  tree stage added 56 clock buffers and 189 hold buffers to rows the placer
+  had filled to 75-85%, which reached 91-96% at global route. Fix: a partial
+  blockage of 60% maximum density over that window for the lag-2 revision
+  alone (flow/macros_lag2.tcl, 95203f9, DR-85). The same squares read 51-60% after
+  placement and 61-72% at global route.
+- run15, `make signoff SIGNOFF_ARGS=--record` of 95203f9 in run14's build
+  folder: the base stages' content stamps were unchanged, so the base
+  revision kept run14's databases and its checks ran again; the lag-2
+  revision was redone from its floorplan (main route 15 iterations to no
+  marker in 1 h 14 min, 46 antenna nets closed by two diode rounds, change
+  rounds of 12 resizes and none). SIGNOFF PASS wmp (29 passed) and SIGNOFF
+  PASS wmp_lag2 (30 passed), with every project script passing on both
+  (floorplan check, clock-path slew, scan shift, four-state). Afterwards, in
+  the same folder, `signoff run ... --release` gave SIGNOFF PASS wmp (30
+  passed) and SIGNOFF PASS wmp_lag2 (31 passed).
+
+Open: run15 is not one clean-checkout run of a single commit (the base
+revision's databases are run14's, of a03a729, whose flow inputs are the
+same as 95203f9's), and flow/macros_lag2.tcl has changed in its comments
+since 95203f9, which redoes the lag-2 revision from its floorplan in a
+rerun. The lag-2 clock-path slew at ss is 0.695 ns against
+0.75 ns (clkbuf_0_clk_ring/A). The hold buffers behind the lag-2 cluster,
+from the gated `current_sample` branch against the `sample_held` branches,
+were not addressed at their cause (DR-86), and the floorplan check does not
+hold the new blockage (DR-87). From the review of the reset crossing,
+DR-83 (a core reset can steer a standby write into the active table, older
+than the change) is open and DR-81 (the ring port answers while the core is
+in reset) is a recorded departure. The unit balance across the band
+(DR-68), the floorplan check of the blockages and of the pin strips (DR-71,
+DR-48) and the antenna aim of at most 10 nets after the main route (DR-56;
+49 and 46 nets here) are open. The hand-off views were last built from the
+first pass's database, and release 1.0 has not been declared.
 
 ## Tools
 
