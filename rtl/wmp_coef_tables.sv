@@ -44,14 +44,18 @@ module wmp_coef_tables (
 
   // A FIFO word is taken into a load register first, so the held ring-domain
   // data crosses into a register. The register counts as FIFO content for the
-  // capture of a new set.
-  logic        standby;
+  // capture of a new set, so cfg_table cannot change while it is pending.
+  // The target table is taken into the load register with the word, and the
+  // macro write selects by it alone: that register has no reset, so a core
+  // reset can cancel the write (load_pending clears) but never send it to the
+  // other macro, whatever the order in which its clear reaches cfg_table and
+  // load_pending.
+  logic        load_table;
   logic [6:0]  load_address;
   logic [23:0] load_data;
   logic        load_write;
 
-  assign standby      = !cfg_table;
-  assign load_write   = load_pending && !(read_valid && (read_table == standby));
+  assign load_write   = load_pending && !(read_valid && (read_table == load_table));
   assign fifo_pop     = fifo_valid && standby_free && (!load_pending || load_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,6 +70,7 @@ module wmp_coef_tables (
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
+      load_table   <= !cfg_table;
       load_address <= fifo_data[30:24];
       load_data    <= fifo_data[23:0];
     end
@@ -83,7 +88,7 @@ module wmp_coef_tables (
   always_comb begin
     for (int t = 0; t < 2; t++) begin
       table_read[t]    = read_valid && (read_table == t[0]);
-      table_write[t]   = load_write && (standby == t[0]);
+      table_write[t]   = load_write && (load_table == t[0]);
       table_address[t] = table_write[t] ? {1'b0, load_address} : {1'b0, bin, read_word};
     end
   end
