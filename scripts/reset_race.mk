@@ -49,12 +49,14 @@ lag2_reset_race: $(LAG2_DESIGN) $(WMP_SIM)/sram_model.v
 # Each fault is a copy of the RTL with one change that the bench must find:
 # the FIFO write side taking rst_core_n's assertion between clk_ring edges, as
 # before wmp_reset_bridge, FRAME_ERR read straight from its synchronizer,
-# FRAME_ERR passed on only when two samples agree, which stalls in a burst, and
-# the ring domain entering reset between clk_ring edges through wmp_reset_sync.
-WMP_RACE_FAULTS = bridge frame_err equal_samples ring_async
+# FRAME_ERR passed on only when two samples agree, which stalls in a burst, the
+# ring domain entering reset between clk_ring edges through wmp_reset_sync, and
+# the standby write selecting its macro by cfg_table at the write edge.
+WMP_RACE_FAULTS = bridge frame_err equal_samples ring_async table_target
 WMP_RACE_FAULT_bridge    = rtl/wmp_reset_bridge.sv@@assign rst_out_n = hold_2_q | scan_mode;@@assign rst_out_n = (hold_2_q && rst_in_n) | scan_mode;
 WMP_RACE_FAULT_frame_err = rtl/wmp_ring_node.sv@@frame_errors[i] = ^(frame_errors_stable >> i);@@frame_errors[i] = ^(frame_errors_seen >> i);
 WMP_RACE_FAULT_ring_async = rtl/wmp.sv@@wmp_reset_bridge u_ring_reset_sync (@@wmp_reset_sync u_ring_reset_sync (
+WMP_RACE_FAULT_table_target = rtl/wmp_coef_tables.sv@@table_write[t]   = load_write && (load_table == t[0]);@@table_write[t]   = load_write && (!cfg_table == t[0]);
 WMP_RACE_FAULT_equal_samples = rtl/wmp_ring_node.sv@@loaded_steady ? frame_errors_before_q : frame_errors_held_q;@@(frame_errors_seen == frame_errors_before_q) ? frame_errors_seen : frame_errors_held_q;
 
 reset_race_fault: $(WMP_SIM)/sram_model.v
@@ -66,6 +68,7 @@ reset_race_fault: $(WMP_SIM)/sram_model.v
 	        frame_err) spec='$(WMP_RACE_FAULT_frame_err)';; \
 	        equal_samples) spec='$(WMP_RACE_FAULT_equal_samples)';; \
 	        ring_async) spec='$(WMP_RACE_FAULT_ring_async)';; \
+        table_target) spec='$(WMP_RACE_FAULT_table_target)';; \
 	    esac; \
 	    python3 -c "import sys; f, old, new = sys.argv[2].split('@@'); p = sys.argv[1] + '/' + f; t = open(p).read(); \
 	        sys.exit(f + ': fault no longer matches') if t.count(old) != 1 else open(p, 'w').write(t.replace(old, new))" \

@@ -25,6 +25,7 @@ module wmp_reset_race_tb;
   localparam [7:0] R_FRAME_ERR = 8'h02;
   localparam [7:0] R_APPLY     = 8'h04;
   localparam [7:0] R_PULSES    = 8'h05;
+  localparam [7:0] R_TABLE     = 8'h06;
   localparam [7:0] R_COEF_ADDR = 8'h08;
   localparam [7:0] R_COEF_DATA = 8'h09;
   localparam [7:0] R_NOISE     = 8'h10;
@@ -34,6 +35,7 @@ module wmp_reset_race_tb;
   localparam ST_STANDBY   = 1;
   localparam ST_LOAD_LOST = 2;
   localparam ST_BUSY      = 3;
+  localparam ST_APPLIED   = 5;
 
   // ----------------------------------------------------------------------------
   // Ports
@@ -549,6 +551,177 @@ module wmp_reset_race_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Core reset on the clk_core edges of a standby write
+  // ----------------------------------------------------------------------------
+
+  // Table 1 is filled with known words and made active, so table 0 is standby.
+  // Each trial writes one COEF_DATA word to word 127 of table 0 and lets the
+  // core reset land on one clk_core edge, each of the sixteen that follow the
+  // word's clk_ring edge and then the edges at which the core pops the word
+  // and writes it, in one of two ways:
+  //   X window:  rst_core_n is X from lead_ns before that edge to lag_ns after
+  //              it (together less than a clk_core period, so the window
+  //              holds that edge alone), so every register may take the clear
+  //              before or after the edge.
+  //   skew:      cfg_table takes its clear 0.2 ns before the edge and every
+  //              other register 0.1 ns after it, the order that sends a write
+  //              selected by cfg_table into the active table.
+  // From the swap on, macro 1 must never latch a select and a write enable
+  // that are not both known to be inactive, and after each reload table 1 must
+  // be active again and hold every word as written.
+
+  localparam integer TABLE_EDGES = 16;
+
+  reg        table_watch = 1'b0;
+  reg [31:0] table_ref [0:127];
+  integer    table_trials = 0;
+  integer    table_hits [0:1];
+
+  // The macro model latches csb0 and web0 at the rising edge and writes at
+  // the falling edge; an X in either is a write that one order of the clears
+  // makes.
+  always @(negedge clk_core) begin
+    if (table_watch && dut.\u_coef_tables.u_coef_1.u_macro .csb0_reg !== 1'b1
+        && dut.\u_coef_tables.u_coef_1.u_macro .web0_reg !== 1'b1)
+      fail($sformatf("active table 1 latched csb0 %b, web0 %b at address %0d",
+                     dut.\u_coef_tables.u_coef_1.u_macro .csb0_reg,
+                     dut.\u_coef_tables.u_coef_1.u_macro .web0_reg,
+                     dut.\u_coef_tables.u_coef_1.u_macro .addr0_reg));
+  end
+
+  task compare_table_1(input string where);
+    integer w;
+    integer bad;
+    begin
+      bad = 0;
+      for (w = 0; w < 128; w = w + 1) begin
+        if (dut.\u_coef_tables.u_coef_1.u_macro .mem[w] !== table_ref[w]) begin
+          bad = bad + 1;
+          if (bad <= 3)
+            fail($sformatf("%0s: table 1 word %0d holds %h, written %h", where, w,
+                           dut.\u_coef_tables.u_coef_1.u_macro .mem[w], table_ref[w]));
+        end
+      end
+    end
+  endtask
+
+  // STATUS until the given bit reads the given value.
+  task wait_status(input integer bit_index, input reg value, input string what);
+    reg [31:0] status;
+    integer    tries;
+    begin
+      tries = 0;
+      status = {32{~value}};
+      while (tries < 100 && status[bit_index] !== value) begin
+        read_must(R_STATUS, status);
+        tries = tries + 1;
+      end
+      if (status[bit_index] !== value) fail($sformatf("STATUS %h: %0s", status, what));
+    end
+  endtask
+
+  task write_coef_must(input [23:0] word);
+    reg [47:0] answer;
+    integer    tries;
+    begin
+      tries = 0;
+      answer = 48'd0;
+      while (tries < 50 && answer[47:46] !== OP_ACK) begin
+        ring_access(OP_WRITE, R_COEF_DATA, 32'(word), answer);
+        tries = tries + 1;
+      end
+      if (answer[47:46] !== OP_ACK) fail($sformatf("COEF_DATA %h refused %0d times", word, tries));
+    end
+  endtask
+
+  task table_setup;
+    integer w;
+    begin
+      wait_status(ST_APPLIED, 1'b0, "table 0 not active before the table races");
+      wait_status(ST_STANDBY, 1'b1, "standby table not writable before the table races");
+      write_must(R_COEF_ADDR, 32'd0);
+      for (w = 0; w < 128; w = w + 1) begin
+        table_ref[w] = {8'd0, 24'($urandom)};
+        write_coef_must(table_ref[w][23:0]);
+      end
+      write_must(R_TABLE, 32'd1);
+      write_must(R_APPLY, 32'd1);
+      wait_idle();
+      wait_status(ST_APPLIED, 1'b1, "table 1 not active after the APPLY");
+      compare_table_1("after the swap");
+      table_watch = 1'b1;
+    end
+  endtask
+
+  // anchor 0 counts the raced edge from the first clk_core edge more than
+  // 7 ns after the word's clk_ring edge, so no clear reaches that ring edge;
+  // anchor 1 counts it from the edge at which the core pops the word.
+  task trial_table(input integer mode, input integer anchor, input integer edge_index);
+    reg [47:0] answer;
+    reg [31:0] status;
+    reg [23:0] word;
+    real       ring_edge;
+    real       lead_ns;
+    real       lag_ns;
+    begin
+      wait_status(ST_STANDBY, 1'b1, "standby table not writable before a table race");
+      write_must(R_COEF_ADDR, 32'd127);
+      word = 24'($urandom);
+      while ({8'd0, word} == table_ref[127]) word = 24'($urandom);
+      lead_ns = 0.1 + real'($urandom % 5800) / 1000.0;
+      lag_ns  = 0.1 + real'($urandom % 5800) / 1000.0;
+      ring_present(OP_WRITE, R_COEF_DATA, 32'(word));
+      // The word is sampled half a ring period from now; clk_core rises at
+      // (n + 0.5) periods.
+      ring_edge = $realtime + RING_NS / 2.0;
+      fork
+        begin : race
+          real    core_edge;
+          integer waited;
+          if (anchor == 0) begin
+            core_edge = ($floor((ring_edge + 7.0) / CORE_NS - 0.5) + 1.5 + edge_index) * CORE_NS;
+          end else begin
+            waited = 0;
+            @(negedge clk_core);
+            while (dut.\u_coef_tables.fifo_pop !== 1'b1 && waited < 40) begin
+              @(negedge clk_core);
+              waited = waited + 1;
+            end
+            if (waited >= 40) fail("the core did not pop the word of a table race");
+            core_edge = $realtime + CORE_NS / 2.0 + edge_index * CORE_NS;
+          end
+          if (mode == 0) begin
+            #(core_edge - $realtime - lead_ns);
+            if (dut.\u_coef_tables.load_write === 1'b1) table_hits[0] = table_hits[0] + 1;
+            rst_core_n = 1'bx;
+            #(lead_ns + lag_ns);
+            rst_core_n = 1'b0;
+          end else begin
+            #(core_edge - $realtime - 0.2);
+            if (dut.\u_coef_tables.load_write === 1'b1) table_hits[1] = table_hits[1] + 1;
+            force dut.\u_core_config.cfg_table = 1'b0;
+            #(0.3);
+            rst_core_n = 1'b0;
+            #(0.5);
+            release dut.\u_core_config.cfg_table ;
+          end
+        end
+      join_none
+      ring_answer(answer);
+      ring_in_valid = 1'b0;
+      if (answer[47:46] !== OP_ACK) fail($sformatf("COEF_DATA before a table race answered %h", answer));
+      core_reset_end();
+      wait_idle();
+      wait_status(ST_APPLIED, 1'b1, "table 1 not active after the reload");
+      read_must(R_STATUS, status);
+      if (status[ST_LOAD_LOST] !== 1'b1) fail($sformatf("STATUS %h after a table race", status));
+      compare_table_1($sformatf("%0s race on clk_core edge %0d after the %0s", mode == 0 ? "X window" : "skew",
+                                edge_index, anchor == 0 ? "word" : "pop"));
+      table_trials = table_trials + 1;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------------
 
@@ -601,9 +774,26 @@ module wmp_reset_race_tb;
 
     burst_frame_err(200);
 
+    table_hits[0] = 0;
+    table_hits[1] = 0;
+    table_setup();
+    // Every edge from the word's ring edge on, then the pop edge and the write
+    // edge after it twice each, in both ways.
+    for (t = 0; t < 2 * TABLE_EDGES + 8; t = t + 1) begin
+      kind = t < 2 * TABLE_EDGES ? t / 2 : (t / 2) % 2;
+      $display("table trial %0d: %0s on clk_core edge %0d after the %0s", t, t % 2 == 0 ? "X window" : "skew",
+               kind, t < 2 * TABLE_EDGES ? "word" : "pop");
+      trial_table(t % 2, t < 2 * TABLE_EDGES ? 0 : 1, kind);
+    end
+    if (table_hits[0] == 0 || table_hits[1] == 0)
+      fail($sformatf("no table race landed on a write edge (X window %0d, skew %0d)", table_hits[0],
+                     table_hits[1]));
+
     $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads, %0d ring resets, burst %0d reads with %0d changes",
              seed, 4 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads, ring_trials, burst_reads,
              burst_changes);
+    $display("wmp_reset_race_tb: seed %0d, %0d table races, write edges raced: %0d by an X window, %0d by a skew",
+             seed, table_trials, table_hits[0], table_hits[1]);
     if (errors == 0) $display("RESET RACE PASS");
     else $display("RESET RACE FAIL with %0d errors", errors);
     $finish;
