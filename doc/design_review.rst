@@ -596,12 +596,17 @@ DR-82  minor     The hold flops of both bridges have no reset and hold shift    
                  data after scan; a release of scan_mode with a hold flop at 0  low after power-up and after shift (Interface Specification,
                  would assert a FIFO or ring reset off a clock edge.            section 9). The four-state netlist check starts every flop at
                                                                                 X and passes with that sequence.
-DR-83  serious   A core reset clears cfg_table and the coefficient load         Open. Fix direction: register the target table with the word    Open
-                 register through different reset-tree branches. If cfg_table   at the pop, so that a reset can cancel a write but never
-                 clears first inside the setup window of a clk_core edge, the   redirect it. No test reaches it, because the two clears fall
-                 standby write is steered into the active table, which the      in one instant in RTL simulation.
-                 reload then restores with one wrong word. This predates the
-                 change.
+DR-83  serious   A core reset clears cfg_table and the coefficient load         The load register takes its target table with the word at the   make reset_race (table trials),
+                 register through different reset-tree branches. If cfg_table   pop and has no reset, and the macro write selects by it alone   lag2_reset_race,
+                 clears first inside the setup window of a clk_core edge, the   (3cb6506). A reset cancels a write but never redirects it. The  reset_race_fault
+                 standby write is steered into the active table, which the      window banks' fill bank is cleared by the reset, but no word
+                 reload then restores with one wrong word. This predates the    written before a core reset is read after it (from the RTL,
+                 change.                                                        not simulated). The race bench's table trials put the reset on
+                                                                                every clk_core edge from the word's ring edge, and on its pop
+                                                                                and write edges, as an X window and as cfg_table cleared 0.3
+                                                                                ns first; table 1 must stay unwritten. They fail on 8842ea2
+                                                                                (table 1 word 127 rewritten on every seed) and pass on
+                                                                                832b37f. The fault table_target fails.
 DR-84  minor     tb/run_bench.sh ran the binary of an earlier build when the    The script removes the binary before it builds (c374e9c).       tb/run_bench.sh
                  Verilator build failed, so the runs reported the old
                  testbench.

@@ -325,6 +325,20 @@ STANDBY_WRITABLE is that level after its synchronizer, while the core is
 loaded and the handshake is idle. The coefficient tables write a FIFO word
 into the standby table only while the same level is high in the core.
 
+A FIFO word is taken into a load register, and from there written to its
+macro at a later clk_core edge. The load register holds the word's address,
+its data and its target table, which is the standby table at the pop; none of
+the three has a reset. The macro write selects its table by that target
+alone, never by cfg_table at the write edge. A core reset clears cfg_table
+and the load register's pending flag through different branches of the
+reset tree, in either order; it can therefore cancel a pending write, which
+loses that word with LOAD_LOST set, but never send it into the active table.
+Without a reset the target equals the standby table at every write edge,
+because the core takes a set only while the FIFO and the load register are
+empty. The window banks take their fill bank from a register that the core
+reset clears, but no word written before a core reset is read after it: a
+whitening pass reads only the words of a window filled since the reset.
+
 8 Clocks, Resets and Modes
 ==========================
 
