@@ -83,6 +83,7 @@ module wmp (
   logic         xfer_ack;
   logic         cfg_loaded;
   logic         cfg_table;
+  logic         standby_table;
   logic         window_latch;
   logic         standby_free;
   logic [7:0]   frame_errors_gray;
@@ -164,6 +165,7 @@ module wmp (
     .cfg_table          (cfg_table),
     .cfg_noise          (cfg_noise),
     .cfg_ratio          (cfg_ratio),
+    .standby_table      (standby_table),
     .standby_free       (standby_free)
   );
 
@@ -268,19 +270,19 @@ module wmp (
   logic [23:0] coefficients;
 
   wmp_coef_tables u_coef_tables (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .cfg_table    (cfg_table),
-    .standby_free (standby_free),
-    .fifo_valid   (fifo_valid),
-    .fifo_data    (fifo_data),
-    .fifo_pop     (fifo_pop),
-    .load_pending (load_pending),
-    .read_valid   (table_read),
-    .read_table   (table_select),
-    .read_word    (table_word),
-    .bin_flags    (bin_flags),
-    .coefficients (coefficients)
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .standby_table (standby_table),
+    .standby_free  (standby_free),
+    .fifo_valid    (fifo_valid),
+    .fifo_data     (fifo_data),
+    .fifo_pop      (fifo_pop),
+    .load_pending  (load_pending),
+    .read_valid    (table_read),
+    .read_table    (table_select),
+    .read_word     (table_word),
+    .bin_flags     (bin_flags),
+    .coefficients  (coefficients)
   );
 
   logic        y_valid;

@@ -6,7 +6,7 @@ module wmp_coef_tables (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        cfg_table,
+  input  logic        standby_table,
   input  logic        standby_free,
 
   input  logic        fifo_valid,
@@ -44,12 +44,9 @@ module wmp_coef_tables (
 
   // A FIFO word is taken into a load register first, so the held ring-domain
   // data crosses into a register. The register counts as FIFO content for the
-  // capture of a new set, so cfg_table cannot change while it is pending.
-  // The target table is taken into the load register with the word, and the
-  // macro write selects by it alone: that register has no reset, so a core
-  // reset can cancel the write (load_pending clears) but never send it to the
-  // other macro, whatever the order in which its clear reaches cfg_table and
-  // load_pending.
+  // capture of a new set. The word's target table is loaded with it from
+  // standby_table, and neither has a reset, so a core reset can cancel the
+  // write (load_pending clears) but never send it to the active table.
   logic        load_table;
   logic [6:0]  load_address;
   logic [23:0] load_data;
@@ -70,7 +67,7 @@ module wmp_coef_tables (
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      load_table   <= !cfg_table;
+      load_table   <= standby_table;
       load_address <= fifo_data[30:24];
       load_data    <= fifo_data[23:0];
     end

@@ -29,6 +29,7 @@ module wmp_core_config
   output logic         cfg_table,
   output logic [191:0] cfg_noise,
   output logic [239:0] cfg_ratio,
+  output logic         standby_table,
   output logic         standby_free
 );
 
@@ -97,6 +98,15 @@ module wmp_core_config
   // --------------------------------------------------------------------------
   // Standby table use
   // --------------------------------------------------------------------------
+
+  // The target of coefficient writes. It has no reset, so a core reset cannot
+  // turn it to the active table, as it turns cfg_table to TABLE_RESET. No word
+  // is popped between a reset and the reload's capture, which sets it again.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      standby_table <= !xfer_table;
+    end
+  end
 
   assign standby_in_use = (window_table_valid && (window_table != cfg_table))
                        || (pass_table_valid && (pass_table != cfg_table));
