@@ -51,12 +51,12 @@ lag2_reset_race: $(LAG2_DESIGN) $(WMP_SIM)/sram_model.v
 # before wmp_reset_bridge, FRAME_ERR read straight from its synchronizer,
 # FRAME_ERR passed on only when two samples agree, which stalls in a burst, the
 # ring domain entering reset between clk_ring edges through wmp_reset_sync, and
-# the standby write selecting its macro by cfg_table at the write edge.
+# the standby write taking its target from cfg_table at the pop.
 WMP_RACE_FAULTS = bridge frame_err equal_samples ring_async table_target
 WMP_RACE_FAULT_bridge    = rtl/wmp_reset_bridge.sv@@assign rst_out_n = hold_2_q | scan_mode;@@assign rst_out_n = (hold_2_q && rst_in_n) | scan_mode;
 WMP_RACE_FAULT_frame_err = rtl/wmp_ring_node.sv@@frame_errors[i] = ^(frame_errors_stable >> i);@@frame_errors[i] = ^(frame_errors_seen >> i);
 WMP_RACE_FAULT_ring_async = rtl/wmp.sv@@wmp_reset_bridge u_ring_reset_sync (@@wmp_reset_sync u_ring_reset_sync (
-WMP_RACE_FAULT_table_target = rtl/wmp_coef_tables.sv@@table_write[t]   = load_write && (load_table == t[0]);@@table_write[t]   = load_write && (!cfg_table == t[0]);
+WMP_RACE_FAULT_table_target = rtl/wmp.sv@@.standby_table (standby_table),@@.standby_table (!cfg_table),
 WMP_RACE_FAULT_equal_samples = rtl/wmp_ring_node.sv@@loaded_steady ? frame_errors_before_q : frame_errors_held_q;@@(frame_errors_seen == frame_errors_before_q) ? frame_errors_seen : frame_errors_held_q;
 
 reset_race_fault: $(WMP_SIM)/sram_model.v

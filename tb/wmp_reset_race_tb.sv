@@ -558,14 +558,19 @@ module wmp_reset_race_tb;
   // Each trial writes one COEF_DATA word to word 127 of table 0 and lets the
   // core reset land on one clk_core edge, each of the sixteen that follow the
   // word's clk_ring edge and then the edges at which the core pops the word
-  // and writes it, in one of two ways:
-  //   X window:  rst_core_n is X from lead_ns before that edge to lag_ns after
-  //              it (together less than a clk_core period, so the window
-  //              holds that edge alone), so every register may take the clear
-  //              before or after the edge.
-  //   skew:      cfg_table takes its clear 0.2 ns before the edge and every
-  //              other register 0.1 ns after it, the order that sends a write
-  //              selected by cfg_table into the active table.
+  // and writes it, in one of three ways:
+  //   X window:   rst_core_n is X from lead_ns before that edge to lag_ns
+  //               after it (together less than a clk_core period, so the
+  //               window holds that edge alone), so every register may take
+  //               the clear before or after the edge.
+  //   skew:       cfg_table takes its clear 0.2 ns before the edge and every
+  //               other register 0.1 ns after it, the order that sends a
+  //               write selected by cfg_table into the active table.
+  //   late clear: as skew, but load_pending takes its clear 0.1 ns after the
+  //               next edge, so a word popped at the raced edge is written.
+  //               This is longer than the reset port's max delay allows, and
+  //               shows whether the write's target depends on the order of
+  //               the clears at all.
   // From the swap on, macro 1 must never latch a select and a write enable
   // that are not both known to be inactive, and after each reload table 1 must
   // be active again and hold every word as written.
@@ -575,7 +580,7 @@ module wmp_reset_race_tb;
   reg        table_watch = 1'b0;
   reg [31:0] table_ref [0:127];
   integer    table_trials = 0;
-  integer    table_hits [0:1];
+  integer    table_hits [0:2];
 
   // The macro model latches csb0 and web0 at the rising edge and writes at
   // the falling edge; an X in either is a write that one order of the clears
@@ -678,6 +683,7 @@ module wmp_reset_race_tb;
         begin : race
           real    core_edge;
           integer waited;
+          reg     late_pending;
           if (anchor == 0) begin
             core_edge = ($floor((ring_edge + 7.0) / CORE_NS - 0.5) + 1.5 + edge_index) * CORE_NS;
           end else begin
@@ -696,13 +702,25 @@ module wmp_reset_race_tb;
             rst_core_n = 1'bx;
             #(lead_ns + lag_ns);
             rst_core_n = 1'b0;
-          end else begin
+          end else if (mode == 1) begin
             #(core_edge - $realtime - 0.2);
             if (dut.\u_coef_tables.load_write === 1'b1) table_hits[1] = table_hits[1] + 1;
             force dut.\u_core_config.cfg_table = 1'b0;
             #(0.3);
             rst_core_n = 1'b0;
             #(0.5);
+            release dut.\u_core_config.cfg_table ;
+          end else begin
+            #(core_edge - $realtime - 0.2);
+            if (dut.\u_coef_tables.fifo_pop === 1'b1) table_hits[2] = table_hits[2] + 1;
+            force dut.\u_core_config.cfg_table = 1'b0;
+            #(0.25);
+            late_pending = dut.\u_coef_tables.load_pending ;
+            force dut.\u_coef_tables.load_pending = late_pending;
+            #(0.05);
+            rst_core_n = 1'b0;
+            #(CORE_NS);
+            release dut.\u_coef_tables.load_pending ;
             release dut.\u_core_config.cfg_table ;
           end
         end
@@ -715,8 +733,9 @@ module wmp_reset_race_tb;
       wait_status(ST_APPLIED, 1'b1, "table 1 not active after the reload");
       read_must(R_STATUS, status);
       if (status[ST_LOAD_LOST] !== 1'b1) fail($sformatf("STATUS %h after a table race", status));
-      compare_table_1($sformatf("%0s race on clk_core edge %0d after the %0s", mode == 0 ? "X window" : "skew",
-                                edge_index, anchor == 0 ? "word" : "pop"));
+      compare_table_1($sformatf("%0s race on clk_core edge %0d after the %0s",
+                                mode == 0 ? "X window" : mode == 1 ? "skew" : "late clear", edge_index,
+                                anchor == 0 ? "word" : "pop"));
       table_trials = table_trials + 1;
     end
   endtask
@@ -728,6 +747,7 @@ module wmp_reset_race_tb;
   initial begin : run
     integer t;
     integer kind;
+    integer table_edge;
     real    lead_ns;
     real    lag_ns;
 
@@ -776,24 +796,32 @@ module wmp_reset_race_tb;
 
     table_hits[0] = 0;
     table_hits[1] = 0;
+    table_hits[2] = 0;
     table_setup();
-    // Every edge from the word's ring edge on, then the pop edge and the write
-    // edge after it twice each, in both ways.
-    for (t = 0; t < 2 * TABLE_EDGES + 8; t = t + 1) begin
-      kind = t < 2 * TABLE_EDGES ? t / 2 : (t / 2) % 2;
-      $display("table trial %0d: %0s on clk_core edge %0d after the %0s", t, t % 2 == 0 ? "X window" : "skew",
-               kind, t < 2 * TABLE_EDGES ? "word" : "pop");
-      trial_table(t % 2, t < 2 * TABLE_EDGES ? 0 : 1, kind);
+    // Every edge from the word's ring edge on in the first two ways, then the
+    // pop edge and the edge after it twice each in all three.
+    for (t = 0; t < 2 * TABLE_EDGES + 12; t = t + 1) begin
+      if (t < 2 * TABLE_EDGES) begin
+        kind = t % 2;
+        table_edge = t / 2;
+      end else begin
+        kind = (t - 2 * TABLE_EDGES) % 3;
+        table_edge = ((t - 2 * TABLE_EDGES) / 3) % 2;
+      end
+      $display("table trial %0d: %0s on clk_core edge %0d after the %0s", t,
+               kind == 0 ? "X window" : kind == 1 ? "skew" : "late clear", table_edge,
+               t < 2 * TABLE_EDGES ? "word" : "pop");
+      trial_table(kind, t < 2 * TABLE_EDGES ? 0 : 1, table_edge);
     end
-    if (table_hits[0] == 0 || table_hits[1] == 0)
-      fail($sformatf("no table race landed on a write edge (X window %0d, skew %0d)", table_hits[0],
-                     table_hits[1]));
+    if (table_hits[0] == 0 || table_hits[1] == 0 || table_hits[2] == 0)
+      fail($sformatf("no table race landed on a write edge (X window %0d, skew %0d), or no late clear on a pop (%0d)",
+                     table_hits[0], table_hits[1], table_hits[2]));
 
     $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads, %0d ring resets, burst %0d reads with %0d changes",
              seed, 4 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads, ring_trials, burst_reads,
              burst_changes);
-    $display("wmp_reset_race_tb: seed %0d, %0d table races, write edges raced: %0d by an X window, %0d by a skew",
-             seed, table_trials, table_hits[0], table_hits[1]);
+    $display("wmp_reset_race_tb: seed %0d, %0d table races, write edges raced: %0d by an X window, %0d by a skew; pop edges raced by a late clear: %0d",
+             seed, table_trials, table_hits[0], table_hits[1], table_hits[2]);
     if (errors == 0) $display("RESET RACE PASS");
     else $display("RESET RACE FAIL with %0d errors", errors);
     $finish;
