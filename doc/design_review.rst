@@ -596,17 +596,15 @@ DR-82  minor     The hold flops of both bridges have no reset and hold shift    
                  data after scan; a release of scan_mode with a hold flop at 0  low after power-up and after shift (Interface Specification,
                  would assert a FIFO or ring reset off a clock edge.            section 9). The four-state netlist check starts every flop at
                                                                                 X and passes with that sequence.
-DR-83  serious   A core reset clears cfg_table and the coefficient load         The load register takes its target table with the word at the   make reset_race (table trials),
-                 register through different reset-tree branches. If cfg_table   pop and has no reset, and the macro write selects by it alone   lag2_reset_race,
-                 clears first inside the setup window of a clk_core edge, the   (3cb6506). A reset cancels a write but never redirects it. The  reset_race_fault
-                 standby write is steered into the active table, which the      window banks' fill bank is cleared by the reset, but no word
-                 reload then restores with one wrong word. This predates the    written before a core reset is read after it (from the RTL,
-                 change.                                                        not simulated). The race bench's table trials put the reset on
-                                                                                every clk_core edge from the word's ring edge, and on its pop
-                                                                                and write edges, as an X window and as cfg_table cleared 0.3
-                                                                                ns first; table 1 must stay unwritten. They fail on 8842ea2
-                                                                                (table 1 word 127 rewritten on every seed) and pass on
-                                                                                832b37f. The fault table_target fails.
+DR-83  serious   A core reset clears cfg_table and the coefficient load         Each word's target is loaded with it from standby_table, a      make reset_race (table trials),
+                 register through different reset-tree branches. If cfg_table   register without reset set at each capture, and the macro       lag2_reset_race,
+                 clears first inside the setup window of a clk_core edge, the   write selects by that target alone (3cb6506, 11fab01, DR-88).   reset_race_fault
+                 standby write is steered into the active table, which the      A reset can cancel a write but not redirect it. The window
+                 reload then restores with one wrong word. This predates the    banks' fill bank is cleared by the reset, but no word written
+                 change.                                                        before a core reset is read after it (from the RTL, not
+                                                                                simulated). The race bench's table trials put the reset on
+                                                                                each clk_core edge of a standby write (section 20). They fail
+                                                                                on 8842ea2 and pass on 11fab01.
 DR-84  minor     tb/run_bench.sh ran the binary of an earlier build when the    The script removes the binary before it builds (c374e9c).       tb/run_bench.sh
                  Verilator build failed, so the runs reported the old
                  testbench.
@@ -640,4 +638,34 @@ DR-87  minor     The blockage of DR-85 is placed from the plan's gap and the    
                  north row, not from where the cluster lands, and the           the fill under it on any stage database.
                  floorplan check does not hold it (as DR-71). It was not given
                  a review of its own.
+=====  ========  =============================================================  ==============================================================  ===============================
+
+20 Review of the Coefficient Target Change
+==========================================
+
+The change of 3cb6506, which loaded each coefficient word's target table into
+the load register at the pop, was reviewed from the requirements, the
+changed WMP Design Specification and the RTL. The review read every RTL
+file and ran unit simulations of ``wmp_coef_tables`` with a skewed reset and
+an equivalence proof of the old and new unit with a free-running
+``cfg_table`` held to the capture rule. It found the faults below, which
+11fab01 mends. It found no fault in the normal operation of the change
+(the proof passed), none in the other storage without reset (window banks,
+FIFO storage, transfer register, sample and delay-line registers, output
+buffer), and none in the reload.
+
+=====  ========  =============================================================  ==============================================================  ===============================
+Id     Severity  Failing case                                                   Fix or test                                                     Covered by
+=====  ========  =============================================================  ==============================================================  ===============================
+DR-88  serious   3cb6506 loaded the target from !cfg_table at the pop. A pop    The target comes from standby_table in wmp_core_config,         make reset_race (late clear),
+                 at the reset's edge, of a FIFO word or of a stale slot when    without reset, loaded with !xfer_table at each capture          reset_race_fault
+                 the read pointer clears before the write-pointer               (11fab01). The table trials' late clear holds load_pending
+                 synchronizer, took the active table as its target once         past the edge after the pop: on the RTL of 3cb6506 every seed
+                 cfg_table had cleared. Only the clear of load_pending before   fails (12 errors, table 1 word 127 rewritten), on 11fab01
+                 the next edge kept the word out, a margin that falls to zero   every seed passes. The fault table_target (!cfg_table as the
+                 as the clears spread to one period.                            target) fails.
+DR-89  minor     The Design Specification, section 7.3, and the RTL comment of  Section 7.3 and the comments rewritten for standby_table        WMP Design Specification,
+                 3cb6506 said that the target is the standby table at the pop   (11fab01 and the documents that follow it).                     section 7.3
+                 and that no order of the clears can redirect a write, which
+                 DR-88 shows false.
 =====  ========  =============================================================  ==============================================================  ===============================

@@ -325,18 +325,24 @@ STANDBY_WRITABLE is that level after its synchronizer, while the core is
 loaded and the handshake is idle. The coefficient tables write a FIFO word
 into the standby table only while the same level is high in the core.
 
-A FIFO word is taken into a load register, and from there written to its
-macro at a later clk_core edge. The load register holds the word's address,
-its data and its target table, which is the standby table at the pop; none of
-the three has a reset. The macro write selects its table by that target
-alone, never by cfg_table at the write edge. A core reset clears cfg_table
-and the load register's pending flag through different branches of the
-reset tree, in either order; it can therefore cancel a pending write, which
-loses that word with LOAD_LOST set, but never send it into the active table.
-Without a reset the target equals the standby table at every write edge,
-because the core takes a set only while the FIFO and the load register are
-empty. The window banks take their fill bank from a register that the core
-reset clears, but no word written before a core reset is read after it: a
+The coefficient words go to the table held in ``standby_table``, a register
+of the core configuration without reset that takes the inverse of the
+transfer's table at every capture. A FIFO word is taken into a load register
+and written to its macro at a later clk_core edge. The load register holds
+the word's address, its data and its target, loaded from ``standby_table``,
+and none of them has a reset. The macro write selects its table by that
+target alone. A core reset can therefore cancel a pending write, which loses
+the word with LOAD_LOST set, but cannot send it into the active table, in
+whatever order its clears reach ``cfg_table``, the load register's pending
+flag and the FIFO pointers. A word popped at the reset's edge can still be
+written into the standby table, which LOAD_LOST already marks as incomplete.
+No word is popped between a core reset and the
+reload's capture, which sets ``standby_table`` again, because the reset
+empties the FIFO and COEF_DATA is refused until LOADED is seen high. Without
+a reset ``standby_table`` is the inverse of ``cfg_table``.
+
+The window banks take their fill bank from a register that the core reset
+clears, but no word written before a core reset is read after it, because a
 whitening pass reads only the words of a window filled since the reset.
 
 8 Clocks, Resets and Modes
