@@ -99,9 +99,9 @@ module wmp_core_config
   // Standby table use
   // --------------------------------------------------------------------------
 
-  // The target of coefficient writes. It has no reset, so a core reset cannot
-  // turn it to the active table, as it turns cfg_table to TABLE_RESET. No word
-  // is popped between a reset and the reload's capture, which sets it again.
+  // The target of coefficient writes, without reset. A capture at a core
+  // reset's edge can still load it, but no word is popped between a reset
+  // and the reload's capture, which sets it again.
   always_ff @(posedge clk) begin
     if (capture) begin
       standby_table <= !xfer_table;
