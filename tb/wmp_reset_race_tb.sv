@@ -564,8 +564,9 @@ module wmp_reset_race_tb;
   //               window holds that edge alone), so every register may take
   //               the clear before or after the edge.
   //   skew:       cfg_table takes its clear 0.2 ns before the edge and every
-  //               other register 0.1 ns after it, the order that sends a
-  //               write selected by cfg_table into the active table.
+  //               other register 0.1 ns after it, so a target taken from
+  //               cfg_table at the pop or the write points at the active
+  //               table.
   //   late clear: as skew, but load_pending takes its clear 0.1 ns after the
   //               next edge, so a word popped at the raced edge is written.
   //               This is longer than the reset port's max delay allows, and
@@ -573,12 +574,17 @@ module wmp_reset_race_tb;
   //               the clears at all.
   // From the swap on, macro 1 must never latch a select and a write enable
   // that are not both known to be inactive, and after each reload table 1 must
-  // be active again and hold every word as written.
+  // be active again and hold every word as written. After the table trials,
+  // X windows land on the capture of a swap and on the reload's capture.
+  // Every pop outside reset, in the whole run, must find the core loaded and
+  // standby_table the inverse of cfg_table.
 
   localparam integer TABLE_EDGES = 16;
 
   reg        table_watch = 1'b0;
   reg [31:0] table_ref [0:127];
+  reg [31:0] table_ref_0 [0:127];
+  integer    capture_races = 0;
   integer    table_trials = 0;
   integer    table_hits [0:2];
 
@@ -592,6 +598,18 @@ module wmp_reset_race_tb;
                      dut.\u_coef_tables.u_coef_1.u_macro .csb0_reg,
                      dut.\u_coef_tables.u_coef_1.u_macro .web0_reg,
                      dut.\u_coef_tables.u_coef_1.u_macro .addr0_reg));
+  end
+
+  integer pops_checked = 0;
+
+  always @(negedge clk_core) begin
+    if (rst_core_n === 1'b1 && dut.\u_coef_tables.fifo_pop === 1'b1) begin
+      pops_checked = pops_checked + 1;
+      if (dut.\u_core_config.cfg_loaded !== 1'b1
+          || dut.\u_core_config.standby_table !== !dut.\u_core_config.cfg_table )
+        fail($sformatf("pop with cfg_loaded %b, cfg_table %b, standby_table %b", dut.\u_core_config.cfg_loaded ,
+                       dut.\u_core_config.cfg_table , dut.\u_core_config.standby_table ));
+    end
   end
 
   task compare_table_1(input string where);
@@ -655,6 +673,66 @@ module wmp_reset_race_tb;
       wait_status(ST_APPLIED, 1'b1, "table 1 not active after the APPLY");
       compare_table_1("after the swap");
       table_watch = 1'b1;
+      write_must(R_COEF_ADDR, 32'd127);
+      write_coef_must(24'h5A_0127);
+      wait_status(ST_STANDBY, 1'b1, "standby table not writable after a COEF_DATA");
+      repeat (4) @(posedge clk_ring);
+      if (dut.\u_coef_tables.u_coef_0.u_macro .mem[127] !== 32'h005A_0127)
+        fail($sformatf("COEF_DATA without a reset left table 0 word 127 at %h",
+                       dut.\u_coef_tables.u_coef_0.u_macro .mem[127]));
+    end
+  endtask
+
+  // An X window on the edge of a capture: the swap's (kind 0) or, after a
+  // plain core reset, the reload's (kind 1). Each table is first written
+  // whole with its own words, which clears LOAD_LOST so that a swap is
+  // acknowledged, and must hold them afterwards.
+  task trial_capture(input integer kind);
+    reg [31:0] status;
+    reg        applied;
+    integer    w;
+    integer    waited;
+    real       lead_ns;
+    real       lag_ns;
+    begin
+      read_must(R_STATUS, status);
+      applied = status[ST_APPLIED];
+      wait_status(ST_STANDBY, 1'b1, "standby table not writable before a capture race");
+      write_must(R_COEF_ADDR, 32'd0);
+      for (w = 0; w < 128; w = w + 1)
+        write_coef_must(applied ? table_ref_0[w][23:0] : table_ref[w][23:0]);
+      wait_status(ST_LOAD_LOST, 1'b0, "LOAD_LOST still set after a whole table");
+      lead_ns = 0.1 + real'($urandom % 5800) / 1000.0;
+      lag_ns  = 0.1 + real'($urandom % 5800) / 1000.0;
+      if (kind == 0) begin
+        write_must(R_TABLE, 32'(!applied));
+        write_must(R_APPLY, 32'd1);
+      end else begin
+        @(negedge clk_ring);
+        rst_core_n = 1'b0;
+        core_reset_end();
+      end
+      waited = 0;
+      @(negedge clk_core);
+      while (dut.\u_core_config.capture !== 1'b1 && waited < 2000) begin
+        @(negedge clk_core);
+        waited = waited + 1;
+      end
+      if (waited >= 2000) fail("no capture to race");
+      #(CORE_NS / 2.0 - lead_ns);
+      capture_races = capture_races + 1;
+      rst_core_n = 1'bx;
+      #(lead_ns + lag_ns);
+      rst_core_n = 1'b0;
+      core_reset_end();
+      wait_idle();
+      repeat (8) @(posedge clk_ring);
+      for (w = 0; w < 128; w = w + 1) begin
+        if (dut.\u_coef_tables.u_coef_0.u_macro .mem[w] !== table_ref_0[w])
+          fail($sformatf("capture race %0d: table 0 word %0d holds %h, written %h", kind, w,
+                         dut.\u_coef_tables.u_coef_0.u_macro .mem[w], table_ref_0[w]));
+      end
+      compare_table_1($sformatf("capture race %0d", kind));
     end
   endtask
 
@@ -817,11 +895,21 @@ module wmp_reset_race_tb;
       fail($sformatf("no table race landed on a write edge (X window %0d, skew %0d), or no late clear on a pop (%0d)",
                      table_hits[0], table_hits[1], table_hits[2]));
 
+    // Capture races: table 1 may then become standby and be rewritten.
+    table_watch = 1'b0;
+    for (t = 0; t < 128; t = t + 1) table_ref_0[t] = {8'd0, 24'($urandom)};
+    for (t = 0; t < 4; t = t + 1) begin
+      $display("capture race %0d: X window on the %0s capture", t, t % 2 == 0 ? "swap's" : "reload's");
+      trial_capture(t % 2);
+    end
+    if (pops_checked == 0) fail("no pop was checked against standby_table");
+
     $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads, %0d ring resets, burst %0d reads with %0d changes",
              seed, 4 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads, ring_trials, burst_reads,
              burst_changes);
     $display("wmp_reset_race_tb: seed %0d, %0d table races, write edges raced: %0d by an X window, %0d by a skew; pop edges raced by a late clear: %0d",
              seed, table_trials, table_hits[0], table_hits[1], table_hits[2]);
+    $display("wmp_reset_race_tb: seed %0d, %0d capture races, %0d pops checked", seed, capture_races, pops_checked);
     if (errors == 0) $display("RESET RACE PASS");
     else $display("RESET RACE FAIL with %0d errors", errors);
     $finish;
