@@ -598,13 +598,14 @@ DR-82  minor     The hold flops of both bridges have no reset and hold shift    
                                                                                 X and passes with that sequence.
 DR-83  serious   A core reset clears cfg_table and the coefficient load         Each word's target is loaded with it from standby_table, a      make reset_race (table trials),
                  register through different reset-tree branches. If cfg_table   register without reset set at each capture, and the macro       lag2_reset_race,
-                 clears first inside the setup window of a clk_core edge, the   write selects by that target alone (3cb6506, 11fab01, DR-88).   reset_race_fault
-                 standby write is steered into the active table, which the      A reset can cancel a write but not redirect it. The window
-                 reload then restores with one wrong word. This predates the    banks' fill bank is cleared by the reset, but no word written
-                 change.                                                        before a core reset is read after it (from the RTL, not
-                                                                                simulated). The race bench's table trials put the reset on
-                                                                                each clk_core edge of a standby write (section 20). They fail
-                                                                                on 8842ea2 and pass on 11fab01.
+                 clears first inside the setup window of a clk_core edge, the   write selects by that target alone (3cb6506, 11fab01, section   reset_race_fault
+                 standby write is steered into the active table, which the      20). A reset can cancel a write but not redirect it. The
+                 reload then restores with one wrong word. This predates the    window banks' fill bank is cleared by the reset, but no word
+                 change.                                                        written before a core reset is read after it (from the RTL and
+                                                                                the second review, not simulated). The race bench's table
+                                                                                trials put the reset on each clk_core edge of a standby write
+                                                                                (WMP Testbench Test Plan, section 9). They fail on 8842ea2 and
+                                                                                pass on 11fab01.
 DR-84  minor     tb/run_bench.sh ran the binary of an earlier build when the    The script removes the binary before it builds (c374e9c).       tb/run_bench.sh
                  Verilator build failed, so the runs reported the old
                  testbench.
@@ -643,16 +644,19 @@ DR-87  minor     The blockage of DR-85 is placed from the plan's gap and the    
 20 Review of the Coefficient Target Change
 ==========================================
 
-The change of 3cb6506, which loaded each coefficient word's target table into
-the load register at the pop, was reviewed from the requirements, the
-changed WMP Design Specification and the RTL. The review read every RTL
-file and ran unit simulations of ``wmp_coef_tables`` with a skewed reset and
-an equivalence proof of the old and new unit with a free-running
-``cfg_table`` held to the capture rule. It found the faults below, which
-11fab01 mends. It found no fault in the normal operation of the change
-(the proof passed), none in the other storage without reset (window banks,
-FIFO storage, transfer register, sample and delay-line registers, output
-buffer), and none in the reload.
+The change was reviewed twice from the requirements, the changed WMP Design
+Specification and the RTL. The first review, of 3cb6506, which loaded each
+coefficient word's target table into the load register at the pop, read
+every RTL file and ran unit simulations of ``wmp_coef_tables`` with a skewed
+reset and an equivalence proof of the old and new unit. It found DR-88 and
+DR-89, which 11fab01 mends, and no fault in normal operation, in the other
+storage without reset (window banks, FIFO storage, transfer register, sample
+and delay-line registers, output buffer) or in the reload. The second
+review, of 11fab01 with the race bench, read every RTL file and the bench
+and ran two-state simulations of the whole block with forced clears and a
+k-induction proof that the old and new RTL drive the macros alike without a
+reset. It found no path by which a core reset alone writes the active table,
+and DR-90 to DR-93. No four-state simulation was run in either review.
 
 =====  ========  =============================================================  ==============================================================  ===============================
 Id     Severity  Failing case                                                   Fix or test                                                     Covered by
@@ -665,7 +669,32 @@ DR-88  serious   3cb6506 loaded the target from !cfg_table at the pop. A pop    
                  the next edge kept the word out, a margin that falls to zero   every seed passes. The fault table_target (!cfg_table as the
                  as the clears spread to one period.                            target) fails.
 DR-89  minor     The Design Specification, section 7.3, and the RTL comment of  Section 7.3 and the comments rewritten for standby_table        WMP Design Specification,
-                 3cb6506 said that the target is the standby table at the pop   (11fab01 and the documents that follow it).                     section 7.3
+                 3cb6506 said that the target is the standby table at the pop   (11fab01).                                                      section 7.3
                  and that no order of the clears can redirect a write, which
                  DR-88 shows false.
+DR-90  serious   Older than the change. A core reset within about four          Open. Not mended in this change. Suggested: state the case in   Open
+                 clk_ring cycles after a ring reset's release reloads the core  the Interface Specification, sections 8 and 9 (the host
+                 with table 0: the ring reset set the confirmed table to its    reloads both tables, as after power-up), or report a reload
+                 reset value, and the core reset keeps LOADED from confirming   that carries the reset table. No test covers the sequence.
+                 the active table again. If table 1 was active, table 0
+                 becomes active while possibly incomplete, coefficient words
+                 then go to table 1, and an APPLY back to table 1 is refused
+                 while LOAD_LOST is set.
+DR-91  minor     The comment on standby_table in 11fab01 said that a core       Comment rewritten with the same lines (bb4b1cd). The race       make reset_race (capture races,
+                 reset cannot turn it to the active table. A capture at the     bench's capture races land an X window on a swap's capture and  pop check)
+                 reset's edge, with request_seen clearing late, can load it     on the reload's capture, and every pop must find standby_table
+                 with the table that the reload then keeps active. No word is   the inverse of cfg_table.
+                 popped before the reload's capture sets it again, so nothing
+                 is written.
+DR-92  minor     The Design Specification, section 7.3, said that a word        Sentence rewritten.                                             WMP Design Specification,
+                 popped at the reset's edge can still reach the standby table                                                                   section 7.3
+                 with LOAD_LOST already set. Such a word is lost; the word
+                 still written is one popped an edge earlier, and LOAD_LOST is
+                 set when the node sees LOADED fall, later.
+DR-93  minor     Older than the change. The standby-use level reports the       The Design Specification, section 7.3, and the Interface        WMP Design Specification,
+                 pending pass's table when a pass is pending, so it can rise    Specification, section 7.2, now state the early rise and the    section 7.3
+                 while the running pass still reads the old table (two cycles   wait. Not changed in the RTL.
+                 in a simulated swap with M = 8 windows back to back). A word
+                 then accepted waits in the load register, because the write
+                 yields to the pass's read of that macro.
 =====  ========  =============================================================  ==============================================================  ===============================

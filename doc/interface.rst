@@ -260,7 +260,9 @@ room. STANDBY_WRITABLE is high when the core is loaded, no transfer is in
 progress, and the core reports that no window or whitening pass still uses
 the standby table. It falls in the ring cycle of an acknowledged APPLY and,
 after a table swap, rises again once the last gate latched with the old table
-has left the whitening array. A window uses its table from its latch cycle to
+has left the whitening array. Where a pass on the new table is already
+pending, it can rise shortly before the last pass on the old table has
+ended, and a word accepted then is written after that pass. A window uses its table from its latch cycle to
 its ``s_axis_tlast`` or its beat 4M - 1, whichever comes first, and a window
 that is not dropped then to the end of its whitening pass, at edge 8M + 4
 after its last beat. STANDBY_WRITABLE rises within four ``clk_ring`` cycles

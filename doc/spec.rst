@@ -318,9 +318,13 @@ LOADED seen high.
 7.3 Standby Table Use
 ---------------------
 
-The core drives a level that is high when no latched window, pending pass or
-whitening pass uses the standby table. It is high after a core reset and is
-updated in the cycle of a capture, before ack rises. The node's
+The core drives a level that is high when no latched window or pending pass
+uses the standby table and, while no pass is pending, no running pass does. It
+is high after a core reset and is updated in the cycle of a capture, before
+ack rises. The level can therefore rise while the last pass on the old table
+still runs behind a pending pass on the new one. A word accepted then waits
+in the load register until that pass has ended, because the write yields to
+the pass's read of the same macro. The node's
 STANDBY_WRITABLE is that level after its synchronizer, while the core is
 loaded and the handshake is idle. The coefficient tables write a FIFO word
 into the standby table only while the same level is high in the core.
@@ -334,8 +338,9 @@ and none of them has a reset. The macro write selects its table by that
 target alone. A core reset can therefore cancel a pending write, which loses
 the word with LOAD_LOST set, but cannot send it into the active table, in
 whatever order its clears reach ``cfg_table``, the load register's pending
-flag and the FIFO pointers. A word popped at the reset's edge can still be
-written into the standby table, which LOAD_LOST already marks as incomplete.
+flag and the FIFO pointers. A word that is pending when the reset starts is
+either lost or written into the standby table, and the node sets LOAD_LOST
+when it sees LOADED fall.
 No word is popped between a core reset and the
 reload's capture, which sets ``standby_table`` again, because the reset
 empties the FIFO and COEF_DATA is refused until LOADED is seen high. Without

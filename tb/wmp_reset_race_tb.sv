@@ -602,15 +602,18 @@ module wmp_reset_race_tb;
 
   integer pops_checked = 0;
 
+  // RACE_OLD_RTL leaves the check out for RTL without standby_table.
+`ifndef RACE_OLD_RTL
   always @(negedge clk_core) begin
     if (rst_core_n === 1'b1 && dut.\u_coef_tables.fifo_pop === 1'b1) begin
       pops_checked = pops_checked + 1;
       if (dut.\u_core_config.cfg_loaded !== 1'b1
-          || dut.\u_core_config.standby_table !== !dut.\u_core_config.cfg_table )
+          || dut.\u_coef_tables.standby_table !== !dut.\u_core_config.cfg_table )
         fail($sformatf("pop with cfg_loaded %b, cfg_table %b, standby_table %b", dut.\u_core_config.cfg_loaded ,
-                       dut.\u_core_config.cfg_table , dut.\u_core_config.standby_table ));
+                       dut.\u_core_config.cfg_table , dut.\u_coef_tables.standby_table ));
     end
   end
+`endif
 
   task compare_table_1(input string where);
     integer w;
@@ -902,7 +905,9 @@ module wmp_reset_race_tb;
       $display("capture race %0d: X window on the %0s capture", t, t % 2 == 0 ? "swap's" : "reload's");
       trial_capture(t % 2);
     end
+`ifndef RACE_OLD_RTL
     if (pops_checked == 0) fail("no pop was checked against standby_table");
+`endif
 
     $display("wmp_reset_race_tb: seed %0d, %0d trials, APPLY %0d acknowledged / %0d refused, COEF_DATA %0d / %0d, %0d FRAME_ERR reads, %0d ring resets, burst %0d reads with %0d changes",
              seed, 4 * trials, acks_apply, nacks_apply, acks_coef, nacks_coef, frame_reads, ring_trials, burst_reads,
