@@ -76,12 +76,15 @@ repair_design -slew_margin $::env(WMP_ECO_SLEW_MARGIN) -cap_margin $::env(WMP_EC
 # Round 5, section 1.1). A swap also changes a cell's connections without a
 # change of size, and the round reroutes the nets of resized and new cells
 # only.
-# Setup repair inserts no buffer either. Rebuffering builds each net's tree
-# from the routes that incremental global routing read back from the routed
-# database, and on run10's base database the tree of u_input_framer/_0231_
-# reached 1 of its 5 sinks, which stopped the stage (RSZ-0074).
+# Setup repair only resizes. Rebuffering, buffer removal and cloning build a
+# net's tree from the routes that incremental global routing read back from
+# the routed database, which can miss sinks: on run10's base database the
+# tree of u_input_framer/_0231_ reached 1 of its 5 sinks, and on run17's that
+# of net1030 (driven by wire1031) 2 of its 8, and each stopped the stage
+# (RSZ-0074).
 if {[worst_slack_ns max] < $::env(WMP_ECO_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(WMP_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering -verbose
+    repair_timing -setup -setup_margin $::env(WMP_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
+        -skip_buffer_removal -skip_gate_cloning -verbose
 }
 if {[worst_slack_ns min] < 0} {
     repair_timing -hold -hold_margin 0 -verbose
