@@ -42,8 +42,9 @@ SRAMs' typical-only timing view are estimates.
 | DRC, LVS | clean | clean, both revisions | whole sign-off in run15 |
 | Scan chains | 8, by placement | 765 to 1,132 flops, lag-2 842 to 1,132, SCAN SHIFT PASS on both | `make scan_shift` on the final netlists, in run15 |
 | Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on the final netlists, in run15 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 21, 99, 100 and 106 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 21, 99 and 100 proved unobservable (`make lag2_proofs`) | `make function` and `make lag2_function` on the tree of ef3c9a9; proofs on the same tree |
-| Reset landing across a clk_ring edge | answers, state, transfer register and FIFO pointers agree; reload carries one whole set | RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of aa498e8; 4 of 4 fault copies caught | `make reset_race`, `lag2_reset_race`, `reset_race_fault` on the tree of a03a729 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 21, 99, 100 and 106 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 21, 99 and 100 proved unobservable (`make lag2_proofs`) | `make function` and `make lag2_function` on the tree of 72ce70a (RTL of 11fab01); proofs on the same tree |
+| Reset landing across a clk_ring edge | answers, state, transfer register and FIFO pointers agree; reload carries one whole set | RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of aa498e8; 5 of 5 fault copies caught | `make reset_race`, `lag2_reset_race`, `reset_race_fault` on the tree of 1bd9143 |
+| Core reset on the edges of a standby coefficient write | the active table is never written; after the reload it is active and holds every word | 44 table trials and 4 capture races a seed, RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of 8842ea2 (before the mend) and of 3cb6506 (its first form) | `make reset_race`, `lag2_reset_race` on the tree of 1bd9143; WMP Testbench Test Plan, section 9 |
 | Coverage, lines and branches | 90% | 100% (587 lines), 100% (257 branches); lag-2 100% (597), 100% (261) | whole sign-off in run15 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlists, both revisions | whole sign-off in run15 |
 | Gate-level simulation | every run from every start | pass on the synthesized and final netlists, both revisions | whole sign-off in run15 |
@@ -53,14 +54,16 @@ SRAMs' typical-only timing view are estimates.
 RTL freeze was declared at commit ce2f1e3, and the outline was fixed from
 the lag-2 revision's area at 48% (WMP Design Specification, section 10).
 Later RTL changes need a reason from a report, a review or a failing test.
-The only one since is the reset crossing of the tenth round (2a6f83a to
-a03a729), which a four-state test shows failing before it and passing after
-it.
+Two have been made since: the reset crossing of the tenth round (2a6f83a to
+a03a729) and the coefficient write target of the eleventh (3cb6506 and
+11fab01, DR-83), each of which a four-state test shows failing before it and
+passing after it.
 
 Closed: specification, reference model, RTL at eight lanes, testbench
 (twelve runs, BENCH PASS on every run; in the current draw mutants 17 and 108
 caught, 21, 99, 100 and 106 shown unobservable by proof), coverage and
-mutants (both in CI), the four-state reset race (in CI),
+mutants (both in CI), the four-state reset race with its coefficient table
+trials (in CI),
 constraints for both modes, the first full pass, the lag-2 revision's
 testbench with its own records (every run passes), and the hand-off views
 (`make handoff`). The first pass's setup miss is closed: the SNR estimator's
@@ -329,7 +332,7 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early`, and the four-state reset race with its fault cases on both revisions |
-| `make reset_race`, `lag2_reset_race`, `reset_race_fault` | four-state runs (Yosys elaboration, Icarus) of resets falling across a clk_ring edge under ring traffic, on the base RTL, on the lag-2 copy, and on four faulty copies that must fail; end with RESET RACE PASS, RESET RACE FAIL or RESET RACE FAULTS CAUGHT |
+| `make reset_race`, `lag2_reset_race`, `reset_race_fault` | four-state runs (Yosys elaboration, Icarus) of resets falling across a clk_ring edge under ring traffic and on the clk_core edges of a standby coefficient write and of a capture, on the base RTL, on the lag-2 copy, and on five faulty copies that must fail; end with RESET RACE PASS, RESET RACE FAIL or RESET RACE FAULTS CAUGHT |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make proofs`, `make lag2_proofs` | the proofs under tb/formal that the mutants which the mutation check leaves change no port, with their fault cases, on the base RTL and on the lag-2 revision's patched copy; end with PROOFS PASS or PROOFS FAIL |
 | `make band_report` | fill by 50 um square, global-route demand in the band below the north banks and at the north channel's mouth, and the places of the ring node and of the pin strips' cells, from one stage database (`BAND_FLOW`, `BAND_ODB`) |
