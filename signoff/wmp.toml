@@ -127,8 +127,9 @@ reason = "rst_core_n clears the core's wmp_reset_sync and the capture flop of th
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.xfer_pulses", "u_ring_node.xfer_table", "u_ring_node.xfer_noise", "u_ring_node.xfer_ratio"]
-to     = ["u_core_config.cfg_pulses", "u_core_config.cfg_table", "u_core_config.cfg_noise", "u_core_config.cfg_ratio"]
-reason = "the transfer register is held from req rising until ack is seen, and the core captures it only on its synchronized req"
+to     = ["u_core_config.cfg_pulses", "u_core_config.cfg_table", "u_core_config.cfg_noise", "u_core_config.cfg_ratio",
+          "u_core_config.standby_table"]
+reason = "the transfer register is held from req rising until ack is seen, and the core captures it, the table also as its inverse in standby_table, only on its synchronized req"
 
 [[crossing]]
 scheme = "qualified"
