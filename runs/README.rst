@@ -139,4 +139,15 @@ drt-run15-lag2     route stage     -          -         -        0         0    
 eco-run15-lag2     change 1        +0.199     -         +0.068   -         -       n/r             Closure of Both Revisions, Round 10, section 4.3, before repair, no OCV (12 resized)
 signoff-run15      sign-off        +0.222     0.0       +0.086   0         0       664,790         Closure of Both Revisions, Round 10, section 5 (PASS, --record and --release; run14's base databases)
 signoff-run15-l2   sign-off        +0.131     0.0       +0.080   0         0       726,920         Closure of Both Revisions, Round 10, section 5 (PASS, --record and --release)
+grt-run16-base     global route    +0.124     -         +0.103   0         -       n/r             Closure of Both Revisions, Round 11, section 4.1, no OCV (1 slew pin), 3cb6506
+grt-run16-lag2     global route    +0.158     -         +0.100   0         -       n/r             Closure of Both Revisions, Round 11, section 4.1, no OCV, 3cb6506 (stopped in the main route)
+grt-run17-base     global route    +0.112     -         +0.101   0         -       n/r             Closure of Both Revisions, Round 11, section 4.2, no OCV
+grt-run17-lag2     global route    +0.047     -         +0.100   0         -       n/r             Closure of Both Revisions, Round 11, section 4.2, no OCV
+drt-run17-base     route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 11, section 4.2 (19 iter., main route 72 min, 40 antenna nets, 0 after 1 round)
+drt-run17-lag2     route stage     -          -         -        0         0       n/r             Closure of Both Revisions, Round 11, section 4.2 (28 iter., main route 109 min, 62 antenna nets, 0 after 2 rounds)
+eco-run17-base     change 1        +0.059     -         +0.079   -         -       n/r             Closure of Both Revisions, Round 11, section 4.2, before repair, no OCV (RSZ-0074, stopped)
+eco-run17b-base    change 1        +0.130     -         +0.079   -         -       n/r             Closure of Both Revisions, Round 11, section 4.2, after repair, no OCV (7 resized, 857a4a1)
+eco-run17-lag2     change 2        +0.122     -         +0.067   -         -       n/r             Closure of Both Revisions, Round 11, section 4.2, after repair, no OCV
+signoff-run17      sign-off        +0.129     0.0       +0.079   0         0       668,710         Closure of Both Revisions, Round 11, section 5 (FAIL: crossings; PASS with 4cc336b, --record and --release)
+signoff-run17-l2   sign-off        +0.335     0.0       +0.066   0         0       733,190         Closure of Both Revisions, Round 11, section 5 (PASS, --record and --release)
 =================  ==============  =========  ========  =======  ========  ======  ==============  ==============================================================

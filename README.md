@@ -22,32 +22,32 @@ SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample pair interval (workload) | 2.0 cycles | 2.0, lag-2 2.0 | bench of the whole sign-off in run15 (95203f9) |
-| Gate latency beyond 8M | 16 cycles | 15, lag-2 15 | bench of the whole sign-off in run15 |
+| Sample pair interval (workload) | 2.0 cycles | 2.0, lag-2 2.0 | bench of the whole sign-off in run17 (11fab01) |
+| Gate latency beyond 8M | 16 cycles | 15, lag-2 15 | bench of the whole sign-off in run17 |
 | Lanes | 4 to 8 | 8 | First Synthesis at LANES 8, section 3 |
 | Cells at first synthesis | about 38,000 | 38,079 stock mapping, 95,035 flow mapping | First Synthesis at LANES 8, section 2 |
 | Placed setup slack, ss_100C_1v60 | no worse than -0.6 ns | -0.04 ns (commit ce2f1e3) | Placed Timing, section 1 |
 | Outline, fixed at RTL freeze | 1.2:1, 48% with the lag-2 drop | 1,747.08 x 1,455.20 um die, lag-2 at 48.05% | `make outline`, Lag-2 Revision Area, section 2 |
-| Utilization, base revision | about 44.5% | 43.23%; lag-2 47.52% | floorplan check on the final databases: base of run14 (a03a729), lag-2 of run15 (95203f9) |
+| Utilization, base revision | about 44.5% | 43.36%; lag-2 47.66% | floorplan check on run17's final databases |
 | Clock root | centre of the cross | 1.4 um from it | First Full Pass, section 2 |
 | Global-route overflow, fixed outline | 0 | 0, 38.0% usage | First Full Pass, section 6, 90f64cb |
-| Detailed routing | no marker | 0 markers after 19 iterations, main route 1 h 4 min at 6 threads; lag-2 15 iterations, 1 h 14 min at 9 threads | base run14, lag-2 run15, Closure of Both Revisions, Round 10, section 4 |
-| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.222 ns; lag-2 +0.131 ns | whole sign-off in run15 (95203f9; base databases of run14), Closure of Both Revisions, Round 10, section 5 |
-| Hold slack, routed | 0 | +0.086 ns; lag-2 +0.080 ns | whole sign-off in run15 |
-| Antenna | no violation | every net within the ratio, both revisions | whole sign-off in run15 |
-| Slew and capacitance | SDC and Liberty limits | every item passed, both revisions | whole sign-off in run15 |
-| Port skew, clk_core | 0.5 ns | 0.173 ns; lag-2 0.256 ns | whole sign-off in run15 |
-| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.628 ns at ss (clk_core_root/A); lag-2 0.695 ns (clkbuf_0_clk_ring/A) | `make clock_slew` in run15's signoff_checks_wmp and signoff_checks_wmp_lag2 |
-| Static IR drop | 2% per rail | 0.141%, 66.7 mW; lag-2 0.151%, 69.7 mW | whole sign-off in run15 |
-| DRC, LVS | clean | clean, both revisions | whole sign-off in run15 |
-| Scan chains | 8, by placement | 765 to 1,132 flops, lag-2 842 to 1,132, SCAN SHIFT PASS on both | `make scan_shift` on the final netlists, in run15 |
-| Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on the final netlists, in run15 |
+| Detailed routing | no marker | 0 markers after 19 iterations, main route 1 h 12 min at 6 threads; lag-2 28 iterations, 1 h 49 min at 9 threads | run17, Closure of Both Revisions, Round 11, section 4.2 |
+| Setup slack, routed, every corner | 0 (0.1 ns aimed at) | +0.129 ns; lag-2 +0.335 ns | whole sign-off in run17 (11fab01, change stage of 857a4a1), Closure of Both Revisions, Round 11, section 5 |
+| Hold slack, routed | 0 | +0.079 ns; lag-2 +0.066 ns | whole sign-off in run17 |
+| Antenna | no violation | every net within the ratio, both revisions | whole sign-off in run17 |
+| Slew and capacitance | SDC and Liberty limits | every item passed, both revisions | whole sign-off in run17 |
+| Port skew, clk_core | 0.5 ns | 0.301 ns; lag-2 0.295 ns (both at ss_100C_1v60) | whole sign-off in run17 |
+| Clock-path slew, every corner and mode | 0.75 ns (SDC) | 0.621 ns at ss (clk_core_root/A); lag-2 0.679 ns (clk_core_root/A) | `make clock_slew` in run17's signoff_checks_wmp and signoff_checks_wmp_lag2 |
+| Static IR drop | 2% per rail | 0.142%, 66.6 mW; lag-2 0.153%, 70.2 mW | whole sign-off in run17 |
+| DRC, LVS | clean | clean, both revisions | whole sign-off in run17 |
+| Scan chains | 8, by placement | 765 to 1,132 flops, lag-2 842 to 1,132, SCAN SHIFT PASS on both | `make scan_shift` on the final netlists, in run17 |
+| Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on the final netlists, in run17 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 21, 99, 100 and 106 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 21, 99 and 100 proved unobservable (`make lag2_proofs`) | `make function` and `make lag2_function` on the tree of 72ce70a (RTL of 11fab01); proofs on the same tree |
 | Reset landing across a clk_ring edge | answers, state, transfer register and FIFO pointers agree; reload carries one whole set | RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of aa498e8; 5 of 5 fault copies caught | `make reset_race`, `lag2_reset_race`, `reset_race_fault` on the tree of 1bd9143 |
 | Core reset on the edges of a standby coefficient write | the active table is never written; after the reload it is active and holds every word | 44 table trials and 4 capture races a seed, RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of 8842ea2 (before the mend) and of 3cb6506 (its first form) | `make reset_race`, `lag2_reset_race` on the tree of 1bd9143; WMP Testbench Test Plan, section 9 |
-| Coverage, lines and branches | 90% | 100% (587 lines), 100% (257 branches); lag-2 100% (597), 100% (261) | whole sign-off in run15 |
-| Structure, crossings, equivalence, RTL match | clean | pass on the final netlists, both revisions | whole sign-off in run15 |
-| Gate-level simulation | every run from every start | pass on the synthesized and final netlists, both revisions | whole sign-off in run15 |
+| Coverage, lines and branches | 90% | 100% (591 lines), 100% (259 branches); lag-2 100% (601), 100% (263) | whole sign-off in run17 |
+| Structure, crossings, equivalence, RTL match | clean | pass on the final netlists, both revisions | whole sign-off in run17 |
+| Gate-level simulation | every run from every start | pass on the synthesized and final netlists, both revisions | whole sign-off in run17 |
 
 ## Status
 
@@ -303,21 +303,46 @@ lag-2 patch still applies (`make lag2_src`).
   the same folder, `signoff run ... --release` gave SIGNOFF PASS wmp (30
   passed) and SIGNOFF PASS wmp_lag2 (31 passed).
 
-Open: run15 is not one clean-checkout run of a single commit (the base
-revision's databases are run14's, of a03a729, whose flow inputs are the
-same as 95203f9's), and flow/macros_lag2.tcl has changed in its comments
-since 95203f9, which redoes the lag-2 revision from its floorplan in a
-rerun. The lag-2 clock-path slew at ss is 0.695 ns against
-0.75 ns (clkbuf_0_clk_ring/A). The hold buffers behind the lag-2 cluster,
-from the gated `current_sample` branch against the `sample_held` branches,
-were not addressed at their cause (DR-86), and the floorplan check does not
-hold the new blockage (DR-87). From the review of the reset crossing,
-DR-83 (a core reset can steer a standby write into the active table, older
-than the change) is open and DR-81 (the ring port answers while the core is
-in reset) is a recorded departure. The unit balance across the band
-(DR-68), the floorplan check of the blockages and of the pin strips (DR-71,
-DR-48) and the antenna aim of at most 10 nets after the main route (DR-56;
-49 and 46 nets here) are open. The hand-off views were last built from the
+The eleventh round (Closure of Both Revisions, Round 11) mended DR-83: a
+core reset whose clear reached `cfg_table` before the load register's could
+write a standby coefficient word into the active table. Each word's target
+is now loaded with it from `standby_table`, a register of the core
+configuration without reset (3cb6506, then 11fab01 after the review's
+DR-88). The race bench's table trials fail on the RTL before the mend and on
+its first form, and pass on HEAD (WMP Testbench Test Plan, section 9). The
+change was laid out by new runs of both revisions, not by an engineering
+change on the earlier layout, so no ECO or metal-change script was written
+for it; the lag-2 patch still applies (`make lag2_src`).
+
+- run16 (3cb6506) passed both global-route stages and was stopped in the
+  main routes when the review found DR-88.
+- run17, `make signoff SIGNOFF_ARGS=--record` of 11fab01 from an empty
+  build folder: both main routes ended with no marker (base 19 iterations in
+  1 h 12 min, lag-2 28 in 1 h 49 min). The base change stage stopped on
+  RSZ-0074 in setup repair's buffer removal; the stage now only resizes
+  (857a4a1), and the base revision was redone from that stage in the same
+  folder. The base sign-off then failed its crossing class alone, on the new
+  `standby_table`, which the configuration now lists with the capture of
+  the transfer register (4cc336b). With that, SIGNOFF PASS wmp (29 passed)
+  and SIGNOFF PASS wmp_lag2 (30 passed) with `--record`, every project
+  script passing on both, and afterwards SIGNOFF PASS for both with
+  `--release` in the same folder.
+- HEAD's RTL differs from 11fab01 in one comment rewritten on the same
+  lines (bb4b1cd); its synthesized netlists equal run17's.
+
+Open: run17 is not one unbroken run of one commit (its change stages ran
+flow/eco.tcl of 857a4a1 and its checks the configuration of 4cc336b, while
+every earlier stage ran 11fab01). From the reviews of the change, DR-90 (a
+core reset within about four clk_ring cycles after a ring reset's release
+reloads the core with table 0, older than the change) is open and not
+tested. The hold buffers behind the lag-2 cluster, from the gated
+`current_sample` branch against the `sample_held` branches, were not
+addressed at their cause (DR-86), and the floorplan check does not hold the
+lag-2 blockage (DR-87). DR-81 (the ring port answers while the core is in
+reset) is a recorded departure. The unit balance across the band (DR-68),
+the floorplan check of the blockages and of the pin strips (DR-71, DR-48)
+and the antenna aim of at most 10 nets after the main route (DR-56; 40 and
+62 nets in run17) are open. The hand-off views were last built from the
 first pass's database, and release 1.0 has not been declared.
 
 ## Tools
