@@ -8,7 +8,7 @@ THREADS    ?= 8
 SIGNOFF    ?= signoff
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases model bench function proofs band_report check-early ci signoff signoff_wmp signoff_wmp_lag2 \
+.PHONY: all cases model bench bench_fault function proofs band_report check-early ci signoff signoff_wmp signoff_wmp_lag2 \
     signoff_checks_wmp signoff_checks_wmp_lag2 layout_png power_sources clean
 
 all: bench
@@ -29,6 +29,11 @@ cases:
 
 bench:
 	$(SIGNOFF) run signoff/wmp.toml --only lock,design,bench --out build/signoff/bench
+
+# Copies of the RTL with one fault each, which a named run of the testbench
+# must fail (tb/bench_fault.sh; WMP Testbench Test Plan, section 6.3).
+bench_fault:
+	tb/bench_fault.sh
 
 function:
 	$(SIGNOFF) run signoff/wmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
@@ -81,7 +86,7 @@ ci:
 	flow=0; \
 	$(MAKE) place && $(MAKE) floorplan_check && $(MAKE) floorplan_check_fault && $(MAKE) check-early || flow=1; \
 	race=0; \
-	$(MAKE) reset_race && $(MAKE) reset_race_fault && $(MAKE) lag2_reset_race || race=1; \
+	$(MAKE) reset_race && $(MAKE) reset_race_fault && $(MAKE) lag2_reset_race && $(MAKE) bench_fault || race=1; \
 	wait $$function; checks=$$?; \
 	cat $(CI_LOG); \
 	[ $$flow -eq 0 ] && [ $$race -eq 0 ] && [ $$checks -eq 0 ]

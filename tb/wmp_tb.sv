@@ -171,6 +171,7 @@ module wmp_tb;
   realtime      ring_reset_time    = -1.0e9;
   int           reg_coef_addr      = 0;
   int           load_lost          = 2;
+  int           load_lost_at_fall  = 2;
   int           lost_count         = 0;
   int           applied_table_node = 0;
   bit           applied_table_known = 1'b1;
@@ -776,6 +777,13 @@ module wmp_tb;
     return 1'b1;
   endfunction
 
+  // The node sets LOAD_LOST at the edge after it sees LOADED low, the fourth
+  // ring edge after rst_core_n falls at the earliest, so a swap sampled before
+  // that is judged by LOAD_LOST as it was before the fall.
+  function automatic bit load_lost_unseen(realtime t);
+    return load_lost_at_fall != 1 && t <= core_reset_from + 3.0 * ring_period_ns;
+  endfunction
+
   function automatic bit listed(logic [7:0] address);
     return address inside {REG_ID, REG_STATUS, REG_FRAME_ERR, REG_APPLY, REG_PULSES, REG_TABLE, REG_COEF_ADDR,
                            REG_COEF_DATA} ||
@@ -795,7 +803,7 @@ module wmp_tb;
       REG_PULSES: return (data >= 8 && data <= 64) ? 1 : 2;
       REG_APPLY: begin
         if (settling || core_refusal_certain(slot.sampled) || just_applied) return 2;
-        if (load_lost == 1 && reg_file.table_select != applied_table_node) return 2;
+        if (load_lost == 1 && reg_file.table_select != applied_table_node && !load_lost_unseen(slot.sampled)) return 2;
         return 0;
       end
       REG_COEF_DATA: return (settling || core_refusal_certain(slot.sampled) || just_applied) ? 2 : 0;
@@ -1210,6 +1218,7 @@ module wmp_tb;
     core_reset_to = -1;
     core_reset_between = 1'b1;
     ring_in_core_reset = (rst_ring_n === 1'b0);
+    load_lost_at_fall = load_lost;
 
     // the core forgets its windows and the FIFO
     expect_q = {};
@@ -2043,10 +2052,75 @@ module wmp_tb;
     send_bin_sweep(16);
     wait_records();
 
+    swap_at_core_reset_fall();
+
     // both resets in each cycle of a FIFO transfer
     for (int d = 0; d < 4; d++) fifo_transfer_reset(d, 1'b1);
     sink_percent = 100;
     check_frame_errors();
+  endtask
+
+  // A table swap acknowledged at the first or the second ring edge after
+  // rst_core_n falls alone reaches a core that is already in reset, so the
+  // reload must carry the confirmed table with the other fields of that APPLY.
+  // Two trials start from each table, at two phases of the fall.
+  task automatic swap_at_core_reset_fall();
+    int carried = 0;
+    for (int i = 0; i < 4; i++) begin
+      wmp_set s = set_of(latest_set()).copy();
+      int confirmed = s.table_select;
+      int apply_edge = 1 + i % 2;
+      int tickets [$];
+      logic [47:0] answer;
+      bit dropped;
+      logic [23:0] words [128];
+
+      // a whole standby table clears LOAD_LOST, so the swap may be acknowledged
+      wait_transfer_done();
+      random_table(words);
+      load_table(words);
+      check_status_quiet("before a swap at the fall of rst_core_n");
+      if (load_lost != 0) fail("LOAD_LOST still set after a whole standby table");
+      s.table_select = 1 - confirmed;
+      s.noise[i % BEAMS] = s.noise[i % BEAMS] + 64'd1_500_000;
+      write_set(s);
+
+      // APPLY sampled at edge apply_edge after the fall, a read of ID before it
+      @(posedge clk_ring);
+      for (int k = 0; k < apply_edge; k++) begin
+        int ticket;
+        if (k == apply_edge - 1) ring_issue(ring_word(OP_WRITE, NODE_ID, REG_APPLY, 1), ticket);
+        else ring_issue(ring_word(OP_READ, NODE_ID, REG_ID, 0), ticket);
+        tickets.push_back(ticket);
+      end
+      #(2.0 * skew_ns + 4.0 + 20.0 * real'(i / 2) + real'(urand(8000)) / 1000.0);
+      core_reset_assert();
+      foreach (tickets[k]) ring_await(tickets[k], answer, dropped);
+      if (!dropped && answer[47:46] == OP_ACK) carried++;
+      $display("note: swap to table %0d at ring edge %0d after the fall of rst_core_n %s", 1 - confirmed, apply_edge,
+               (!dropped && answer[47:46] == OP_ACK) ? "acknowledged" : "refused");
+      if ($realtime < core_reset_from + 6.0 * ring_period_ns) #(core_reset_from + 6.0 * ring_period_ns - $realtime);
+      core_reset_release();
+      repeat (4) @(posedge clk_ring);
+      check_status_quiet($sformatf("after a swap to table %0d at ring edge %0d after the fall", 1 - confirmed,
+                                   apply_edge));
+      send_bin_sweep(s.pulses);
+      wait_records();
+
+      // the second pair of trials starts from the other table
+      if (i == 1) begin
+        random_table(words);
+        load_table(words);
+        s = set_of(latest_set()).copy();
+        s.table_select = 1 - s.table_select;
+        write_set(s);
+        apply_must();
+        wait_transfer_done();
+        send_bin_sweep(s.pulses);
+        wait_records();
+      end
+    end
+    if (carried == 0) fail("no swap was acknowledged after the fall of rst_core_n, so none was seen cancelled");
   endtask
 
   // Set registers written but not applied must stay out of the reload
