@@ -42,12 +42,13 @@ SRAMs' typical-only timing view are estimates.
 | DRC, LVS | clean | clean, both revisions | whole sign-off in run17 |
 | Scan chains | 8, by placement | 765 to 1,132 flops, lag-2 842 to 1,132, SCAN SHIFT PASS on both | `make scan_shift` on the final netlists, in run17 |
 | Control outputs after reset | never unknown | FOUR STATE PASS on both | `make four_state` on the final netlists, in run17 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 21, 99, 100 and 106 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 21, 99 and 100 proved unobservable (`make lag2_proofs`) | `make function` and `make lag2_function` on the tree of 72ce70a (RTL of 11fab01); proofs on the same tree |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20, survivors 21, 99, 100 and 106 proved unobservable (`make proofs`); lag-2 29 of 30 and 18 of 20, survivors 21, 99 and 100 proved unobservable (`make lag2_proofs`) | `make function` and `make lag2_function` on the tree of 72ce70a (RTL of 11fab01), and the same verdicts on the tree of 437bdbc; proofs on the tree of 72ce70a |
 | Reset landing across a clk_ring edge | answers, state, transfer register and FIFO pointers agree; reload carries one whole set | RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of aa498e8; 5 of 5 fault copies caught | `make reset_race`, `lag2_reset_race`, `reset_race_fault` on the tree of 1bd9143 |
 | Core reset on the edges of a standby coefficient write | the active table is never written; after the reload it is active and holds every word | 44 table trials and 4 capture races a seed, RESET RACE PASS on seeds 1 to 4, both revisions; FAIL on the RTL of 8842ea2 (before the mend) and of 3cb6506 (its first form) | `make reset_race`, `lag2_reset_race` on the tree of 1bd9143; WMP Testbench Test Plan, section 9 |
+| Core reset after a swap that the core never took | the reload carries the confirmed table with the APPLY's other fields | 4 swaps acknowledged at the first or second ring edge after the fall of rst_core_n, each cancelled (APPLIED_TABLE and records), core_reset BENCH PASS on both revisions; the copy that keeps the swap's table (cancel_table) fails core_reset | `make function`, `make lag2_function` and `make bench_fault` on the tree of 437bdbc; WMP Testbench Test Plan, section 6.3 |
 | Coverage, lines and branches | 90% | 100% (591 lines), 100% (259 branches); lag-2 100% (601), 100% (263) | whole sign-off in run17 |
 | Structure, crossings, equivalence, RTL match | clean | pass on the final netlists, both revisions | whole sign-off in run17 |
-| Gate-level simulation | every run from every start | pass on the synthesized and final netlists, both revisions | whole sign-off in run17 |
+| Gate-level simulation | every run from every start | pass on the synthesized and final netlists, both revisions; with the swap trials of 437bdbc, pass on the base synthesized netlist (final netlists and lag-2 not simulated with them) | whole sign-off in run17; `signoff run --only gatesim` on the tree of 437bdbc after `make synth` |
 
 ## Status
 
@@ -61,8 +62,10 @@ passing after it.
 
 Closed: specification, reference model, RTL at eight lanes, testbench
 (twelve runs, BENCH PASS on every run; in the current draw mutants 17 and 108
-caught, 21, 99, 100 and 106 shown unobservable by proof), coverage and
-mutants (both in CI), the four-state reset race with its coefficient table
+caught, 21, 99, 100 and 106 shown unobservable by proof; a table swap
+acknowledged just after a core reset's fall must be cancelled, and a copy of
+the RTL that keeps it must fail, `make bench_fault`), coverage and
+mutants (all in CI), the four-state reset race with its coefficient table
 trials (in CI),
 constraints for both modes, the first full pass, the lag-2 revision's
 testbench with its own records (every run passes), and the hand-off views
@@ -356,7 +359,9 @@ check. Only a `signoff` run that ends in SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early`, and the four-state reset race with its fault cases on both revisions |
+| `make ci` | the test command: model tests, `signoff` function checks, flow through placement, floorplan check and its fault case, `signoff --early`, the four-state reset race with its fault cases on both revisions, and the testbench's fault copies |
+| `make bench_fault` | tb/bench_fault.sh: copies of the RTL with one fault each that a named testbench run must fail (WMP Testbench Test Plan, section 6.3); ends with BENCH FAULTS CAUGHT or BENCH FAULTS MISSED |
+| `tb/run_bench.sh [PLUSARGS ...]` | builds the testbench with Verilator in build/tb and runs the given runs or every run; `WMP_BENCH_RTL` and `WMP_BENCH_BUILD` name another RTL and build folder |
 | `make reset_race`, `lag2_reset_race`, `reset_race_fault` | four-state runs (Yosys elaboration, Icarus) of resets falling across a clk_ring edge under ring traffic and on the clk_core edges of a standby coefficient write and of a capture, on the base RTL, on the lag-2 copy, and on five faulty copies that must fail; end with RESET RACE PASS, RESET RACE FAIL or RESET RACE FAULTS CAUGHT |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make proofs`, `make lag2_proofs` | the proofs under tb/formal that the mutants which the mutation check leaves change no port, with their fault cases, on the base RTL and on the lag-2 revision's patched copy; end with PROOFS PASS or PROOFS FAIL |
